@@ -26,6 +26,9 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DONT_USE_CELLS='$(2)'
 
 results = build/$(1)/results/asap7/$(1)/base
+
+# Database that check-floorplan holds to the targets: placed or gplaced
+CHECK_STAGE ?= placed
 stamps  = build/$(1)/stamps
 stage   = cd $(PROJECT) && $(FLOW_DIR)/common/run_stage.sh
 
@@ -57,7 +60,8 @@ floorplan-$(1): synth-$(1)
 gplace-$(1): floorplan-$(1)
 	$(stage) $(stamps)/gplace.hash $(stamps)/floorplan.hash $(patsubst $(PROJECT)/%,%,$(call layout_in,$(1))) -- \
 	  "$(call orfs,$(1),$(LAYOUT_DONT_USE)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
-	   $(call check,$(1),3_3_place_gp.odb,global)"
+	   $(call check,$(1),3_3_place_gp.odb,global) && \
+	   mkdir -p build/$(1)/out && cp $(results)/3_3_place_gp.odb build/$(1)/out/gplaced.odb"
 
 place-$(1): floorplan-$(1)
 	$(stage) $(stamps)/place.hash $(stamps)/floorplan.hash $(patsubst $(PROJECT)/%,%,$(call layout_in,$(1))) -- \
@@ -75,7 +79,7 @@ abstract-$(1): place-$(1)
 	   done"
 
 check-floorplan-$(1):
-	cd $(PROJECT) && LEVEL=$(1) ODB=build/$(1)/out/placed.odb SETTINGS=flow/$(1)/layout.mk \
+	cd $(PROJECT) && LEVEL=$(1) ODB=build/$(1)/out/$(CHECK_STAGE).odb SETTINGS=flow/$(1)/layout.mk \
 	  openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 image-$(1):

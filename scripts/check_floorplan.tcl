@@ -82,6 +82,19 @@ if {$wanted > 0} {
 # ----------------------------------------------------------------------------
 # Macros: orientation, keep-outs and room on the pin side
 # ----------------------------------------------------------------------------
+# Rows stop short of every halo. Cells are held to it too once legalized,
+# which a database from global placement is not.
+set row_origins {}
+foreach row [$block getRows] {
+    dict set row_origins [lindex [$row getOrigin] 1] 1
+}
+set legalized 1
+foreach cell $cells {
+    if {![dict exists $row_origins [lindex [$cell getLocation] 1]]} {
+        set legalized 0
+        break
+    }
+}
 foreach inst $macros {
     set name [$inst getName]
     set box  [$inst getBBox]
@@ -113,14 +126,24 @@ foreach inst $macros {
     set x2 [expr {[$box xMax] + 1000 * $halo}]
     set y1 [expr {[$box yMin] - 1000 * $halo}]
     set y2 [expr {[$box yMax] + 1000 * $halo}]
-    set inside 0
-    foreach cell $cells {
-        set cbox [$cell getBBox]
-        if {[$cbox xMax] > $x1 && [$cbox xMin] < $x2 && [$cbox yMax] > $y1 && [$cbox yMin] < $y2} {
-            incr inside
+    set rows_inside 0
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        if {[$rbox xMax] > $x1 && [$rbox xMin] < $x2 && [$rbox yMax] > $y1 && [$rbox yMin] < $y2} {
+            incr rows_inside
         }
     }
-    rule [expr {$inside == 0}] "$name halo of $halo um holds $inside cells"
+    set inside 0
+    if {$legalized} {
+        foreach cell $cells {
+            set cbox [$cell getBBox]
+            if {[$cbox xMax] > $x1 && [$cbox xMin] < $x2 && [$cbox yMax] > $y1 && [$cbox yMin] < $y2} {
+                incr inside
+            }
+        }
+    }
+    rule [expr {$rows_inside == 0 && $inside == 0}] \
+        "$name halo of $halo um holds $rows_inside rows and $inside cells"
 }
 
 # ----------------------------------------------------------------------------

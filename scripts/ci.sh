@@ -12,7 +12,7 @@ mkdir -p "$log"
 # Function checks, beside the switch flow
 function_checks() {
     local status=0
-    signoff run signoff/router_tile.toml --only lock,design,bench,mutants --out "$log/function-router_tile" \
+    signoff run signoff/router_tile.toml --only lock,design,bench,coverage,mutants --out "$log/function-router_tile" \
         || status=1
     for level in router_port router_switch; do
         signoff run "signoff/$level.toml" --only lock,design,bench --out "$log/function-$level" \
@@ -30,18 +30,19 @@ failed=""
 scripts/xcheck.sh > "$log/xcheck.log" 2>&1 || failed="$failed xcheck"
 tail -n 1 "$log/xcheck.log"
 
-# Switch partition through placement, then its floorplan and scan check
-if make place-router_switch > "$log/place-router_switch.log" 2>&1; then
-    make check-floorplan-router_switch > "$log/check-floorplan.log" 2>&1 || failed="$failed check-floorplan"
+# Switch partition through global placement, then its floorplan and scan check
+if make gplace-router_switch > "$log/gplace-router_switch.log" 2>&1; then
+    make check-floorplan-router_switch CHECK_STAGE=gplaced > "$log/check-floorplan.log" 2>&1 \
+        || failed="$failed check-floorplan"
     tail -n 3 "$log/check-floorplan.log"
 else
-    tail -n 20 "$log/place-router_switch.log"
-    failed="$failed place-router_switch"
+    tail -n 20 "$log/gplace-router_switch.log"
+    failed="$failed gplace-router_switch"
 fi
 
 # Constraints of every level before routing
 make synth-router_port synth-router_tile > "$log/synth.log" 2>&1 || failed="$failed synth"
-signoff run signoff/router_switch.toml --early build/router_switch/out/placed.odb --out "$log/early-router_switch" \
+signoff run signoff/router_switch.toml --early build/router_switch/out/gplaced.odb --out "$log/early-router_switch" \
     > "$log/early-router_switch.log" 2>&1 || failed="$failed early-router_switch"
 signoff run signoff/router_port.toml --early build/router_port/out/synth.v --out "$log/early-router_port" \
     > "$log/early-router_port.log" 2>&1 || failed="$failed early-router_port"

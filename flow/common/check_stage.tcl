@@ -45,7 +45,8 @@ foreach inst [$block getInsts] {
 if {$loose > 0} {
     fail "$loose supply pins are not connected"
 }
-if {$::env(STAGE) ne "floorplan"} {
+# Cells sit on the rails once legalized
+if {$::env(STAGE) ni {floorplan global}} {
     foreach net {VDD VSS} {
         if {[catch {check_power_grid -net $net} message]} {
             fail "supply grid of $net: $message"

@@ -17,9 +17,11 @@ set back_gap   2.0
 # ----------------------------------------------------------------------------
 # Free stretch of the top edge
 # ----------------------------------------------------------------------------
-# The local input's macros stand in one row against the top edge between the
-# pn and pe pin groups. Kept off the middle of the switch, they leave its
-# lower half open to the crossbar, whose flits cross from west to east.
+# All six macros of the local input stand in one row against the top edge,
+# between the pn and pe pin groups. The crossbar's flits cross from west to
+# east below them at every height. With the table macros at the bottom edge
+# instead, the two rows left a 6 um passage and global routing overflowed
+# 31,000 times, against 56 for one row.
 set block [ord::get_db_block]
 set west  0
 set east  [expr {$width * 1000}]

@@ -43,8 +43,8 @@ proc lef_size {path master} {
 #   south strip    10  the local bus moving sideways in one revision, the
 #                      S link and local port buffers
 #   south channel  10  the local bus moving sideways in the other revision
-#   north channel   8  the N link spreading from its 25 um group to the
-#                      55 um of M7 that it needs over the port
+#   north channel   8  the N link spreading from its 25 um group to its
+#                      70 um band of M7 tracks over the port
 #   north strip     5  the N link's port buffers
 # Each gap is 10 um at most. With the outlines of the plan, 101.898 x 55.62
 # for a port and 163.80 x 77.22 for the switch:
