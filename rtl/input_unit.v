@@ -60,22 +60,25 @@ module input_unit #(
     genvar v;
     genvar e;
     genvar b;
-    genvar level;
-    genvar k;
 
     // ------------------------------------------------------------------------
     // Write selection
     // ------------------------------------------------------------------------
     wire [NUM_VCS-1:0]        flit_write;
     wire [NUM_VCS-1:0]        poison_ready;
-    reg  [NUM_VCS-1:0]        poison_write;
-    reg                       port_taken;
+    reg  [NUM_VCS-1:0]        poison_first;
+    reg                       poison_taken;
+    wire                      poison_any;
+    wire [NUM_VCS-1:0]        poison_write;
     wire [NUM_VCS-1:0]        vc_write;
     wire                      write_any;
     wire                      write_poison;
     wire [6*NUM_VCS-1:0]      write_pointers;
-    reg  [5:0]                write_address;
-    reg  [VC_BITS-1:0]        write_vc;
+    reg  [5:0]                flit_address;
+    reg  [5:0]                poison_address;
+    reg  [VC_BITS-1:0]        poison_vc;
+    wire [5:0]                write_address;
+    wire [VC_BITS-1:0]        write_vc;
 
     wire                      head_epoch;
     wire                      store_epoch;
@@ -85,41 +88,53 @@ module input_unit #(
     // Poisoned tails use free write cycles, lowest VC first
     always @* begin : poison_pick
         integer i;
-        poison_write = {NUM_VCS{1'b0}};
-        port_taken   = wr_valid;
+        poison_first = {NUM_VCS{1'b0}};
+        poison_taken = 1'b0;
         for (i = 0; i < NUM_VCS; i = i + 1) begin
-            poison_write[i] = poison_ready[i] & ~port_taken;
-            port_taken      = port_taken | poison_ready[i];
+            poison_first[i] = poison_ready[i] & ~poison_taken;
+            poison_taken    = poison_taken | poison_ready[i];
         end
     end
 
-    assign vc_write     = flit_write | poison_write;
-    assign write_any    = |vc_write;
-    assign write_poison = |poison_write;
-
-    always @* begin : write_pick
+    always @* begin : address_pick
         integer i;
-        write_address = 6'd0;
-        write_vc      = {VC_BITS{1'b0}};
+        flit_address   = 6'd0;
+        poison_address = 6'd0;
+        poison_vc      = {VC_BITS{1'b0}};
         for (i = 0; i < NUM_VCS; i = i + 1) begin
-            if (vc_write[i]) begin
-                write_address = write_address | write_pointers[6*i +: 6];
-                write_vc      = write_vc | i[VC_BITS-1:0];
+            if (wr_vc == i[VC_BITS-1:0]) begin
+                flit_address = flit_address | write_pointers[6*i +: 6];
+            end
+            if (poison_first[i]) begin
+                poison_address = poison_address | write_pointers[6*i +: 6];
+                poison_vc      = poison_vc | i[VC_BITS-1:0];
             end
         end
     end
 
+    // In the port wr_valid carries the CRC check, so it only picks between the
+    // word and the poisoned tail after both are formed from registers.
+    assign poison_any    = |poison_ready;
+    assign poison_write  = poison_first & {NUM_VCS{~wr_valid}};
+    assign vc_write      = flit_write | poison_write;
+    assign write_any     = |vc_write;
+    assign write_poison  = poison_any & ~wr_valid;
+    assign write_address = wr_valid ? flit_address : poison_address;
+    assign write_vc      = wr_valid ? wr_vc : poison_vc;
+
     assign head_epoch  = (STAMP_EPOCH != 0) ? stamp_epoch : wr_flit[258];
     assign store_epoch = wr_flit[256] ? head_epoch : wr_flit[258];
     assign flit_ctl    = {wr_flit[271], wr_flit[267:259], store_epoch, wr_flit[257:256]};
-    assign ctl_in      = write_poison ? POISON_CTL : flit_ctl;
+    assign ctl_in      = wr_valid ? flit_ctl : POISON_CTL;
 
     // ------------------------------------------------------------------------
     // Read selection
     // ------------------------------------------------------------------------
-    wire [NUM_VCS-1:0]        vc_read;
-    wire [6*NUM_VCS-1:0]      read_pointers;
-    reg  [5:0]                read_address;
+    wire [NUM_VCS-1:0]          vc_read;
+    wire [6*NUM_VCS-1:0]        read_pointers;
+    reg  [5:0]                  read_address;
+    wire [ENTRIES*CTL_BITS-1:0] ctl_array;
+    wire [NUM_VCS*CTL_BITS-1:0] head_ctl;
 
     always @* begin : read_pick
         integer i;
@@ -143,36 +158,62 @@ module input_unit #(
             localparam [5:0]         LAST_SLOT  = LAST[5:0];
             localparam [5:0]         DEPTH      = VC_DEPTH[5:0];
 
-            reg  [5:0] write_pointer;
-            reg  [5:0] read_pointer;
-            reg  [5:0] fill;
-            reg  [5:0] owed;
-            reg        open;
-            reg        pending;
+            reg  [5:0]          write_pointer;
+            reg  [5:0]          read_pointer;
+            reg  [5:0]          fill;
+            reg  [5:0]          owed;
+            reg                 open;
+            reg                 pending;
+            reg  [CTL_BITS-1:0] head;
 
+            wire [5:0] fill_up;
+            wire [5:0] fill_down;
             wire [5:0] fill_next;
-            wire [5:0] free_next;
-            wire       pending_next;
+            wire [5:0] idle_free;
+            wire [5:0] read_free;
+            wire       idle_pending;
+            wire [5:0] idle_owed;
+            wire [5:0] read_owed;
+            wire [5:0] owed_down;
+            wire [5:0] owed_kept;
+            wire [5:0] owed_added;
+            wire [5:0] owed_up;
+            wire       full;
             wire       read_credit;
             wire       credit;
 
             assign flit_write[v]   = wr_valid & (wr_vc == VC_ID);
             assign vc_read[v]      = grant_valid & (grant_vc == VC_ID);
-            assign poison_ready[v] = pending & (fill != DEPTH);
+            assign full            = (fill == DEPTH);
+            assign poison_ready[v] = pending & ~full;
 
             assign write_pointers[6*v +: 6] = write_pointer;
             assign read_pointers[6*v +: 6]  = read_pointer;
 
-            assign fill_next    = fill + {5'd0, vc_write[v]} - {5'd0, vc_read[v]};
-            assign free_next    = DEPTH - fill_next;
-            assign pending_next = (pending & ~poison_write[v]) | (open & ~link_up);
+            // Fill after a write or none, picked late by the write
+            assign fill_up   = fill + {5'd0, ~vc_read[v]};
+            assign fill_down = fill - {5'd0, vc_read[v]};
+            assign fill_next = vc_write[v] ? fill_up : fill_down;
+
+            // While the link is down no word is accepted, so the owed count is
+            // loaded from the registered fill and the poisoned tail written now,
+            // which keeps the CRC check out of it. The read is picked last.
+            assign idle_free    = DEPTH - fill - {5'd0, poison_first[v]};
+            assign read_free    = idle_free + 6'd1;
+            assign idle_pending = (pending & ~poison_first[v]) | open;
+            assign idle_owed    = idle_free - {5'd0, idle_pending & (idle_free != 6'd0)};
+            assign read_owed    = read_free - {5'd0, idle_pending & (read_free != 6'd0)};
+            assign owed_down    = vc_read[v] ? read_owed : idle_owed;
 
             // A full VC that still owes its poisoned tail gives the next freed
             // slot to the tail, so that read returns no credit. Credits also
             // wait until the tail is written, so no new flit can overtake it
             // when the link comes back first.
-            assign read_credit = vc_read[v] & ~(pending & (fill == DEPTH));
+            assign read_credit = vc_read[v] & ~(pending & full);
             assign credit      = link_up & ~credit_hold & (owed != 6'd0) & ~pending;
+            assign owed_kept   = credit ? owed - 6'd1 : owed;
+            assign owed_added  = credit ? owed : owed + 6'd1;
+            assign owed_up     = read_credit ? owed_added : owed_kept;
 
             assign credit_out[v] = credit;
 
@@ -194,7 +235,7 @@ module input_unit #(
                     end
 
                     fill    <= fill_next;
-                    pending <= pending_next;
+                    pending <= (pending & ~poison_write[v]) | (open & ~link_up);
 
                     if (!link_up) begin
                         open <= 1'b0;
@@ -202,13 +243,22 @@ module input_unit #(
                         open <= ~wr_flit[257] & (wr_flit[256] | open);
                     end
 
-                    if (!link_up) begin
-                        owed <= free_next - {5'd0, pending_next & (free_next != 6'd0)};
-                    end else begin
-                        owed <= owed + {5'd0, read_credit} - {5'd0, credit};
+                    owed <= link_up ? owed_up : owed_down;
+                end
+            end
+
+            // Head entry of the VC, selected ahead of the grant
+            always @* begin : head_pick
+                integer i;
+                head = {CTL_BITS{1'b0}};
+                for (i = FIRST; i <= LAST; i = i + 1) begin
+                    if (read_pointer == i[5:0]) begin
+                        head = head | ctl_array[i*CTL_BITS +: CTL_BITS];
                     end
                 end
             end
+
+            assign head_ctl[v*CTL_BITS +: CTL_BITS] = head;
         end
     endgenerate
 
@@ -234,19 +284,20 @@ module input_unit #(
     // ------------------------------------------------------------------------
     // Control array
     // ------------------------------------------------------------------------
-    wire [ENTRIES*CTL_BITS-1:0] ctl_array;
-    reg  [CTL_BITS-1:0]         ctl_read;
+    reg  [CTL_BITS-1:0] ctl_read;
+    reg  [CTL_BITS-1:0] ctl_granted;
 
     generate
         for (e = 0; e < ENTRIES; e = e + 1) begin : gen_entry
-            localparam [5:0] SLOT = e;
+            localparam integer VC    = e / VC_DEPTH;
+            localparam [5:0]   SLOT  = e;
 
             wire                entry_clk;
             reg  [CTL_BITS-1:0] entry;
 
             clock_gate u_gate (
                 .clk       (clk),
-                .enable    (write_any & (write_address == SLOT)),
+                .enable    (vc_write[VC] & (write_pointers[6*VC +: 6] == SLOT)),
                 .test_mode (test_mode),
                 .gated_clk (entry_clk)
             );
@@ -259,32 +310,19 @@ module input_unit #(
         end
     endgenerate
 
-    // Read mux as a binary tree on the read address
-    generate
-        for (level = 6; level >= 0; level = level - 1) begin : gen_level
-            wire [(1<<level)*CTL_BITS-1:0] node;
-
-            if (level == 6) begin : gen_leaf
-                for (k = 0; k < 64; k = k + 1) begin : gen_slot
-                    if (k < ENTRIES) begin : gen_used
-                        assign node[k*CTL_BITS +: CTL_BITS] = ctl_array[k*CTL_BITS +: CTL_BITS];
-                    end else begin : gen_spare
-                        assign node[k*CTL_BITS +: CTL_BITS] = {CTL_BITS{1'b0}};
-                    end
-                end
-            end else begin : gen_mux
-                for (k = 0; k < (1 << level); k = k + 1) begin : gen_node
-                    assign node[k*CTL_BITS +: CTL_BITS] = read_address[5-level]
-                                                        ? gen_level[level+1].node[(2*k+1)*CTL_BITS +: CTL_BITS]
-                                                        : gen_level[level+1].node[(2*k)*CTL_BITS +: CTL_BITS];
-                end
+    always @* begin : grant_pick
+        integer i;
+        ctl_granted = {CTL_BITS{1'b0}};
+        for (i = 0; i < NUM_VCS; i = i + 1) begin
+            if (vc_read[i]) begin
+                ctl_granted = ctl_granted | head_ctl[i*CTL_BITS +: CTL_BITS];
             end
         end
-    endgenerate
+    end
 
     always @(posedge clk) begin
         if (grant_valid) begin
-            ctl_read <= gen_level[0].node;
+            ctl_read <= ctl_granted;
         end
     end
 

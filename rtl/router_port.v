@@ -77,16 +77,27 @@ module router_port #(
     reg [15:0]          rx_crc;
     reg                 link_up;
     reg                 credit_hold;
+    reg  [4:0]          live_mask;
+    reg  [1:0]          table_valid;
 
+    // The live mask and table valid bits are registered once more here
+    // because their route select paths end at a switch input. A head routed
+    // to an output in the cycle that it is declared down is discarded by the
+    // switch at its queue head. A neighbour sends heads of a new epoch only
+    // after this tile's TABLES_READY, which follows the valid bit by many cycles.
     always @(posedge fabric_clk) begin
         if (!fabric_rst_n) begin
             rx_valid    <= 1'b0;
             link_up     <= 1'b0;
             credit_hold <= 1'b0;
+            live_mask   <= 5'd0;
+            table_valid <= 2'd0;
         end else begin
             rx_valid    <= link_in_valid;
             link_up     <= ctl_link_up;
             credit_hold <= ctl_credit_hold;
+            live_mask   <= ctl_live_mask;
+            table_valid <= ctl_table_valid;
         end
     end
 
@@ -100,18 +111,21 @@ module router_port #(
     // ------------------------------------------------------------------------
     // CRC check
     // ------------------------------------------------------------------------
-    wire [15:0] rx_crc_expected;
+    wire [15:0] rx_syndrome;
     wire        crc_ok;
     wire        word_good;
 
+    // The received CRC is run through the generator behind the word, which
+    // leaves 0 for a good word. Each syndrome bit is then one XOR tree, with no
+    // compare after it.
     crc16 #(
-        .MSG_BITS (WORD_BITS)
+        .MSG_BITS (WORD_BITS + 16)
     ) u_crc_check (
-        .message ({rx_valid, rx_vc, rx_credit, rx_flit}),
-        .crc     (rx_crc_expected)
+        .message ({rx_valid, rx_vc, rx_credit, rx_flit, rx_crc}),
+        .crc     (rx_syndrome)
     );
 
-    assign crc_ok    = (rx_crc_expected == rx_crc);
+    assign crc_ok    = ~|rx_syndrome;
     assign word_good = link_up & crc_ok;
 
     always @(posedge fabric_clk) begin
@@ -158,8 +172,8 @@ module router_port #(
         .grant_vc     (sw_grant_vc),
         .rd_flit      (sw_flit),
         .credit_out   (credit_owed),
-        .live_mask    (ctl_live_mask),
-        .table_valid  (ctl_table_valid),
+        .live_mask    (live_mask),
+        .table_valid  (table_valid),
         .tbl_we       (ctl_tbl_we),
         .tbl_slot     (ctl_tbl_slot),
         .tbl_addr     (ctl_tbl_addr),
@@ -174,6 +188,8 @@ module router_port #(
     wire [VC_BITS-1:0]  tx_vc;
     wire [2:0]          tx_mark;
     wire [271:0]        tx_flit;
+    wire [15:0]         busy_crc;
+    wire [15:0]         idle_crc;
     wire [15:0]         tx_crc;
 
     assign tx_valid = sw_tx_valid & link_up;
@@ -189,12 +205,27 @@ module router_port #(
 
     assign tx_flit = {sw_tx_flit[271] & tx_valid, tx_mark, sw_tx_flit[267:0] & {268{tx_valid}}};
 
+    // The CRC is formed for a sent word and for an idle one, which carries only
+    // the credits and markers, and the valid bit picks one at the register. This
+    // keeps the gating of the word out of the path through the XOR tree.
     crc16 #(
         .MSG_BITS (WORD_BITS)
-    ) u_crc_generate (
-        .message ({tx_valid, tx_vc, credit_owed, tx_flit}),
-        .crc     (tx_crc)
+    ) u_crc_busy (
+        .message ({1'b1, sw_tx_vc, credit_owed, sw_tx_flit[271], tx_mark, sw_tx_flit[267:0]}),
+        .crc     (busy_crc)
     );
+
+    crc16 #(
+        .MSG_BITS (WORD_BITS)
+    ) u_crc_idle (
+        .message ({1'b0, {VC_BITS{1'b0}}, credit_owed, 1'b0, tx_mark, 268'd0}),
+        .crc     (idle_crc)
+    );
+
+    // A link that is not up sends a failing CRC, so that a neighbour that
+    // still holds the link up sees errors and retrains. A word is sent only
+    // while the link is up.
+    assign tx_crc = tx_valid ? busy_crc : idle_crc ^ {16{~link_up}};
 
     always @(posedge fabric_clk) begin
         if (!fabric_rst_n) begin
@@ -204,13 +235,11 @@ module router_port #(
         end
     end
 
-    // A link that is not up sends a failing CRC, so that a neighbour that
-    // still holds the link up sees errors and retrains.
     always @(posedge fabric_clk) begin
         link_out_vc     <= tx_vc;
         link_out_flit   <= tx_flit;
         link_out_credit <= credit_owed;
-        link_out_crc    <= link_up ? tx_crc : ~tx_crc;
+        link_out_crc    <= tx_crc;
     end
 
 endmodule
