@@ -233,16 +233,24 @@ Type   Name              Argument         Meaning
 reset. The messages below are dropped and counted in ``PROTOCOL_ERRORS``:
 
 * any type not in the table (0x0, 0x8 to 0xF);
-* ``TRAIN_ACK``, ``TRAIN_DONE``, or a ``TRAIN_REQ`` without a pending bring-up,
-  on a DOWN link, and ``TRAIN_DONE`` on a link in TRAIN;
+* ``TRAIN_ACK`` or ``TRAIN_DONE`` on a DOWN link;
 * ``FAULT`` for an epoch other than the next one (any epoch is taken while the
-  tile is fresh), unless it is the epoch already being built or the current one;
+  tile is fresh), unless it is the epoch already being built or the current one,
+  which is dropped without a count in every engine state;
 * ``TABLES_READY`` for an epoch other than the one being built or the current
-  one;
+  one, unless it is for the next epoch and arrives before that recomputation
+  starts (it is then kept for it);
 * ``DISTANCE`` while no recomputation is pending or running.
 
-A ``TRAIN_ACK`` or ``TRAIN_DONE`` that arrives on an UP link is dropped without
-a count, because two crossing requests produce one.
+The messages below are dropped without a count, because they are normal
+results of a retrain or a link failure:
+
+* ``TRAIN_ACK`` or ``TRAIN_DONE`` on an UP link, and ``TRAIN_DONE`` on a link
+  in TRAIN, which are late answers of a crossing retrain;
+* ``TRAIN_REQ`` on a DOWN link without a pending bring-up, which the neighbour
+  sends when it sees the failing idle words of a link that went DOWN;
+* ``FAULT``, ``TABLES_READY`` and ``DISTANCE`` on a DOWN link, whatever their
+  argument, which the neighbour may have sent before it saw the link fail.
 
 3.1 Heartbeat
 -------------
@@ -265,7 +273,8 @@ returns no credit. In UP it does everything. ``STATUS`` reports ACKED as TRAIN.
   receives ``TRAIN_REQ``. Errors in ACKED are ignored. On an error it sends ``TRAIN_REQ`` with its fresh
   bit.
 * TRAIN to ACKED: the tile receives ``TRAIN_REQ`` and replies ``TRAIN_ACK``.
-* TRAIN to UP: the tile receives ``TRAIN_ACK`` and replies ``TRAIN_DONE``.
+* TRAIN or ACKED to UP: the tile receives ``TRAIN_ACK`` and replies
+  ``TRAIN_DONE``.
 * ACKED to UP: the tile receives ``TRAIN_DONE``.
 * TRAIN or ACKED to DOWN: no ``TRAIN_ACK`` or ``TRAIN_DONE`` within
   ``TRAIN_TIMEOUT`` fabric cycles of the state's start, or a ``TRAIN_ACK`` or
@@ -276,10 +285,11 @@ returns no credit. In UP it does everything. ``STATUS`` reports ACKED as TRAIN.
   then sends ``TRAIN_REQ``, once. A DOWN link replies to ``TRAIN_REQ`` (and goes
   to ACKED) only while such a bring-up is pending.
 
-The side that replies ``TRAIN_ACK`` holds its credits until ``TRAIN_DONE``
-arrives, so that no credit reaches a side that is still in TRAIN and would drop
-it. The side that receives ``TRAIN_ACK`` is UP before the other side returns
-its first credit.
+Because a tile in TRAIN sends failing words, a retrain of an UP link usually
+makes both ends send ``TRAIN_REQ``. Both then reply ``TRAIN_ACK`` and go to
+ACKED, and each goes UP on the other's ``TRAIN_ACK``. Because a tile in ACKED
+returns no credit, no credit reaches a side that is still in TRAIN and would
+drop it.
 
 A retrain closes open packets at both ends (section 4.3). A link that goes DOWN
 or comes UP from DOWN raises ``IRQ_STATUS.recompute``.
@@ -291,24 +301,36 @@ A recomputation starts in the engine's IDLE state when a link goes DOWN, when
 one comes UP from DOWN, when a ``FAULT`` for the next epoch arrives, or when
 software writes ``CMD.release``. The engine raises ``IRQ_STATUS.recompute`` and
 waits in WAIT for ``CMD.release``; a release written in IDLE passes WAIT at once.
-After the release the engine sends ``FAULT`` with the new
-epoch number to every UP neighbour, unless the recomputation was started by a
-``FAULT`` from that neighbour. It then runs ``ROUNDS`` rounds. In each round,
-for each destination ``d`` from 0 to ``DEST_COUNT`` - 1 in order, it sends one
-``DISTANCE`` to each UP neighbour and then waits for one ``DISTANCE`` from each
-UP neighbour. The distance sent to neighbour ``n`` is the tile's distance to
-``d`` for a flit that arrives from ``n``: 0 if ``d`` is ``NODE_ID``, otherwise
-one more than the least distance received from a live neighbour ``o``, other
-than ``n``, for which the next epoch's turn matrix allows input ``n`` to output
-``o``, saturated at 255. Before the first round all received distances are 255.
+The engine exchanges messages with every live neighbour, which is one whose
+link is not DOWN. A link in TRAIN or ACKED keeps its sideband, so it takes
+part. After the release the engine sends ``FAULT`` with the new epoch number to
+every live neighbour, unless the recomputation was started by a ``FAULT`` from
+that neighbour. It then runs ``ROUNDS`` rounds. In each round, for each
+destination ``d`` from 0 to ``DEST_COUNT`` - 1 in order, it sends one
+``DISTANCE`` to each live neighbour and then waits for one ``DISTANCE`` from
+each of them. A neighbour whose link goes DOWN during the rounds is no longer
+awaited, and its distances count as 255. The distance sent to neighbour ``n``
+is the tile's distance to ``d`` for a flit that arrives from ``n``: 0 if ``d``
+is ``NODE_ID``, otherwise one more than the least distance received from a live
+neighbour ``o``, other than ``n``, for which the next epoch's turn matrix allows
+input ``n`` to output ``o``, saturated at 255. Before the first round all
+received distances are 255. A ``DISTANCE`` that arrives before the engine can
+use it (in WAIT, or during a changeover with a recomputation pending) is held
+until its exchange.
 
 After the rounds the engine writes the next epoch's table of all five inputs,
-sends ``TABLES_READY`` to every UP neighbour, marks the table valid and switches
-the local injection epoch. A tile sends no flit of the new epoch to a neighbour
-before that neighbour's ``TABLES_READY`` for it. A ``FAULT`` for the epoch after
-the current one starts a recomputation (the interrupt is raised and the engine
-waits for ``CMD.release``); a ``FAULT`` for an epoch that the tile already
-builds is dropped without an error count.
+sends ``TABLES_READY`` to every live neighbour, marks the table valid and
+switches the local injection epoch. A tile sends no flit of the new epoch to a
+neighbour before that neighbour's ``TABLES_READY`` for it. A ``FAULT`` for the
+epoch after the current one starts a recomputation (the interrupt is raised and
+the engine waits for ``CMD.release``); a ``FAULT`` for an epoch that the tile
+already builds is dropped without an error count.
+
+A link event after the release, or a ``FAULT`` for the next epoch during a
+changeover, is kept as a pending recomputation, and later requests merge into
+it. It starts when the old epoch retires. It leaves out the ``FAULT`` to a
+neighbour only when every request that it merged was a ``FAULT`` from that
+neighbour.
 
 4. Behaviour
 ============
@@ -331,13 +353,20 @@ are 0.
 4.3 Faults
 ----------
 
-When a link leaves UP, the input closes each open packet of each VC with a
-poisoned tail (``tail`` and ``poison`` set, payload 0), written into its buffer
-after the flits already received, and counted in ``POISONED``. Packets already
-buffered are delivered as usual. The output discards the rest of any packet in
-progress on that link and clears its credit counters. When the link is DOWN,
-packets waiting for it whose heads have not left are discarded as they reach
-the head of their queue, and counted in ``DISCARDS``.
+When a link leaves UP or ACKED, the input closes each open packet of each VC
+with a poisoned tail (``tail`` and ``poison`` set, payload 0), written into its
+buffer after the flits already received, and counted in ``POISONED``. Packets
+already buffered are delivered as usual. The output clears its credit counters
+and frees the VC of any packet in progress on that link at once. The input
+that sends such a packet reads and drops the rest of it, and the packet is
+counted once in ``DISCARDS``. When the link is DOWN, packets waiting for it
+whose heads have not left are discarded as they reach the head of their queue,
+and counted in ``DISCARDS``.
+
+While a mesh link is neither UP nor ACKED, the input ignores the words it
+receives. Every head flit in such a word with a good CRC is counted in
+``DISCARDS``, because a neighbour that still holds the link UP may have sent
+it.
 
 The local port follows the same rules with ``local_in_up`` for the NI's side.
 While ``local_in_up`` is low the tile delivers no flit and returns no credit,
@@ -353,12 +382,14 @@ Each output VC carries a marker bit equal to the parity of the newest epoch
 whose flits it may carry. During a changeover to a new epoch, an output VC
 sends the new parity once it holds no flit of the old epoch, every input that
 the old turn matrix lets feed that output has delivered its marker for the VC,
-and the neighbour has sent ``TABLES_READY`` for the new epoch. An input has
-delivered its marker when the received ``mark`` bit equals the new parity, or
-when its link is DOWN. A DOWN output counts as having sent its marker. The
-local input delivers its marker when the injection epoch switches. The old
-epoch retires when every output has sent and every input has delivered, and
-the tile then accepts the next recomputation.
+and, on a mesh output, the neighbour has sent ``TABLES_READY`` for the new
+epoch. The local output has no ``TABLES_READY`` condition, and a DOWN output
+takes the new parity at once. An input has delivered its marker when the
+received ``mark`` bit equals the new parity, or when its link is DOWN. The
+local input delivers its marker two cycles after the injection epoch switches,
+so that the route of the last head stamped with the old epoch is queued first.
+The old epoch retires when every output has sent and every input has
+delivered, and the tile then accepts the next recomputation.
 
 5. Registers
 ============

@@ -15,9 +15,10 @@ messages, epochs and markers between tiles. The pipeline model
 registers. Both are checked with Rumur (Debian package ``rumur``), whose C
 output is compiled with ``cc -O2 -mcx16 -pthread`` and run on two threads.
 
-Each rule change proposed in section 3 is a constant of its model. The
-models apply every proposal, and ``make model`` passes. Setting
-a constant to 0 puts the documents' rule back, and ``make -C model
+Each rule change found in section 3 is a constant of its model. These
+changes and the decisions of section 4 are now rules of the interface and the
+specification. The models apply every one of them, and ``make model`` passes.
+Setting a constant to 0 puts the earlier rule back, and ``make -C model
 counterexamples`` checks that each such run fails.
 
 1. Message model
@@ -203,9 +204,10 @@ model. Throughput is not measured.
 3. Findings
 ===========
 
-Each finding below is a counterexample to the rules of the documents, with
-the smallest rule change that removes it. Every proposal is applied in the
-models, and each passes with it.
+Each finding below is a counterexample to the rules that the documents had
+when the models were written, with the smallest rule change that removes it.
+Each change is now a rule of the section that the finding names, and the
+models pass with all of them.
 
 3.1 Heads ignored during a retrain are not counted
 --------------------------------------------------
@@ -220,8 +222,8 @@ Constant ``COUNT_IGNORED``, message model, run 0.
 #. b sees the failing words and retrains. Packet 2 was not in progress at b,
    so b counts nothing, and c never saw its head.
 
-Packet 2 is lost and no counter shows it. The proposed rule for section 4.3
-of the interface counts in ``DISCARDS`` every head in a CRC-good word that
+Packet 2 is lost and no counter shows it. The rule now in section 4.3 of the
+interface counts in ``DISCARDS`` every head in a CRC-good word that
 arrives while the link is not UP or ACKED.
 
 3.2 Crossing training requests
@@ -237,8 +239,8 @@ Constant ``CROSSING_ACK``, message model, run 3.
    transition for it and section 3 does not list it as an error.
 
 Because a tile in TRAIN sends failing words, every retrain of an UP link makes
-both ends request, so this is the usual course of a retrain. The proposed
-rule for section 3.2 of the interface takes a link from TRAIN or ACKED to UP
+both ends request, so this is the usual course of a retrain. The rule now in
+section 3.2 of the interface takes a link from TRAIN or ACKED to UP
 when the tile receives ``TRAIN_ACK``, and the tile replies ``TRAIN_DONE``.
 The ``TRAIN_DONE`` that then reaches an UP link is dropped without a count,
 as section 3 already says.
@@ -260,8 +262,8 @@ Constant ``LEAVE_ACKED``, message model, run 4.
    output VC and waits for a credit that never comes. a's local input is
    blocked for good.
 
-The proposed rule for section 4.3 of the interface applies the rules for a
-link that leaves UP to a link that leaves ACKED as well. The output discards
+The rule now in section 4.3 of the interface applies the rules for a link
+that leaves UP to a link that leaves ACKED as well. The output discards
 the rest of any packet in progress and clears its credit counters, and the
 input closes its open packets.
 
@@ -280,7 +282,7 @@ Constant ``TRAIN_IS_LIVE``, message model, run 3.
 #. b's ``DISTANCE`` reaches a in CHANGEOVER and is an error. b waits for a's
    ``DISTANCE`` for good.
 
-The proposed rule for section 3.3 of the interface sends ``FAULT``,
+The rule now in section 3.3 of the interface sends ``FAULT``,
 ``DISTANCE`` and ``TABLES_READY`` to every neighbour whose link is not DOWN,
 and awaits ``DISTANCE`` from each of them. A link in TRAIN or ACKED keeps its
 sideband, and a link that goes DOWN during the rounds is no longer awaited.
@@ -302,7 +304,7 @@ Constant ``MARKER_AT_TX``, pipeline model, west link DOWN.
 
 A packet leaves the count at its tail grant, three registers before its tail
 reaches the pins, so the marker can go out up to three words ahead of the
-packet's last flits. The proposed rule for section 6.2 of the specification
+packet's last flits. The rule now in section 6.2 of the specification
 keeps a packet in the count until its tail is registered at TX, so the marker
 changes in the first word after the tail.
 
@@ -321,7 +323,7 @@ Constant ``LOCAL_MARK_DELAY``, pipeline model, west link DOWN.
 
 An output whose only live old feeder is the local input (a DOWN west link
 here, or an edge tile's east output under XY turns) meets this case. The
-proposed rule for section 4.4 of the interface has the local input deliver
+rule now in section 4.4 of the interface has the local input deliver
 its marker two cycles after the injection epoch switches, so that the last
 head stamped with the old epoch has its route queued first. A received
 ``mark`` bit already takes the same two registers as the flit before it.
@@ -348,17 +350,18 @@ away.
 4. Decisions
 ============
 
-The documents leave the points below open. The models decided them as
-follows.
+The documents left the points below open. The models decided them as
+follows, and sections 3, 3.3, 4.3 and 4.4 of the interface now state the
+decisions.
 
 * Messages on a DOWN link are dropped and do not stop the model, because the
-  neighbour cannot yet know. Section 3 of the interface counts
+  neighbour cannot yet know. Section 3 of the interface counted
   ``TRAIN_REQ`` on a DOWN link in ``PROTOCOL_ERRORS``. Through the failing
-  idle words every heartbeat loss produces one, and the interrupt with it.
-  Dropping it without a count is proposed.
+  idle words every heartbeat loss produces one, and the interrupt with it,
+  so it is now dropped without a count.
 * A ``TRAIN_DONE`` that reaches a link in TRAIN is dropped. It is the late
   answer of a crossing training, after a new error on the link. Section 3
-  counts it, and dropping it without a count is proposed.
+  counted it, and it is now dropped without a count.
 * A ``FAULT`` for the epoch being built, or for the current epoch, is dropped
   in every engine state. A ``TABLES_READY`` for the next epoch is kept while
   the old changeover runs, and a ``DISTANCE`` is taken in WAIT and, when a
@@ -381,8 +384,8 @@ follows.
 ==================
 
 Each finding gives a case for the tile testbench, in which the testbench
-plays the neighbours and the NI. The expected results follow the proposed
-rules.
+plays the neighbours and the NI. The expected results follow the rules of
+section 3 as the interface and the specification now give them.
 
 ===  ========  ===================================================================  ===================================================================
 No.  Finding   Stimulus                                                             Expected
@@ -427,7 +430,7 @@ Message, mesh         948,977  129 s       166 s
 Pipeline               34,210  32 s        40 s
 ==================  =========  ==========  ===========
 
-``make -C model counterexamples`` undoes each proposal of section 3, and the
-marker wait of section 3.7, one at a time. Each run must end in its
+``make -C model counterexamples`` undoes each rule change of section 3, and
+the marker wait of section 3.7, one at a time. Each run must end in its
 counterexample, and its trace is kept in ``build/model``. The seven runs take
 about nine minutes.

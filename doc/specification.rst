@@ -165,9 +165,9 @@ returned in the same cycle is added back at once.
 
 A packet with output code 7, or routed to an output that is DOWN, is granted
 with no output and no credit: its flits are read and dropped, and the packet is
-counted. The rest of a packet in progress to an output that leaves UP is dropped
-the same way. Dropping uses the input's one read per cycle, so it competes in
-the input's round-robin.
+counted. The rest of a packet in progress to an output that leaves UP or ACKED
+is dropped the same way. Dropping uses the input's one read per cycle, so it
+competes in the input's round-robin.
 
 4.3 Crossbar and transmit
 -------------------------
@@ -186,9 +186,12 @@ reset has ended and the link is up. The credit round trip is about 12 cycles,
 below the VC depth of 32 (or 21), so one VC sustains one flit per cycle.
 
 Each mesh link has a link manager in the top, in the states DOWN, TRAIN, ACKED and UP
-of the interface document. Its port reports each CRC error of a word received
-while UP. Retraining, heartbeats and the limits that declare a link DOWN are as
-the interface document gives them. The fresh bit in the training messages makes
+of the interface document. Its port reports on ``ctl_crc_error`` each CRC error
+of a word received while the link is ACKED or UP. While the link is neither,
+the same pin reports each head in a word with a good CRC, and the top, which
+keeps the link state that the port saw, counts it in ``DISCARDS``. Retraining,
+heartbeats and the limits that declare a link DOWN are as the interface
+document gives them. The fresh bit in the training messages makes
 a tile that has been reset since the link came up look like a failed link to
 its neighbours, so they rebuild their tables without it, and a table that no
 tile will build is never waited for.
@@ -207,9 +210,10 @@ has retired.
 
 The engine walks the states IDLE, WAIT, FLOOD, ROUNDS, WRITE and CHANGEOVER. In
 ROUNDS it reads the distance-vector macro at each destination, sends its
-distances to each UP neighbour, and writes the distances received from them back
-at the same address. A word of the distance-vector macro holds the four distances
-received from N (bits 7:0), E, S and W for one destination. The table entry of
+distances to each neighbour whose link is not DOWN, and writes the distances
+received from them back at the same address. A word of the distance-vector
+macro holds the four distances received from N (bits 7:0), E, S and W for one
+destination. The table entry of
 input ``i`` for destination ``d`` is:
 
 * ``d`` equal to ``NODE_ID``: allowed set local only, distance 0.
@@ -233,11 +237,15 @@ After WRITE the engine sets the table valid, sends ``TABLES_READY`` and switches
 the injection epoch of the local input unit. The switch then runs the marker
 rules of the interface document for every output VC. It keeps, for each output,
 VC and epoch parity, the number of packets whose route is queued or in progress,
-so that "holds no flit of the old epoch" is one compare. A head of the new epoch
-waits in the allocator until its output VC's marker has been sent. When every
-output VC has sent its marker and every input VC has delivered one, the switch
-reports retirement, the engine clears the old table's valid bit and returns to
-IDLE.
+so that "holds no flit of the old epoch" is one compare. A packet holds its
+output VC until its tail is registered at TX, so the new parity appears at the
+earliest in the word after the last old tail. The count itself drops at the
+edge after the tail's grant, and the marker decision then passes the marker
+state register and the marker register towards the port before TX registers
+it, one edge behind the tail. A head of the new epoch waits in the allocator
+until its output VC's marker has been sent. When every output VC has sent its
+marker and every input VC has delivered one, the switch reports retirement,
+the engine clears the old table's valid bit and returns to IDLE.
 
 A marker that is lost to a CRC error is not lost: the marker is a level in every
 word, and the retrain that follows the error carries it again.
@@ -246,7 +254,9 @@ word, and the retrain that follows the error carries it again.
 ---------------------------
 
 The message and pipeline models (``make model``) were written from this
-document. Their findings are in the Kemmerer-RTR Protocol Models document.
+document. The rule changes that they found are part of this document and of
+the interface document, and their findings are in the Kemmerer-RTR Protocol
+Models document.
 
 7. Clocks, resets and modes
 ===========================

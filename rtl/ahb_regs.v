@@ -49,7 +49,7 @@ module ahb_regs (
     input  wire [3:0]  crc_error,
     input  wire [3:0]  retrain,
     input  wire [4:0]  poisoned,
-    input  wire [4:0]  discard,
+    input  wire [8:0]  discard,
     input  wire [8:0]  protocol_error,
     output wire        irq
 );
@@ -181,7 +181,7 @@ module ahb_regs (
     // Interrupt
     // ------------------------------------------------------------------------
     reg  [2:0] poisoned_add;
-    reg  [2:0] discard_add;
+    reg  [3:0] discard_add;
     reg  [3:0] protocol_add;
     reg  [2:0] irq_status;
     wire [2:0] irq_event;
@@ -191,13 +191,14 @@ module ahb_regs (
     always @(posedge clk) begin
         if (!rst_n) begin
             poisoned_add <= 3'd0;
-            discard_add  <= 3'd0;
+            discard_add  <= 4'd0;
             protocol_add <= 4'd0;
         end else begin
             poisoned_add <= {2'd0, poisoned[0]} + {2'd0, poisoned[1]} + {2'd0, poisoned[2]} +
                             {2'd0, poisoned[3]} + {2'd0, poisoned[4]};
-            discard_add  <= {2'd0, discard[0]} + {2'd0, discard[1]} + {2'd0, discard[2]} +
-                            {2'd0, discard[3]} + {2'd0, discard[4]};
+            discard_add  <= {3'd0, discard[0]} + {3'd0, discard[1]} + {3'd0, discard[2]} +
+                            {3'd0, discard[3]} + {3'd0, discard[4]} + {3'd0, discard[5]} +
+                            {3'd0, discard[6]} + {3'd0, discard[7]} + {3'd0, discard[8]};
             protocol_add <= {3'd0, protocol_error[0]} + {3'd0, protocol_error[1]} +
                             {3'd0, protocol_error[2]} + {3'd0, protocol_error[3]} +
                             {3'd0, protocol_error[4]} + {3'd0, protocol_error[5]} +
@@ -206,7 +207,7 @@ module ahb_regs (
         end
     end
 
-    assign irq_event = {protocol_add != 4'd0, discard_add != 3'd0, recompute_event};
+    assign irq_event = {protocol_add != 4'd0, discard_add != 4'd0, recompute_event};
     assign irq_clear = (write_done && data_addr == IRQ_STATUS) ? hwdata[2:0] : 3'd0;
 
     // an event wins over a W1C write of the same bit
@@ -246,7 +247,7 @@ module ahb_regs (
     assign clear_protocol = write_done & (data_addr == PROTOCOL_ERRORS);
 
     assign poisoned_sum = {1'b0, poisoned_count} + {14'd0, poisoned_add};
-    assign discard_sum  = {1'b0, discard_count} + {14'd0, discard_add};
+    assign discard_sum  = {1'b0, discard_count} + {13'd0, discard_add};
     assign protocol_sum = {1'b0, protocol_count} + {13'd0, protocol_add};
 
     assign counter_enable = ~rst_n | clear_crc | clear_retrains | clear_poisoned | clear_discards |
@@ -301,7 +302,7 @@ module ahb_regs (
             end
 
             if (clear_discards) begin
-                discard_count <= {15'd0, discard_add != 3'd0};
+                discard_count <= {15'd0, discard_add != 4'd0};
             end else if (discard_sum[16]) begin
                 discard_count <= 16'hFFFF;
             end else begin

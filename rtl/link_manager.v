@@ -58,7 +58,6 @@ module link_manager (
     reg  [2:0]  reply_delay;
 
     wire        in_down;
-    wire        in_train;
     wire        in_acked;
     wire        in_up;
     wire        force_down;
@@ -70,7 +69,6 @@ module link_manager (
     wire        wait_expired;
 
     assign in_down  = (state == DOWN);
-    assign in_train = (state == TRAIN);
     assign in_acked = (state == ACKED);
     assign in_up    = (state == UP);
 
@@ -249,6 +247,8 @@ module link_manager (
     // ------------------------------------------------------------------------
     // Events
     // ------------------------------------------------------------------------
+    // A TRAIN_REQ on a DOWN link follows every heartbeat loss, and a late
+    // TRAIN_DONE in TRAIN follows a crossing retrain, so neither is counted.
     always @(posedge clk) begin
         if (!rst_n) begin
             link_event     <= 1'b0;
@@ -258,8 +258,7 @@ module link_manager (
             link_event     <= (next_state == DOWN && (in_up || (!in_down && was_up))) ||
                               (next_state == UP && !in_up && !was_up);
             retrain        <= retrain_start;
-            protocol_error <= (in_down && (train_ack || train_done || (train_req && !pending && !bringup))) ||
-                              (in_train && train_done);
+            protocol_error <= in_down && (train_ack || train_done);
         end
     end
 

@@ -14,7 +14,6 @@ module recompute_engine (
     input  wire          release_cmd,
     input  wire          sb_down,
 
-    input  wire [3:0]    link_up,
     input  wire [3:0]    link_dead,
     input  wire          link_event,
 
@@ -68,6 +67,7 @@ module recompute_engine (
     reg  [1:0]   valid_q;
     reg          fresh_q;
     reg  [3:0]   peer_ready_q;
+    reg  [3:0]   early_ready_q;
     reg          release_seen_q;
     reg          flood_sent_q;
     reg          source_valid_q;
@@ -127,6 +127,7 @@ module recompute_engine (
     wire in_changeover = state_q == CHANGEOVER;
     wire in_progress   = in_flood | in_rounds | in_write | in_changeover;
 
+    wire [3:0]  link_live  = ~link_dead;
     wire [7:0]  epoch_next = epoch_q + 8'd1;
     wire [7:0]  last_dest  = dest_count[8] ? 8'hFF : dest_count[7:0] - 8'd1;
     wire        tx_idle    = ~|tx_valid_q;
@@ -135,7 +136,9 @@ module recompute_engine (
     // Receive
     // ------------------------------------------------------------------------
     // A DISTANCE that belongs to a later destination or to a recomputation
-    // still to come is held in the crossing with ready low.
+    // still to come is held in the crossing with ready low. Messages on a
+    // DOWN link are dropped without a count, because the neighbour may not
+    // know yet, and no DISTANCE is left behind for a later exchange.
     wire        distance_drop = ~pending_q & ~link_event & ((in_idle & ~release_cmd) | in_write | in_changeover);
     wire [3:0]  rx_distance;
     wire [3:0]  distance_pop;
@@ -144,9 +147,10 @@ module recompute_engine (
     generate
         for (o = 0; o < 4; o = o + 1) begin : g_rx
             assign rx_distance[o]  = rx_data[16*o+12 +: 4] == MSG_DISTANCE;
-            assign rx_ready[o]     = rx_distance[o] ? (waiting_q[o] | (distance_drop & ~message_full_q[o])) : ~message_full_q[o];
-            assign distance_pop[o] = rx_valid[o] & rx_distance[o] & waiting_q[o];
-            assign message_pop[o]  = rx_valid[o] & rx_ready[o] & ~distance_pop[o];
+            assign rx_ready[o]     = rx_distance[o] ? (waiting_q[o] | link_dead[o] | (distance_drop & ~message_full_q[o])) :
+                                                      ~message_full_q[o];
+            assign distance_pop[o] = rx_valid[o] & rx_distance[o] & waiting_q[o] & ~link_dead[o];
+            assign message_pop[o]  = rx_valid[o] & rx_ready[o] & ~distance_pop[o] & ~link_dead[o];
         end
     endgenerate
 
@@ -215,7 +219,10 @@ module recompute_engine (
     // The target is the epoch being built, and from CHANGEOVER on it is the
     // new current epoch, so one compare covers both.
     wire ready_match  = pick_ready & (pick_epoch == target_q);
-    wire message_bad  = |message_full_q & ~fault_accept & ~(pick_fault & fault_silent) & ~ready_match;
+    // A neighbour may finish the next epoch while this tile still changes
+    // over, so its TABLES_READY is kept until the recomputation starts.
+    wire ready_early  = pick_ready & ~fresh_q & (in_idle | in_changeover) & (pick_epoch == epoch_next);
+    wire message_bad  = |message_full_q & ~fault_accept & ~(pick_fault & fault_silent) & ~ready_match & ~ready_early;
 
     // ------------------------------------------------------------------------
     // Sequencer events
@@ -259,7 +266,7 @@ module recompute_engine (
         end else if (start_wait | (in_wait & fault_accept)) begin
             if (fault_accept) begin
                 target_q       <= pick_epoch;
-                source_valid_q <= 1'b1;
+                source_valid_q <= ~link_event;
             end else if (pending_usable) begin
                 target_q       <= pending_epoch_q;
                 source_valid_q <= pending_source_valid_q;
@@ -295,13 +302,20 @@ module recompute_engine (
         end
     end
 
+    // Requests merge into one, which leaves out the FAULT to a neighbour
+    // only when every request came from that neighbour.
+    wire fault_other = pick_fault & pending_fault_q & (pick_epoch == pending_epoch_q) &
+                       (pick_link != pending_source_q);
+
     always @(posedge clk) begin
         if (in_progress & fault_accept) begin
             pending_epoch_q        <= pick_epoch;
-            pending_source_valid_q <= 1'b1;
+            pending_source_valid_q <= ~pending_q & ~link_event;
             pending_source_q       <= pick_link;
         end else if (abandon & ~pending_fault_q) begin
             pending_epoch_q        <= target_q;
+            pending_source_valid_q <= 1'b0;
+        end else if (in_progress & (link_event | fault_other)) begin
             pending_source_valid_q <= 1'b0;
         end
     end
@@ -322,9 +336,14 @@ module recompute_engine (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            peer_ready_q <= 4'b0000;
+            peer_ready_q  <= 4'b0000;
+            early_ready_q <= 4'b0000;
+        end else if (start_wait) begin
+            peer_ready_q  <= early_ready_q | (pick & {4{ready_early}});
+            early_ready_q <= 4'b0000;
         end else begin
-            peer_ready_q <= (peer_ready_q & {4{~start_flood}}) | (pick & {4{ready_match}});
+            peer_ready_q  <= peer_ready_q | (pick & {4{ready_match}});
+            early_ready_q <= early_ready_q | (pick & {4{ready_early}});
         end
     end
 
@@ -370,9 +389,9 @@ module recompute_engine (
         end else if (abandon) begin
             tx_valid_q <= 4'b0000;
         end else if (flood_load) begin
-            tx_valid_q <= link_up & ~source_mask;
+            tx_valid_q <= link_live & ~source_mask;
         end else if (issue | write_done) begin
-            tx_valid_q <= link_up;
+            tx_valid_q <= link_live;
         end else begin
             tx_valid_q <= tx_valid_q & ~tx_ready & ~link_dead;
         end
@@ -412,8 +431,9 @@ module recompute_engine (
     // ------------------------------------------------------------------------
     // One destination is exchanged at a time. It completes when every send
     // has left and every awaited DISTANCE has arrived, and its received word
-    // is then written back to the distance-vector memory. A neighbour in
-    // TRAIN is still awaited, because it either returns to UP or goes DOWN.
+    // is then written back to the distance-vector memory. Every neighbour
+    // that is not DOWN is awaited, because a link in training either returns
+    // to UP or goes DOWN.
     wire completing = back_busy_q & ~|waiting_q & tx_idle;
 
     assign issue = in_rounds & staged_valid_q & (~back_busy_q | completing);
@@ -427,7 +447,7 @@ module recompute_engine (
             waiting_q   <= 4'b0000;
         end else if (issue) begin
             back_busy_q <= 1'b1;
-            waiting_q   <= link_up;
+            waiting_q   <= link_live;
         end else begin
             back_busy_q <= back_busy_q & ~completing;
             waiting_q   <= waiting_q & ~distance_pop & ~link_dead;
@@ -440,7 +460,7 @@ module recompute_engine (
         end
     end
 
-    // a neighbour that is not up at the issue or goes DOWN counts as 255
+    // a neighbour that is DOWN at the issue or goes DOWN counts as 255
     generate
         for (o = 0; o < 4; o = o + 1) begin : g_received
             always @(posedge clk) begin
@@ -584,7 +604,7 @@ module recompute_engine (
 
     distance_update u_update (
         .via        (via_q),
-        .live       (link_up),
+        .live       (link_live),
         .turn       (turn_mesh),
         .local_dest (via_local_q),
         .distance   (distance),

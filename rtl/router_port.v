@@ -128,13 +128,15 @@ module router_port #(
     assign crc_ok    = ~|rx_syndrome;
     assign word_good = link_up & crc_ok;
 
+    // While the link is not up, ctl_crc_error reports a head in a good word
+    // instead, which the top counts as a discard.
     always @(posedge fabric_clk) begin
         if (!fabric_rst_n) begin
             ctl_crc_error <= 1'b0;
             sw_credit     <= {NUM_VCS{1'b0}};
             sw_mark       <= {NUM_VCS{1'b0}};
         end else begin
-            ctl_crc_error <= link_up & ~crc_ok;
+            ctl_crc_error <= link_up ? ~crc_ok : (crc_ok & rx_valid & rx_flit[256]);
             sw_credit     <= word_good ? rx_credit : {NUM_VCS{1'b0}};
             if (word_good) begin
                 sw_mark <= rx_flit[268 +: NUM_VCS];

@@ -218,6 +218,9 @@ module router_tile #(
     reg  [3:0]   crc_error_seen;
     reg  [4:0]   poisoned_seen;
     reg  [4:0]   discard_seen;
+    reg  [3:0]   port_up_seen;
+    wire [3:0]   crc_error;
+    wire [3:0]   head_ignored;
 
     assign recompute_event = engine_irq | (|link_event);
 
@@ -256,10 +259,10 @@ module router_tile #(
         .epoch           (epoch),
         .link_state      (link_state),
         .recompute_event (recompute_event),
-        .crc_error       (crc_error_seen & link_up),
+        .crc_error       (crc_error & link_up),
         .retrain         (retrain),
         .poisoned        (poisoned_seen),
-        .discard         (discard_seen),
+        .discard         ({head_ignored, discard_seen}),
         .protocol_error  ({engine_error, manager_error, dispatch_error}),
         .irq             (irq)
     );
@@ -427,7 +430,7 @@ module router_tile #(
                 .rst_n          (fabric_reset_n),
                 .sb_down        (sb_down),
                 .bringup        (bringup[i]),
-                .crc_error      (crc_error_seen[i]),
+                .crc_error      (crc_error[i]),
                 .heartbeat_lost (heartbeat_lost),
                 .train_req      (train_req),
                 .train_ack      (train_ack),
@@ -475,7 +478,6 @@ module router_tile #(
         .turn1          (turn1),
         .release_cmd    (release_cmd),
         .sb_down        (sb_down),
-        .link_up        (link_up),
         .link_dead      (link_dead),
         .link_event     (|link_event),
         .rx_valid       (engine_rx_valid),
@@ -582,6 +584,28 @@ module router_tile #(
             retired_seen   <= switch_retired;
         end
     end
+
+    // A port reports a CRC error while it sees its link ACKED or UP, and a
+    // head in a good word while it does not. It sees ctl_link_up one edge
+    // late and its report arrives here two edges after that, so the same
+    // three edges of delay tell the two apart.
+    reg  [3:0] port_up_1;
+    reg  [3:0] port_up_2;
+
+    always @(posedge fabric_clk) begin
+        if (!fabric_reset_n) begin
+            port_up_1    <= 4'd0;
+            port_up_2    <= 4'd0;
+            port_up_seen <= 4'd0;
+        end else begin
+            port_up_1    <= ctl_link_up;
+            port_up_2    <= port_up_1;
+            port_up_seen <= port_up_2;
+        end
+    end
+
+    assign crc_error    = crc_error_seen & port_up_seen;
+    assign head_ignored = crc_error_seen & ~port_up_seen;
 
     // ------------------------------------------------------------------------
     // Port to switch buses
