@@ -7,7 +7,7 @@ package router_tb_env;
 
     localparam int NV           = 2;
     localparam int DEPTH        = 32;
-    localparam int MAXP         = 16384;
+    localparam int MAXP         = 32768;
     localparam int MESH_W       = 6;
     localparam int MESH_H       = 6;
     localparam int NODES        = MESH_W * MESH_H;
@@ -130,6 +130,11 @@ package router_tb_env;
         int          p_blip      [MAXP];
         longint      p_t_head    [MAXP];
         longint      p_t_out     [MAXP];
+        longint      p_t_tail    [MAXP];
+        int          p_ep_out    [MAXP];
+        bit          p_ignored   [MAXP];
+        bit          p_either    [MAXP];
+        bit          p_cut_count [MAXP];
         int          settled_upto;
 
         // Ring buffers: sending queues per input VC, flows per input VC and output, sideband messages
@@ -179,12 +184,21 @@ package router_tb_env;
         int          corrupt_req  [4];
         int          corrupt_more [4];
         int          corrupt_left [4];
+        bit          keep_sending [4];
+        longint      lost_cyc     [4];
+        int          credit_budget [4];
+        bit          flip_hold    [4];
+        int          flip_after   [4];
+        bit          nb_ahead     [4];
+        int          done_seen    [4];
+        longint      mark_cyc     [4][2];
         bit          expect_req   [4];
         int          rx_occ       [5][2];
         int          rx_owed      [5][2];
         int          tile_cred    [5][2];
         int          rx_open      [5][2];
         bit          rx_hold      [5];
+        bit          rx_hold_vc   [5][2];
         int          rx_rate      [5];
         logic [1:0]  credit_now   [5];
         bit          out_dying    [5];
@@ -228,6 +242,7 @@ package router_tb_env;
         bit          fault_exp    [4];
         bit          fault_got    [4];
         int          dist_cnt     [4];
+        int          dist_moved   [4];
         bit          rec_rounds_done;
         bit          tile_tr_seen [4];
         int          tile_tr_count;
@@ -248,6 +263,8 @@ package router_tb_env;
         int          tile_since [4];
         longint      hb_check_from;
         bit          sb_ready_random;
+        bit          sb_stall   [4];
+        bit          retire_to_wait;
 
         // Expected counters since the last checkpoint
         int          exp_crc     [4];
@@ -620,6 +637,11 @@ package router_tb_env;
             p_blip[id] = 0;
             p_t_head[id] = 0;
             p_t_out[id] = 0;
+            p_t_tail[id] = 0;
+            p_ep_out[id] = -1;
+            p_ignored[id] = 0;
+            p_either[id] = 0;
+            p_cut_count[id] = 0;
             q_push(TXQ + (src) * 2 + (vc), id);
             if (trace) begin
                 $display("%0d new packet %0d from %0d VC %0d to %0d length %0d", cyc, id, src, vc, dest, len);
@@ -726,6 +748,9 @@ package router_tb_env;
                     exp_poisoned++;
                 end
             end
+            if (d < 4) begin
+                lost_cyc[d] = cyc;
+            end
             in_lost[d] = 1;
         endfunction
 
@@ -799,24 +824,31 @@ package router_tb_env;
         function bit order_skip_ok(input int x, input int o);
             logic [5:0] m;
             m = p_mask[x][0] | p_mask[x][1];
-            if (p_lossy[x]) begin
+            if (p_lossy[x] || p_either[x]) begin
                 return 1;
             end
             return (m & ~(6'(1 << o))) != 0;
         endfunction
 
         // Grants to others since the last head of each input on the output under test, while every
-        // input still has packets queued
+        // input still has packets queued. Round robin among k saturating inputs grants each of them
+        // once in every k grants.
         function void fair_step(input int o, input int src);
+            int k;
+            k = 0;
             for (int i = 0; i < 5; i++) begin
                 if (fair_in[i] && queued(i) < 16) begin
                     fair_out = -1;
                     return;
                 end
+                if (fair_in[i]) begin
+                    k++;
+                end
             end
             for (int i = 0; i < 5; i++) begin
-                if (fair_in[i] && i != src && fair_count - fair_last[i] - 1 >= 4) begin
-                    fail($sformatf("input %0d waited for more than 4 grants to others on output %0d", i, o));
+                if (fair_in[i] && i != src && fair_count - fair_last[i] - 1 >= k) begin
+                    fail($sformatf("input %0d waited for %0d grants to others on output %0d among %0d saturating inputs",
+                                   i, fair_count - fair_last[i] - 1, o, k));
                     fair_last[i] = fair_count;
                 end
             end
@@ -920,6 +952,7 @@ package router_tb_env;
                 end
                 p_out[id] = o;
                 p_t_out[id] = cyc;
+                p_ep_out[id] = ep;
                 if (out_dying[o]) begin
                     p_trunc_ok[id] = 1;
                 end
@@ -944,6 +977,7 @@ package router_tb_env;
             end
             p_dlv[id]++;
             if (idx == p_len[id] - 1) begin
+                p_t_tail[id] = cyc;
                 p_closed[id] = 1;
                 rx_open[o][v] = -1;
             end
@@ -1050,9 +1084,22 @@ package router_tb_env;
                                                d, v, f[268+v], chg_pending, nb_tr_sent[d]));
                             end
                         end
+                        if (mark_known[d] && f[268+v] != out_mark[d][v]) begin
+                            mark_cyc[d][v] = cyc;
+                        end
                         out_mark[d][v] = f[268+v];
                     end
                     mark_known[d] = 1;
+
+                    // Body flits and tails carry the marker of their packet's epoch too
+                    if (s_out_valid[d] && !f[256] && chg_pending) begin
+                        int id;
+                        id = (f[257] && f[259] && f[255:0] == '0) ? rx_open[d][s_out_vc[d]] : int'(f[31:0]);
+                        if (id >= 0 && id < n_pkts && p_ep_out[id] >= 0 && out_mark[d][s_out_vc[d]] != p_ep_out[id][0]) begin
+                            fail($sformatf("flit %0d of packet %0d (epoch parity %0d) on output %0d VC %0d under marker %0d",
+                                           p_dlv[id], id, p_ep_out[id], d, s_out_vc[d], out_mark[d][s_out_vc[d]]));
+                        end
+                    end
                     if (s_out_valid[d] && f[256]) begin
                         int ep;
                         ep = f[258];
@@ -1139,16 +1186,19 @@ package router_tb_env;
             end
             cr = 2'b00;
             for (int v = 0; v < NV; v++) begin
-                if (!rx_hold[d] && rx_occ[d][v] > 0 && $urandom_range(99) < rx_rate[d]) begin
+                if (!rx_hold[d] && !rx_hold_vc[d][v] && rx_occ[d][v] > 0 && $urandom_range(99) < rx_rate[d]) begin
                     rx_occ[d][v]--;
                     if (returning) begin
                         rx_owed[d][v]++;
                     end
                 end
-                if (returning && rx_owed[d][v] > 0) begin
+                if (returning && rx_owed[d][v] > 0 && (d == LOCAL || credit_budget[d] != 0)) begin
                     cr[v] = 1'b1;
                     rx_owed[d][v]--;
                     tile_cred[d][v]++;
+                    if (d < LOCAL && credit_budget[d] > 0) begin
+                        credit_budget[d]--;
+                    end
                 end
             end
             credit_now[d] = cr;
@@ -1157,7 +1207,9 @@ package router_tb_env;
         function void tx_step(input int d);
             bit           enable;
             bit           corrupt;
+            bit           bad_word;
             int           pick;
+            int           lost_head;
             logic [271:0] f;
             logic         valid;
             logic         vc;
@@ -1170,8 +1222,12 @@ package router_tb_env;
                 enable = ni_both_up && !tx_stop[d];
             end
 
-            // Marker flips at packet boundaries
-            if (d < 4 && flip_req[d] && cyc >= flip_at[d]) begin
+            // Marker flips at packet boundaries, or after one chosen packet
+            if (d < 4 && flip_after[d] >= 0 && p_sent[flip_after[d]] == p_len[flip_after[d]]) begin
+                flip_after[d] = -1;
+                flip_at[d] = cyc;
+            end
+            if (d < 4 && flip_req[d] && cyc >= flip_at[d] && !flip_hold[d] && flip_after[d] < 0) begin
                 bit all;
                 all = 1;
                 for (int v = 0; v < NV; v++) begin
@@ -1226,6 +1282,7 @@ package router_tb_env;
                 corrupt_req[d] = 1;
             end
 
+            lost_head = -1;
             valid = 1'b0;
             vc = 1'b0;
             f = '0;
@@ -1246,6 +1303,7 @@ package router_tb_env;
                     p_t_head[id] = cyc;
                     if (in_lost[d]) begin
                         p_lost_in[id] = 1;
+                        lost_head = id;
                     end else begin
                         predict_head(id);
                     end
@@ -1279,6 +1337,8 @@ package router_tb_env;
 
             if (d < 4) begin
                 crc = link_crc(valid, vc, credit_now[d], f);
+                bad_word = corrupt || corrupt_left[d] > 0
+                           || ((nb_state[d] == DOWN || nb_state[d] == TRAIN) && !nb_dead[d] && !nb_quiet[d]);
                 if (corrupt) begin
                     case (corrupt_req[d])
                         1: valid = ~valid;
@@ -1289,7 +1349,7 @@ package router_tb_env;
                     endcase
                     corrupt_req[d] = 0;
                     if (!tile_acked[d]) begin
-                        tx_pause_until[d] = cyc + 16;
+                        tx_pause_until[d] = keep_sending[d] ? 0 : cyc + 16;
                         output_blip(d, cyc - 16, cyc + 16);
                         corrupt_left[d] = corrupt_more[d];
                     end
@@ -1302,6 +1362,19 @@ package router_tb_env;
                     crc = ~crc;
                 end
                 d_in_crc[d] = crc;
+
+                // A head in a good word that the tile ignores is counted as a discard. Within 16
+                // cycles of the error the tile may still be UP and take it.
+                if (lost_head >= 0 && !bad_word) begin
+                    if (cyc <= lost_cyc[d] + 16) begin
+                        p_lost_in[lost_head] = 0;
+                        p_either[lost_head] = 1;
+                        predict_head(lost_head);
+                        ptr_known[d] = 0;
+                    end else begin
+                        p_ignored[lost_head] = 1;
+                    end
+                end
                 if (trace && cyc <= trace_words_until) begin
                     $display("%0d link %0d word valid %b vc %b credit %b crc %h head %b tail %b id %0d idx %0d", cyc, d,
                              valid, vc, credit_now[d], crc, f[256], f[257], f[31:0], f[47:32]);
@@ -1536,6 +1609,7 @@ package router_tb_env;
                     end
                 end
                 M_TRAIN_DONE: begin
+                    done_seen[d]++;
                     if (arg != 0) begin
                         fail($sformatf("TRAIN_DONE on link %0d with argument %h", d, arg));
                     end
@@ -1604,6 +1678,14 @@ package router_tb_env;
                         int dd;
                         want = expected_distance(d, dist_cnt[d]);
                         dd = dist_cnt[d] % dest_count;
+
+                        // Each step waits for one DISTANCE from every neighbour that is not DOWN
+                        for (int n = 0; n < 4; n++) begin
+                            if (rec_live[n] && nb_state[n] != DOWN && !nb_dead[n] && dist_moved[n] < dist_cnt[d]) begin
+                                fail($sformatf("DISTANCE %0d on link %0d before DISTANCE %0d from link %0d",
+                                               dist_cnt[d], d, dist_cnt[d] - 1, n));
+                            end
+                        end
                         if (fault_exp[d] && !fault_got[d]) begin
                             fail($sformatf("DISTANCE on link %0d before FAULT", d));
                             fault_got[d] = 1;
@@ -1631,6 +1713,11 @@ package router_tb_env;
                             if (dist_cnt[d] == dest_count && nb_tr_early[d]) begin
                                 q_push(SBQ + d, {M_READY, 4'h0, 8'(rec_epoch)});
                                 q_push(SBQ + d, {M_FAULT, 4'h0, 8'(rec_epoch)});
+                            end
+                        end else if (nb_ahead[d]) begin
+                            // The first DISTANCE went out with FAULT, so each reply is one step ahead
+                            if (dist_cnt[d] + 1 < rounds * dest_count) begin
+                                q_push(SBQ + d, {M_DISTANCE, 4'h0, 8'(reply[d][(dist_cnt[d] + 1) % dest_count])});
                             end
                         end else begin
                             q_push(SBQ + (d), {M_DISTANCE, 4'h0, 8'(reply[d][dd])});
@@ -1663,6 +1750,9 @@ package router_tb_env;
             end
             nb_last_tx[d] = sb_cyc;
             case (m[15:12])
+                M_DISTANCE: begin
+                    dist_moved[d]++;
+                end
                 M_TRAIN_ACK: begin
                     if (nb_state[d] == ACKED) begin
                         ack_moved[d] = 1;
@@ -1741,7 +1831,9 @@ package router_tb_env;
                     d_sbi_valid[d] = 1'b0;
                     d_sbi_data[d] = 16'h0000;
                 end
-                if (sb_ready_random) begin
+                if (sb_stall[d]) begin
+                    d_sbo_ready[d] = 1'b0;
+                end else if (sb_ready_random) begin
                     d_sbo_ready[d] = ($urandom_range(3) != 0);
                 end else begin
                     d_sbo_ready[d] = 1'b1;
@@ -1806,6 +1898,7 @@ package router_tb_env;
                 fault_exp[d] = rec_live[d] && d != origin;
                 fault_got[d] = 0;
                 dist_cnt[d] = 0;
+                dist_moved[d] = 0;
                 tile_tr_seen[d] = 0;
                 nb_tr_sent[d] = 0;
                 nb_tr_pend[d] = 0;
@@ -1996,6 +2089,7 @@ package router_tb_env;
             hb_gap = 8;
             hb_check_from = 64'h7fff_ffff_ffff;
             sb_ready_random = 0;
+            retire_to_wait = 0;
             proto_loose = 0;
             counters_loose = 0;
             rec_epoch_loose = 0;
@@ -2025,6 +2119,8 @@ package router_tb_env;
                 tx_stop[d] = 0;
                 tx_pause_until[d] = 0;
                 rx_hold[d] = 0;
+                rx_hold_vc[d][0] = 0;
+                rx_hold_vc[d][1] = 0;
                 rx_rate[d] = 100;
                 credit_now[d] = 2'b00;
                 out_dying[d] = 0;
@@ -2082,6 +2178,16 @@ package router_tb_env;
                 corrupt_req[d] = 0;
                 corrupt_more[d] = 0;
                 corrupt_left[d] = 0;
+                keep_sending[d] = 0;
+                lost_cyc[d] = 0;
+                credit_budget[d] = -1;
+                flip_hold[d] = 0;
+                flip_after[d] = -1;
+                nb_ahead[d] = 0;
+                sb_stall[d] = 0;
+                done_seen[d] = 0;
+                mark_cyc[d][0] = 0;
+                mark_cyc[d][1] = 0;
                 expect_req[d] = 0;
                 out_mark[d] = 2'b00;
                 mark_known[d] = 0;
@@ -2091,6 +2197,7 @@ package router_tb_env;
                 fault_exp[d] = 0;
                 fault_got[d] = 0;
                 dist_cnt[d] = 0;
+                dist_moved[d] = 0;
                 tile_tr_seen[d] = 0;
                 nb_tr_sent[d] = 0;
                 nb_tr_pend[d] = 0;
@@ -2250,7 +2357,9 @@ package router_tb_env;
                         live_count++;
                     end
                 end
-                if (status[6:4] == 3'd0 && !status[3] && rec_rounds_done && tile_tr_count == live_count) begin
+                // A recomputation left pending by a link event or a FAULT starts at retirement
+                if ((status[6:4] == 3'd0 || (retire_to_wait && status[6:4] == 3'd1)) && !status[3]
+                    && status[15:8] == 8'(rec_epoch) && rec_rounds_done && tile_tr_count == live_count) begin
                     break;
                 end
                 t += 40;
@@ -2372,6 +2481,8 @@ package router_tb_env;
             int t;
             for (int d = 0; d < 5; d++) begin
                 rx_hold[d] = 0;
+                rx_hold_vc[d][0] = 0;
+                rx_hold_vc[d][1] = 0;
                 rx_rate[d] = 100;
             end
             t = 0;
@@ -2438,6 +2549,14 @@ package router_tb_env;
                     truncated++;
                     continue;
                 end
+                if (p_ignored[id] && !p_lossy[id]) begin
+                    discards++;
+                    continue;
+                end
+                if (p_either[id] && !p_lossy[id] && p_dlv[id] == 0) begin
+                    discards++;
+                    continue;
+                end
                 if (p_lossy[id] || p_lost_in[id]) begin
                     continue;
                 end
@@ -2448,7 +2567,11 @@ package router_tb_env;
                         fail($sformatf("%0s: packet %0d stopped after %0d of %0d flits on output %0d",
                                        what, id, p_dlv[id], p_len[id], p_out[id]));
                     end
-                    truncated++;
+                    if (p_cut_count[id]) begin
+                        discards++;
+                    end else begin
+                        truncated++;
+                    end
                 end else if (m[5]) begin
                     // A packet that an output leaving UP had granted is dropped whole. Whether it
                     // counts as a discard is not given, so it only widens the allowed range.
@@ -2651,13 +2774,15 @@ package router_tb_env;
             end
             checkpoint("adaptive routes");
 
-            // Round robin: with all four other inputs, and then two at a time, saturating one output, no
-            // input waits for more than four grants to others between two of its own
+            // Round robin: with all four other inputs, then every pair and two groups of three saturating
+            // one output, each input is granted once in every turn of the requesting inputs
             for (int o = 0; o < 5; o++) begin
                 int dest;
                 int t;
                 int members [4];
                 int k;
+                logic [3:0] groups [8];
+                groups = '{4'b1111, 4'b0011, 4'b1100, 4'b0101, 4'b1010, 4'b1001, 4'b0110, 4'b1011};
                 dest = o == LOCAL ? node_id : mesh_next(node_id, o);
                 k = 0;
                 for (int src = 0; src < 5; src++) begin
@@ -2666,10 +2791,12 @@ package router_tb_env;
                         k++;
                     end
                 end
-                for (int group = 0; group < 3; group++) begin
+                for (int group = 0; group < 8; group++) begin
                     for (int src = 0; src < 5; src++) begin
-                        fair_in[src] = group == 0 ? src != o
-                                                  : (src == members[2 * group - 2] || src == members[2 * group - 1]);
+                        fair_in[src] = 0;
+                    end
+                    for (int m = 0; m < 4; m++) begin
+                        fair_in[members[m]] = groups[group][m];
                     end
                     for (int n = 0; n < 250; n++) begin
                         for (int src = 0; src < 5; src++) begin
@@ -2862,6 +2989,70 @@ package router_tb_env;
             drain(20000, 1);
             checkpoint("retrain asked by the neighbour");
 
+            // Heads that reach the tile while it retrains are counted
+            heads_in_training(3);
+
+            // Crossing requests: the neighbour asks in the cycle of its first failing word, so both
+            // ends send TRAIN_REQ and reply TRAIN_ACK. The tile goes UP on the neighbour's TRAIN_ACK
+            // and replies TRAIN_DONE while the neighbour's own TRAIN_DONE is held back.
+            begin
+                longint asked;
+                int     dones;
+                bit     held;
+                dones = done_seen[3];
+                done_delay[3] = 80;
+                exp_retrain[3]++;
+                asked = cyc;
+                nb_request(3, 1'b0, 1'b1);
+                t = 0;
+                while (!(crossed[3] && nb_state[3] == UP) && t < 3000) begin
+                    wait_cycles(2);
+                    t += 2;
+                end
+                if (!crossed[3] || nb_state[3] != UP) begin
+                    fail("no crossing retrain on link W");
+                end
+                t = 0;
+                while (done_seen[3] == dones && done_pend[3] && t < 3000) begin
+                    wait_cycles(2);
+                    t += 2;
+                end
+                held = done_pend[3];
+                read_status();
+                if (done_seen[3] == dones) begin
+                    fail("no TRAIN_DONE from the tile after the neighbour's TRAIN_ACK in a crossing retrain");
+                end
+                if (held && link_state(3) != UP) begin
+                    fail($sformatf("link W not UP on the neighbour's TRAIN_ACK in a crossing retrain, STATUS %h", status));
+                end
+                if (held && cyc - asked > 1024) begin
+                    fail($sformatf("link W came UP %0d cycles after the crossing retrain began, TRAIN_TIMEOUT is 1024",
+                                   cyc - asked));
+                end
+                t = 0;
+                while (done_pend[3] && t < 3000) begin
+                    wait_cycles(10);
+                    t += 10;
+                end
+                wait_cycles(200);
+                for (int v = 0; v < NV; v++) begin
+                    if (tx_cred[3][v] != DEPTH) begin
+                        fail($sformatf("%0d credits of VC %0d came back after the crossing retrain", tx_cred[3][v], v));
+                    end
+                end
+                expect_reg(R_PROTOCOL, 0, "crossing retrain");
+                done_delay[3] = 0;
+                send_many(3, 1, 10, 1, 5);
+                send_many(1, 3, 10, 1, 5);
+                drain(20000, 1);
+            end
+            checkpoint("crossing retrain");
+
+            // Input W's VC 1 is full with an open packet when its link retrains
+            for (int k = 0; k < 3; k++) begin
+                open_packet_down(3, 1, k);
+            end
+
             // The neighbour misses the tile's TRAIN_REQ and asks itself. TRAIN_DONE comes late, so
             // the tile stays ACKED for a while: it must send flits on the credits it takes, return
             // none, and ignore words with a bad CRC.
@@ -2954,6 +3145,128 @@ package router_tb_env;
             recompute(-1);
             drain(20000, 1);
             checkpoint("retrain limit by TRAIN_REQ");
+        endtask
+
+        // Heads that reach the tile while it retrains are counted. The neighbour holds link d UP for
+        // eight words after a bad one and fills them with single-flit packets.
+        task heads_in_training(input int d);
+            int first;
+            int lost;
+            int either;
+            int counted;
+            int missing;
+            int t;
+            logic [31:0] r;
+            first = n_pkts;
+            keep_sending[d] = 1;
+            for (int n = 0; n < 9; n++) begin
+                void'(new_packet(d, n % NV, dest_towards(opposite(d)), 1));
+            end
+            corrupt_req[d] = 5;
+            t = 0;
+            while ((corrupt_req[d] != 0 || expect_req[d]) && t < 2000) begin
+                wait_cycles(4);
+                t += 4;
+            end
+            keep_sending[d] = 0;
+            wait_links(4'(1 << d), UP, 3000);
+            drain(20000, 1);
+            lost = 0;
+            either = 0;
+            counted = 0;
+            missing = 0;
+            for (int id = first; id < first + 9; id++) begin
+                if (p_either[id]) begin
+                    either++;
+                    if (p_dlv[id] == 0) begin
+                        missing++;
+                    end
+                end else if (p_ignored[id]) begin
+                    counted++;
+                end else if (p_lost_in[id]) begin
+                    lost++;
+                end
+            end
+            ahb_read(R_DISCARDS, r);
+            $display("[%0s] heads after a bad word on link %0d: %0d in it, %0d in the next 16 words (%0d not delivered), %0d later",
+                     test_name, d, lost, either, missing, counted);
+            if (lost + either + counted != 9) begin
+                fail($sformatf("%0d of 9 packets sent around the bad word on link %0d", lost + either + counted, d));
+            end
+            if (r[15:0] != missing + counted) begin
+                fail($sformatf("DISCARDS %0d after %0d heads reached link %0d in training", r[15:0], missing + counted, d));
+            end
+            checkpoint($sformatf("heads during a retrain of link %0d", d));
+        endtask
+
+        // Input d's VC v holds an open packet, full or with only its first ten flits, when its link
+        // leaves UP (a CRC error, or the NI dropping local_in_up). The output ahead frees the slots
+        // during the retrain (k = 0), as the link comes up (1) or later (2). The poisoned tail takes a
+        // free slot, or the first slot that is read, and returns no credit. Every other slot comes
+        // back as a credit.
+        task open_packet_down(input int d, input int v, input int k, input bit partial = 0, input int down = 40);
+            int id;
+            int o;
+            int t;
+            int fill;
+            o = d == LOCAL ? 0 : opposite(d);
+            rx_hold_vc[o][v] = 1;
+            for (int n = 0; n < DEPTH / 8; n++) begin
+                void'(new_packet(d, v, dest_towards(o), 8));
+            end
+            id = new_packet(d, v, dest_towards(o), DEPTH + 8);
+            fill = partial ? 10 : DEPTH;
+            t = 0;
+            while (p_sent[id] < fill && t < 3000) begin
+                wait_cycles(1);
+                t += 1;
+            end
+            tx_stop[d] = partial;
+            if (p_sent[id] < fill || (!partial && tx_cred[d][v] != 0)) begin
+                fail($sformatf("%0d flits of packet %0d entered input %0d, %0d expected", p_sent[id], id, d, fill));
+            end
+            wait_cycles(20);
+            if (d == LOCAL) begin
+                ni_up = 0;
+                set_live(LOCAL, 0, 0);
+                wait_cycles(down);
+                if (k == 0) begin
+                    rx_hold_vc[o][v] = 0;
+                    wait_cycles(100);
+                end
+                ni_up = 1;
+                set_live(LOCAL, 1, 6);
+                if (k == 1) begin
+                    wait_cycles(3);
+                    rx_hold_vc[o][v] = 0;
+                end
+                wait_local_up();
+            end else begin
+                corrupt_req[d] = 5;
+                t = 0;
+                while ((corrupt_req[d] != 0 || expect_req[d]) && t < 2000) begin
+                    wait_cycles(2);
+                    t += 2;
+                end
+                if (k == 1) begin
+                    t = 0;
+                    while (!ack_moved[d] && nb_state[d] != UP && t < 2000) begin
+                        wait_cycles(1);
+                        t += 1;
+                    end
+                end
+                if (k < 2) begin
+                    rx_hold_vc[o][v] = 0;
+                end
+                wait_links(4'(1 << d), UP, 3000);
+            end
+            wait_cycles(200);
+            rx_hold_vc[o][v] = 0;
+            tx_stop[d] = 0;
+            drain(20000, 1);
+            checkpoint($sformatf("input %0d VC %0d %0s through a link failure, slots freed %0s", d, v,
+                                 partial ? "with ten flits" : "full",
+                                 k == 0 ? "while down" : k == 1 ? "at link up" : "after link up"));
         endtask
 
         task wait_irq(input int limit, input string what);
@@ -3057,10 +3370,11 @@ package router_tb_env;
             drain(20000, 1);
             checkpoint("fresh TRAIN_ACK");
 
-            // On a DOWN link with no bring-up pending, TRAIN_REQ gets no answer, and it, TRAIN_ACK and
-            // TRAIN_DONE are errors
+            // On a DOWN link with no bring-up pending, TRAIN_REQ gets no answer and no count, because
+            // the failing words of a link that went DOWN make the neighbour ask. TRAIN_ACK and
+            // TRAIN_DONE are errors there.
             acks = ack_seen[1];
-            protocol_step(1, {M_TRAIN_REQ, 12'h000}, 16'h0000, 1, "TRAIN_REQ on a DOWN link");
+            protocol_step(1, {M_TRAIN_REQ, 12'h000}, 16'h0000, 0, "TRAIN_REQ on a DOWN link");
             protocol_step(1, {M_TRAIN_ACK, 12'h000}, 16'h0000, 1, "TRAIN_ACK on a DOWN link");
             protocol_step(1, {M_TRAIN_DONE, 12'h000}, 16'h0000, 1, "TRAIN_DONE on a DOWN link");
             wait_cycles(200);
@@ -3074,13 +3388,13 @@ package router_tb_env;
             ahb_write(R_PROTOCOL, 0);
             ahb_write(R_IRQ_STATUS, 32'h7);
 
-            // A bring-up that gets no answer ends after TRAIN_TIMEOUT. A TRAIN_DONE in TRAIN is an
-            // error and changes nothing.
+            // A bring-up that gets no answer ends after TRAIN_TIMEOUT. A TRAIN_DONE in TRAIN is the
+            // late answer of a crossing retrain, dropped without a count, and changes nothing.
             nb_no_reply[1] = 1;
             asked_at = cyc;
             ahb_write(R_CMD, 32'h20);
             wait_links(4'b0010, TRAIN, 200);
-            protocol_step(1, {M_TRAIN_DONE, 12'h000}, 16'h0000, 1, "TRAIN_DONE on a link in TRAIN");
+            protocol_step(1, {M_TRAIN_DONE, 12'h000}, 16'h0000, 0, "TRAIN_DONE on a link in TRAIN");
             read_status();
             if (link_state(1) != TRAIN) begin
                 fail($sformatf("TRAIN_DONE moved a link out of TRAIN, STATUS %h", status));
@@ -3217,6 +3531,55 @@ package router_tb_env;
             recompute(-1);
             drain(20000, 1);
             checkpoint("fresh retrain with valid words");
+
+            // A link that leaves ACKED frees the output VC of its packet in progress. The neighbour asks
+            // for a retrain with valid words, returns one credit and no TRAIN_DONE, and falls silent
+            // once the head of a two-flit NI packet has left on W. The NI packets queued behind it for
+            // E must still leave.
+            begin
+                int id;
+                ahb_write(R_TRAIN_TIMEOUT, 1024);
+                nb_quiet[3] = 1;
+                nb_no_done[3] = 1;
+                credit_budget[3] = 1;
+                exp_retrain[3]++;
+                nb_request(3, 1'b0, 1'b1);
+                t = 0;
+                while (!tile_acked[3] && t < 2000) begin
+                    wait_cycles(2);
+                    t += 2;
+                end
+                if (!tile_acked[3]) begin
+                    fail("link W did not reach ACKED");
+                end
+                id = new_packet(LOCAL, 0, dest_towards(3), 2);
+                for (int n = 0; n < 6; n++) begin
+                    void'(new_packet(LOCAL, 0, dest_towards(1), 2));
+                end
+                t = 0;
+                while (p_dlv[id] == 0 && t < 2000) begin
+                    wait_cycles(1);
+                    t += 1;
+                end
+                if (p_dlv[id] != 1) begin
+                    fail($sformatf("%0d flits of the NI packet left on W in ACKED with one credit", p_dlv[id]));
+                end
+                p_cut_count[id] = 1;
+                silence(3);
+                wait_irq(3000, "heartbeat loss in ACKED");
+                wait_links(4'b1000, DOWN, 200);
+                set_live(3, 0, 10);
+                nb_leave(3, DOWN);
+                nb_quiet[3] = 0;
+                nb_no_done[3] = 0;
+                credit_budget[3] = -1;
+                drain(3000, 1);
+                ahb_write(R_IRQ_STATUS, 32'h7);
+                recompute(-1);
+                send_many(4, 1, 10, 1, 5);
+                drain(20000, 1);
+            end
+            checkpoint("heartbeat loss in ACKED");
         endtask
 
         task test_epochs();
@@ -3288,6 +3651,288 @@ package router_tb_env;
             if (r[15:8] != 8'd3) begin
                 fail($sformatf("epoch number %0d after three recomputations", r[15:8]));
             end
+
+            // The changeovers below use XY turns in both slots and one round
+            ahb_write(R_ROUNDS, 1);
+            ahb_write(R_TURN0, TURN_XY);
+            ahb_write(R_TURN1, TURN_XY);
+            for (int d = 0; d < 4; d++) begin
+                tr_delay[d] = 2;
+            end
+            train_through_recompute();
+            marker_after_tail(2);
+            marker_after_tail(1);
+            marker_after_held_output(0);
+            marker_after_held_output(1);
+            fault_in_changeover();
+            down_during_rounds();
+            local_heads_at_switch();
+        endtask
+
+        // A FAULT for the epoch after the new one arrives during the changeover. It is kept and
+        // starts a recomputation once the old epoch retires, which sends no FAULT back to its origin.
+        task fault_in_changeover();
+            flip_hold[3] = 1;
+            release_recompute(-1);
+            wait_switched(20000);
+            ahb_write(R_IRQ_STATUS, 32'h7);
+            q_push(SBQ + 0, {M_FAULT, 4'h0, 8'(rec_epoch + 1)});
+            wait_cycles(300);
+            read_status();
+            if (status[6:4] != 3'd5) begin
+                fail($sformatf("engine left CHANGEOVER while input W had not delivered its marker, STATUS %h", status));
+            end
+            flip_hold[3] = 0;
+            retire_to_wait = 1;
+            wait_retired(60000);
+            retire_to_wait = 0;
+            wait_irq(2000, "FAULT kept over a changeover");
+            read_status();
+            if (status[6:4] != 3'd1) begin
+                fail($sformatf("engine not in WAIT after the changeover with a FAULT pending, STATUS %h", status));
+            end
+            ahb_write(R_IRQ_STATUS, 32'h7);
+            send_many(3, 1, 10, 1, 5);
+            send_many(1, 3, 10, 1, 5);
+            recompute(0);
+            drain(20000, 1);
+            checkpoint("FAULT during a changeover");
+        endtask
+
+        // N falls silent during the rounds and holds its sideband ready low. Once N is DOWN the tile
+        // no longer waits for its DISTANCE, ends the epoch without it, and then runs the
+        // recomputation that the link event left pending.
+        task down_during_rounds();
+            int t;
+            ahb_write(R_IRQ_STATUS, 32'h7);
+            release_recompute(-1);
+            t = 0;
+            while (dist_cnt[0] < 4 && t < 20000) begin
+                wait_cycles(2);
+                t += 2;
+            end
+            silence(0);
+            sb_stall[0] = 1;
+            rec_live[0] = 0;
+            retire_to_wait = 1;
+            wait_retired(60000);
+            retire_to_wait = 0;
+            wait_links(4'b0001, DOWN, 400);
+            set_live(0, 0, 10);
+            nb_leave(0, DOWN);
+            wait_irq(2000, "link DOWN during the rounds");
+            ahb_write(R_IRQ_STATUS, 32'h7);
+            send_many(3, 1, 10, 1, 5);
+            send_many(1, 3, 10, 1, 5);
+            recompute(-1);
+            drain(20000, 1);
+            checkpoint("link DOWN during the rounds");
+        endtask
+
+        // Waits until the tile has switched its injection epoch and every live neighbour has sent
+        // TABLES_READY
+        task wait_switched(input int limit);
+            int t;
+            t = 0;
+            forever begin
+                bit ready;
+                read_status();
+                ready = rec_rounds_done && status[2] == new_par[0];
+                for (int d = 0; d < 4; d++) begin
+                    if (rec_live[d] && nb_state[d] == UP && !nb_dead[d] && !nb_tr_sent[d]) begin
+                        ready = 0;
+                    end
+                end
+                if (ready) begin
+                    break;
+                end
+                t += 40;
+                if (t > limit) begin
+                    fail($sformatf("injection epoch did not switch to parity %0d, STATUS %h", new_par, status));
+                    break;
+                end
+                wait_cycles(30);
+            end
+        endtask
+
+        // W retrains through a recomputation. Its neighbour holds back TRAIN_ACK and sends FAULT with
+        // its first DISTANCE at once. W is not DOWN, so the tile exchanges distances with it, and
+        // the epoch retires only after the training has ended.
+        task train_through_recompute();
+            int t;
+            ahb_write(R_TRAIN_TIMEOUT, 8000);
+            nb_no_reply[3] = 1;
+            corrupt_req[3] = 5;
+            t = 0;
+            while ((corrupt_req[3] != 0 || expect_req[3]) && t < 2000) begin
+                wait_cycles(4);
+                t += 4;
+            end
+            prepare_recompute(3);
+            nb_ahead[3] = 1;
+            nb_slow[3] = 20;
+            q_push(SBQ + 3, {M_FAULT, 4'h0, 8'(rec_epoch)});
+            q_push(SBQ + 3, {M_DISTANCE, 4'h0, 8'(reply[3][0])});
+            wait_irq(2000, "FAULT on a link in training");
+            ahb_write(R_IRQ_STATUS, 32'h1);
+            ahb_write(R_CMD, 32'h1);
+            t = 0;
+            while (!rec_rounds_done && t < 8000) begin
+                wait_cycles(10);
+                t += 10;
+            end
+            if (!rec_rounds_done) begin
+                fail($sformatf("rounds with link W in training did not end: %0d DISTANCE on W of %0d",
+                               dist_cnt[3], rounds * dest_count));
+                rounds_complete();
+            end
+            wait_cycles(100);
+            read_status();
+            if (status[6:4] == 3'd0) begin
+                fail($sformatf("epoch %0d retired while link W was in training, STATUS %h", rec_epoch, status));
+            end
+
+            // The training ends
+            nb_no_reply[3] = 0;
+            nb_leave(3, ACKED);
+            q_push(SBQ + 3, {M_TRAIN_ACK, 12'h000});
+            wait_retired(60000);
+            nb_ahead[3] = 0;
+            nb_slow[3] = 0;
+            ahb_write(R_TRAIN_TIMEOUT, 1024);
+            send_many(3, 1, 10, 1, 5);
+            send_many(1, 3, 10, 1, 5);
+            drain(20000, 1);
+            checkpoint("recomputation with W in training");
+        endtask
+
+        // The last old packet from W to E, then a new one. Every other condition of the E marker is
+        // met, so the marker may change only in a word after the old tail.
+        task marker_after_tail(input int len);
+            int old_id;
+            int new_id;
+            flip_hold[3] = 1;
+            release_recompute(-1);
+            wait_switched(20000);
+            wait_cycles(100);
+            old_id = new_packet(3, 0, dest_towards(1), len);
+            new_id = new_packet(3, 0, dest_towards(1), 2);
+            flip_after[3] = old_id;
+            flip_hold[3] = 0;
+            wait_retired(60000);
+            drain(20000, 1);
+            if (p_epoch[old_id] == new_par || p_epoch[new_id] != new_par) begin
+                fail($sformatf("bench: packets %0d and %0d have epoch parities %0d and %0d", old_id, new_id,
+                               p_epoch[old_id], p_epoch[new_id]));
+            end
+            $display("[%0s] E VC 0: old tail of %0d flits at %0d, marker change at %0d, new head at %0d", test_name,
+                     len, p_t_tail[old_id], mark_cyc[1][0], p_t_out[new_id]);
+            if (p_t_tail[old_id] == 0 || p_t_out[new_id] == 0) begin
+                fail($sformatf("old packet %0d or new packet %0d did not reach E", old_id, new_id));
+            end else if (mark_cyc[1][0] <= p_t_tail[old_id] || mark_cyc[1][0] > p_t_out[new_id]) begin
+                fail($sformatf("E VC 0 marker changed at %0d, old tail of length %0d left at %0d, new head at %0d",
+                               mark_cyc[1][0], len, p_t_tail[old_id], p_t_out[new_id]));
+            end
+            checkpoint($sformatf("marker after an old tail of %0d flits", len));
+        endtask
+
+        // Old packets from W wait for E's credits over the epoch switch, new NI packets for E follow,
+        // and E's credits come back one VC at a time
+        task marker_after_held_output(input int first_vc);
+            int old_id [2];
+            int new_id [2];
+            int t;
+            rx_hold[1] = 1;
+            for (int v = 0; v < NV; v++) begin
+                for (int n = 0; n < DEPTH / 8; n++) begin
+                    void'(new_packet(3, v, dest_towards(1), 8));
+                end
+            end
+            for (int v = 0; v < NV; v++) begin
+                old_id[v] = new_packet(3, v, dest_towards(1), 3);
+            end
+            t = 0;
+            while ((p_sent[old_id[0]] < 3 || p_sent[old_id[1]] < 3 || tile_cred[1][0] != 0 || tile_cred[1][1] != 0)
+                   && t < 3000) begin
+                wait_cycles(10);
+                t += 10;
+            end
+            if (tile_cred[1][0] != 0 || tile_cred[1][1] != 0) begin
+                fail("bench: output E still holds credits");
+            end
+            release_recompute(-1);
+            wait_switched(20000);
+            for (int v = 0; v < NV; v++) begin
+                new_id[v] = new_packet(LOCAL, v, dest_towards(1), 3);
+            end
+            wait_cycles(200);
+            rx_hold_vc[1][1 - first_vc] = 1;
+            rx_hold[1] = 0;
+            wait_cycles(300);
+            rx_hold_vc[1][1 - first_vc] = 0;
+            wait_retired(60000);
+            drain(20000, 1);
+            for (int v = 0; v < NV; v++) begin
+                $display("[%0s] E VC %0d: old tail at %0d, marker change at %0d, new head at %0d", test_name, v,
+                         p_t_tail[old_id[v]], mark_cyc[1][v], p_t_out[new_id[v]]);
+                if (p_t_tail[old_id[v]] == 0 || p_t_out[new_id[v]] == 0) begin
+                    fail($sformatf("old packet %0d or new packet %0d did not reach E", old_id[v], new_id[v]));
+                end else if (p_ep_out[new_id[v]] != new_par
+                             || mark_cyc[1][v] <= p_t_tail[old_id[v]] || mark_cyc[1][v] > p_t_out[new_id[v]]) begin
+                    fail($sformatf("E VC %0d: old tail at %0d, marker change at %0d, new head of parity %0d at %0d",
+                                   v, p_t_tail[old_id[v]], mark_cyc[1][v], p_ep_out[new_id[v]], p_t_out[new_id[v]]));
+                end
+            end
+            checkpoint($sformatf("new NI packets behind held old ones, VC %0d credits first", first_vc));
+        endtask
+
+        // W is DOWN and E's neighbour has its tables ready as soon as it has the tile's last
+        // DISTANCE, so the E marker waits only for the local input. The NI sends a head for E in
+        // every cycle around the table write.
+        task local_heads_at_switch();
+            int t;
+            int first;
+            int stamped [2];
+            longint last_old [2];
+            ahb_write(R_IRQ_STATUS, 32'h7);
+            silence(3);
+            wait_irq(4000, "heartbeat loss on W");
+            wait_links(4'b1000, DOWN, 400);
+            set_live(3, 0, 10);
+            nb_leave(3, DOWN);
+            ahb_write(R_IRQ_STATUS, 32'h7);
+            nb_eager[1] = 1;
+            release_recompute(-1);
+            t = 0;
+            while (dist_cnt[1] < rounds * dest_count - 3 && t < 20000) begin
+                wait_cycles(2);
+                t += 2;
+            end
+            first = n_pkts;
+            for (int n = 0; n < 300; n++) begin
+                void'(new_packet(LOCAL, n % NV, dest_towards(1), 1));
+            end
+            wait_retired(60000);
+            drain(20000, 1);
+            stamped[0] = 0;
+            stamped[1] = 0;
+            last_old[0] = 0;
+            last_old[1] = 0;
+            for (int id = first; id < first + 300; id++) begin
+                if (p_ep_out[id] >= 0) begin
+                    stamped[p_ep_out[id]]++;
+                    if (p_ep_out[id] != new_par && p_t_out[id] > last_old[p_vc[id]]) begin
+                        last_old[p_vc[id]] = p_t_out[id];
+                    end
+                end
+            end
+            $display("[%0s] NI heads around the table write: %0d old, %0d new; last old head on E VC 0/1 at %0d/%0d, marker change at %0d/%0d",
+                     test_name, stamped[1 - new_par], stamped[new_par], last_old[0], last_old[1], mark_cyc[1][0], mark_cyc[1][1]);
+            if (stamped[0] == 0 || stamped[1] == 0) begin
+                fail("bench: the NI heads did not straddle the injection epoch switch");
+            end
+            nb_eager[1] = 0;
+            checkpoint("NI heads around the table write");
         endtask
 
         // First allowed output at or after the pointer, in the order N, E, S, W, local
@@ -3397,6 +4042,18 @@ package router_tb_env;
             end
             drain(20000, 1);
             checkpoint("selection pointers after a fabric reset");
+
+            // Fabric resets of the minimum length that meet a heartbeat setting on its way to the
+            // sideband units, each followed by a new setting written a few cycles after the reset.
+            // The heartbeats must follow the new setting.
+            for (int k = 0; k < 6; k++) begin
+                ahb_write(R_HB_PERIOD, 40 + k);
+                pulse_reset(1, 0, 40.0, 0.3 + 0.9 * k);
+                wait_cycles(1 + 4 * k);
+                ahb_write(R_HB_PERIOD, 12);
+                wait_cycles(900);
+                expect_reg(R_HB_PERIOD, 12, "HB_PERIOD written after a fabric reset");
+            end
         endtask
 
         // HB_PERIOD and HB_MISS_LIMIT differ from their reset values, so the sideband units must
@@ -3796,6 +4453,19 @@ package router_tb_env;
             ahb_write(R_RETRAIN_LIMIT, 4);
             ahb_write(R_RETRAIN_WINDOW, 4096);
 
+            // Heads into the other links while they retrain
+            for (int d = 0; d < 3; d++) begin
+                heads_in_training(d);
+            end
+
+            // Every mesh input with a full VC, and with a few flits, through a retrain
+            for (int n = 0; n < 8; n++) begin
+                open_packet_down(n % 4, (n / 4 + n) % 2, n % 3);
+            end
+            for (int n = 0; n < 4; n++) begin
+                open_packet_down(n, (n + 1) % 2, 2 * (n % 2), 1'b1);
+            end
+
             // Everything still routes
             small_traffic("after register tests");
         endtask
@@ -3862,6 +4532,20 @@ package router_tb_env;
             set_live(LOCAL, 1, 6);
             wait_cycles(20);
             small_traffic("local output back");
+
+            // The NI drops local_in_up with a full VC
+            for (int k = 0; k < 4; k++) begin
+                open_packet_down(LOCAL, (k + 1) % 2, k % 3);
+            end
+            for (int k = 0; k < 4; k++) begin
+                open_packet_down(LOCAL, (k + 1) % 2, 2 * (k / 2), 1'b1);
+            end
+
+            // local_in_up low for one to six cycles, so that the NI comes back while the poisoned
+            // tail is being written
+            for (int k = 0; k < 12; k++) begin
+                open_packet_down(LOCAL, k % 2, 2, 1'b1, 1 + k / 2);
+            end
         endtask
 
         task test_random();
