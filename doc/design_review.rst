@@ -28,20 +28,22 @@ ID    Failing case                                               Severity  Fix  
 R1    Three packets queued on one input VC to three outputs:     serious   Route queue per input VC, one entry per buffered        ``queued``; mutants in the queue logic
       one head route per VC was overwritten before its packet              packet, and a tail flag per buffered flit
       reached the front
-R2    The 552-wire local bus moved sideways in one 10 um         serious   Separate switch pin groups for ``local_in`` and         Top global route, base and ECO pin plans
-      channel (481 tracks after adjustment) and overflowed                 ``local_out``, one above each revision's tile pins
+R2    The 552-wire local bus moved sideways in one 10 um         serious   Separate switch pin groups for ``local_in`` and        Top global route of both pin plans,
+      channel (481 tracks after adjustment) and overflowed                 ``local_out``, one above each revision's tile pins     runs r10 and r11; overflow open
+                                                                           Fallback applied: 40 um central regions,               (``signoff/pending``)
+                                                                           ports narrowed
 R3    Uniform random traffic reaches about 64% of peak           minor     Workload is a fixed permutation without U-turns on      ``workload`` (``payload_tbps`` >= 1.4)
       through head-of-line blocking                                        both classes; random reported for information
 R4    "Link down when the sideband stops" could not be judged    minor     Heartbeat every ``HB_PERIOD`` cycles; a set number     ``link_down``
       while the sideband is silent                                         of misses declares the link DOWN
 R5    Route select reached the switch at edge 4, so the head     serious   Route select writes the switch's route queue at        ``latency`` (``head_latency_cycles`` <= 7);
       left in cycle 8; two boundary paths were not budgeted                edge 3; four through-paths budgeted                    flat timing
-R6    A 10 um macro halo gives each port more halo and macro     serious   Halo of about 2 um with room for hold buffers on       Partition placement; floorplan check
-      area than its outline                                                the pin side
-R7    5% of the period per side for skew left 91 ps per          serious   65 ps left per side, 130 ps per crossing               Flat timing; skew across the hierarchy
-      crossing against 127 ps of skew and OCV
-R8    The top's IR drop at 2 W/mm2 with 57 um bump spacing       serious   2.5% top and 0.5% per partition; bumps 40 um apart     ``signoff`` ir per level; sum in the README
-      exceeds a 2.0% share                                                 per rail, modelled as their pads
+R6    A 10 um macro halo gives each port more halo and macro     serious   Halo of about 2 um with room for hold buffers on       Partition placement (runs r04, r05);
+      area than its outline                                                the pin side                                           CI floorplan check
+R7    5% of the period per side for skew left 91 ps per          serious   65 ps left per side, 130 ps per crossing               ``make check-flat`` and ``check-skew``;
+      crossing against 127 ps of skew and OCV                                                                                     not yet on routed data (pending)
+R8    The top's IR drop at 2 W/mm2 with 57 um bump spacing       serious   2.5% top and 0.5% per partition; bumps 40 um apart     ``signoff`` ir per level, summed by
+      exceeds a 2.0% share                                                 per rail, modelled as their pads                       ``make check-ir``; not yet run (pending)
 R9    The CRC did not cover ``valid`` or the credits: one flip   serious   CRC over the whole word with a seed that fails          ``crc_errors``; message model
       lost a flit, overfilled a VC or gave unlimited credits               all-zero and all-one words; any error retrains
 R10   A link down in mid-packet held an output VC for ever; a    serious   Counters reset to zero; depth returned after reset     ``link_down``, ``fabric_reset``

@@ -321,30 +321,47 @@ freeze. Partitions may be mirrored and are never rotated.
 
 ::
 
-    +-------------------------+--+-------------------------+
-    | u_port_n  (MY)          |ch| u_port_e  (MY)          |
-    +----+--------------------+--+--------------------+----+
-    | W  |            u_switch                         | E  |
-    |reg.|                                             |reg.|
-    +----+--------------------+--+--------------------+----+
-    | u_port_w  (MX)          |ch| u_port_s  (MX)          |
-    +-------------------------+--+-------------------------+
+    +-------------------+--------+-------------------+
+    | u_port_n  (MY)    | centre | u_port_e  (MY)    |
+    +----+--------------+ region +--------------+----+
+    | W  |            u_switch                  | E  |
+    |reg.|                                      |reg.|
+    +----+--------------+--------+--------------+----+
+    | u_port_w  (MX)    | centre | u_port_s  (MX)    |
+    |                   | region |                   |
+    +-------------------+--------+-------------------+
 
-The port master has both pin groups on its bottom edge: the switch group in the
-centre and the link group at the left end. Mirrored, every port faces the switch
-across a channel. The W and E link groups face the top-level regions at the ends
-of the middle row, which turn the buses to the tile edge at mid-height. The N
-and S link groups face the central channels, where the buses rise to M7 and run
-over the partition to the tile edge. The west region holds the AHB-Lite block
-beside its pins and the east region the engine and its distance-vector macro.
-Every other top-level gap is a channel of at most 10 um.
+The outlines of the current plan are given below. Utilization counts standard
+cells and macros over the core, which lies 0.54 um inside a partition's die.
+
+=================  ==================  ========================================
+Level              Outline (um)        Note
+=================  ==================  ========================================
+``router_port``    85.05 x 66.69       Core 5,509 um2, 55.9% at synthesis
+``router_switch``  163.80 x 77.22      Core 12,390 um2, 48% at synthesis
+``router_tile``    210.114 x 245.7     Ports on both sides of 40 um regions
+=================  ==================  ========================================
+
+The port master has both pin groups on its bottom edge, all on M3: the switch
+group in the centre and the link group at the left end. Mirrored, every port
+faces the switch across a channel, and its link group faces the central region
+of its row. The N and S links rise to M7 at their groups and run over the
+partition to the tile edge. The W and E link groups face the top-level regions
+at the ends of the middle row, which turn the buses to the tile edge at
+mid-height. The west region holds the AHB-Lite block beside its pins and the
+east region the engine and its distance-vector macro. Every other top-level gap
+is a channel of at most 10 um: the channels above and below the switch and the
+strips along the north and south edges.
 
 The local port's pins are on the west half of the south edge in the base
 revision and on the east half after the ECO. The switch has separate pin groups
-for ``local_in`` and ``local_out``, one above each revision's tile pins, so that
-each revision moves 276 wires sideways through the channel below the switch.
+for ``local_in`` and ``local_out`` on its south edge, one above each revision's
+tile pins. From west to east the south edge holds ``pw``, ``local_in``,
+``local_out`` and ``ps``, so that neither local group crosses the S link in the
+channel. The pin orders of both revisions are recorded with the top's route
+study (run r11).
 
-Inside each partition the buffer macros stand in a column facing the switch pin
+Inside each partition the buffer macros stand in a row facing the switch pin
 group and the table macros face the RX stage, each with its pin edge towards the
 logic. Macro halos are about 2 um, with room on the pin side for the hold buffers
 of each macro input.

@@ -7,6 +7,10 @@ FLOW_DIR  := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 PROJECT   := $(patsubst %/,%,$(dir $(FLOW_DIR)))
 NUM_CORES ?= 8
 
+# Thread counts reach the tools through the environment, so that they stay
+# out of the stage hashes
+export NUM_CORES
+
 LEVELS := router_port router_switch router_tile
 
 # ----------------------------------------------------------------------------
@@ -22,7 +26,6 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
        WORK_HOME=$(PROJECT)/build/$(1) \
        PROJECT=$(PROJECT) \
-       NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS='$(2)'
 
 results = build/$(1)/results/asap7/$(1)/base
@@ -35,10 +38,22 @@ stage   = cd $(PROJECT) && $(FLOW_DIR)/common/run_stage.sh
 # ----------------------------------------------------------------------------
 # Stage inputs
 # ----------------------------------------------------------------------------
+# Scripts of the later stages are left out of the layout inputs, so that a
+# change to them restarts the flow at their own stage.
+late_tcl     = $(addprefix $(PROJECT)/flow/common/,abstract.tcl layout_dump.tcl clock_tree.tcl \
+                 clock_tree_done.tcl global_route_done.tcl detail_route.tcl final_report.tcl stage_report.tcl) \
+               $(wildcard $(PROJECT)/flow/*/global_route.tcl)
 rtl_of       = $(patsubst $$(PROJECT)/%,%,$(shell test -f $(FLOW_DIR)/$(1)/config.mk && sed -n 's/.*\($$(PROJECT)\/rtl\/[A-Za-z0-9_]*\.v\).*/\1/p' $(FLOW_DIR)/$(1)/config.mk))
 synth_in     = $(call rtl_of,$(1)) flow/$(1)/config.mk flow/common/platform.mk
 layout_in    = constraints/$(1).sdc flow/$(1)/layout.mk flow/common/layout.mk \
-               $(wildcard $(PROJECT)/flow/common/*.tcl $(PROJECT)/flow/$(1)/*.tcl)
+               $(filter-out $(late_tcl),$(wildcard $(PROJECT)/flow/common/*.tcl $(PROJECT)/flow/$(1)/*.tcl))
+cts_in       = constraints/$(1).sdc flow/common/clock.mk \
+               flow/common/clock_tree.tcl flow/common/clock_tree_done.tcl flow/common/stage_report.tcl
+grt_in       = flow/common/route.mk flow/common/global_route_done.tcl flow/common/stage_report.tcl$(if \
+               $(call level_hook,$(1),global_route), $(call level_hook,$(1),global_route))
+route_in     = flow/common/route.mk flow/common/detail_route.tcl
+final_in     = flow/common/final.mk flow/common/final_report.tcl flow/common/stage_report.tcl
+views_in     = constraints/$(1).sdc flow/common/abstract.tcl
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -69,24 +84,84 @@ place-$(1): floorplan-$(1)
 	   $(call check,$(1),3_place.odb,place) && \
 	   mkdir -p build/$(1)/out && cp $(results)/3_place.odb build/$(1)/out/placed.odb"
 
-abstract-$(1): place-$(1)
-	$(stage) $(stamps)/abstract.hash $(stamps)/place.hash constraints/$(1).sdc flow/common/abstract.tcl -- \
-	  "for corner in slow fast typical; do \
-	     LEVEL=$(1) STAGE=3_place CORNER=\$$$$corner RESULTS=$(results) OUT=build/$(1)/out \
-	     PROJECT=$(PROJECT) FLOW_HOME=$(FLOW_HOME) \
-	     openroad -no_init -exit -threads $(NUM_CORES) -log build/$(1)/logs/abstract_\$$$$corner.log \
-	     $(FLOW_DIR)/common/abstract.tcl || exit 1; \
-	   done"
-
 check-floorplan-$(1):
 	cd $(PROJECT) && LEVEL=$(1) ODB=build/$(1)/out/$(CHECK_STAGE).odb SETTINGS=flow/$(1)/layout.mk \
 	  openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 image-$(1):
-	cd $(PROJECT) && ODB=build/$(1)/out/placed.odb DUMP=build/$(1)/out/placed.txt \
+	cd $(PROJECT) && ODB=build/$(1)/out/$(call image_stage,$(1)).odb DUMP=build/$(1)/out/image.txt \
 	  openroad -no_init -exit $(FLOW_DIR)/common/layout_dump.tcl && \
-	  klayout -zz -rd dump=build/$(1)/out/placed.txt -rd png=doc/images/$(1).png -rd width=800 \
+	  klayout -zz -rd dump=build/$(1)/out/image.txt -rd png=doc/images/$(1).png -rd width=800 \
 	  -r $(FLOW_DIR)/common/layout_image.py
+endef
+
+# Views of a placed level that is not a partition
+define placed_views_rules
+abstract-$(1): place-$(1)
+	$(stage) $(stamps)/abstract.hash $(stamps)/place.hash constraints/$(1).sdc flow/common/abstract.tcl -- \
+	  "for corner in slow fast typical; do \
+	     LEVEL=$(1) STAGE=3_place CORNER=\$$$$corner RESULTS=$(results) OUT=build/$(1)/out \
+	     PROJECT=$(PROJECT) FLOW_HOME=$(FLOW_HOME) \
+	     openroad -no_init -exit -threads \$$$$NUM_CORES -log build/$(1)/logs/abstract_\$$$$corner.log \
+	     $(FLOW_DIR)/common/abstract.tcl || exit 1; \
+	   done"
+endef
+
+# ----------------------------------------------------------------------------
+# Partition stages after placement
+# ----------------------------------------------------------------------------
+# Each stage keeps the ORFS databases of its steps and its logs. The views
+# are written from the final database, one corner a session, and the tile
+# reads them from build/LEVEL/out. abstract-LEVEL stands for them there.
+PARTITIONS  := router_port router_switch
+image_stage  = $(if $(filter $(1),$(PARTITIONS)),final,placed)
+late_orfs    = $(call orfs,$(1),$(LAYOUT_DONT_USE)) SKIP_REPORT_METRICS=1
+
+# Hooks of a single step go on that step's command line, so that a change
+# to them restarts the flow at that step and not at the settings' first
+# reader. A level's own hook is flow/LEVEL/STEP.tcl, if it has one.
+level_hook   = $(patsubst $(PROJECT)/%,%,$(wildcard $(PROJECT)/flow/$(1)/$(2).tcl))
+hook_setting = $(if $(call level_hook,$(1),$(2)), $(3)=$(PROJECT)/$(call level_hook,$(1),$(2)))
+
+define partition_rules
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) views-$(1)
+
+cts-$(1): place-$(1)
+	$(stage) $(stamps)/cts.hash $(stamps)/place.hash $(call cts_in,$(1)) -- \
+	  "$(call late_orfs,$(1)) do-cts && \
+	   $(call check,$(1),4_cts.odb,cts)"
+
+grt-$(1): cts-$(1)
+	$(stage) $(stamps)/grt.hash $(stamps)/cts.hash $(call grt_in,$(1)) -- \
+	  "$(call late_orfs,$(1))$(call hook_setting,$(1),global_route,PRE_GLOBAL_ROUTE_TCL) do-5_1_grt && \
+	   $(call check,$(1),5_1_grt.odb,grt)"
+
+route-$(1): grt-$(1)
+	$(stage) $(stamps)/route.hash $(stamps)/grt.hash $(call route_in,$(1)) -- \
+	  "$(call late_orfs,$(1)) PRE_DETAIL_ROUTE_TCL=$(PROJECT)/flow/common/detail_route.tcl \
+	   do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	   $(call check,$(1),5_route.odb,route)"
+
+final-$(1): route-$(1)
+	$(stage) $(stamps)/final.hash $(stamps)/route.hash $(call final_in,$(1)) -- \
+	  "$(call late_orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	   $(call check,$(1),6_final.odb,final) && \
+	   mkdir -p build/$(1)/out && \
+	   cp $(results)/6_final.odb build/$(1)/out/final.odb && \
+	   cp $(results)/6_final.gds build/$(1)/out/final.gds && \
+	   cp $(results)/6_final.spef build/$(1)/out/final.spef"
+
+views-$(1): final-$(1)
+	$(stage) $(stamps)/views.hash $(stamps)/final.hash $(call views_in,$(1)) -- \
+	  "for corner in slow fast typical; do \
+	     LEVEL=$(1) STAGE=6_final CORNER=\$$$$corner RESULTS=$(results) OUT=build/$(1)/out \
+	     PROJECT=$(PROJECT) FLOW_HOME=$(FLOW_HOME) \
+	     openroad -no_init -exit -threads \$$$$NUM_CORES -log build/$(1)/logs/views_\$$$$corner.log \
+	     $(FLOW_DIR)/common/abstract.tcl || exit 1; \
+	   done"
+
+abstract-$(1): views-$(1)
+	cp $(stamps)/views.hash $(stamps)/abstract.hash
 endef
 
 # ----------------------------------------------------------------------------
@@ -96,7 +171,9 @@ endef
 # unconnected supplies stop the flow.
 check = mkdir -p build/$(1)/logs && \
         FLOW_HOME=$(FLOW_HOME) STAGE=$(3) ODB=$(results)/$(2) SDC=constraints/$(1).sdc \
-        openroad -no_init -exit -threads $(NUM_CORES) -log build/$(1)/logs/check_$(3).log \
+        openroad -no_init -exit -threads \$$$$NUM_CORES -log build/$(1)/logs/check_$(3).log \
         $(FLOW_DIR)/common/check_stage.tcl
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(filter-out $(PARTITIONS),$(LEVELS)),$(eval $(call placed_views_rules,$(level))))
+$(foreach level,$(PARTITIONS),$(eval $(call partition_rules,$(level))))

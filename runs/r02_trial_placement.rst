@@ -12,12 +12,12 @@ Both partitions were placed at full size on their designed floorplans
 ORFS global placement, timing repair and detailed placement). The table gives
 the figures of ``3_detailed_place.rpt`` at SS in ``func``.
 
-================  ============  ============  ===========  ===========
-Level             WNS (ps)      TNS (ns)      Area (um2)   Utilization
-================  ============  ============  ===========  ===========
-``router_port``   -137.5        -87.5         3,379        61%
-``router_switch`` -100.2        -6.5          6,308        51%
-================  ============  ============  ===========  ===========
+=================  ============  ============  ===========  ===========
+Level              WNS (ps)      TNS (ns)      Area (um2)   Utilization
+=================  ============  ============  ===========  ===========
+``router_port``    -137.5        -87.5         3,379        61%
+``router_switch``  -100.2        -6.5          6,308        51%
+=================  ============  ============  ===========  ===========
 
 The port's worst path runs from an RX data register through the CRC-16 check
 into the credit count of the input unit::

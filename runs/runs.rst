@@ -11,12 +11,34 @@ Each row is one run of the flow at the slow corner (SS, 0.63 V, 100 C) in
 ``func``, with scan flip-flops, clock gates, 5% OCV and 27 ps of setup
 uncertainty. Slack is from the ORFS report of the stage named. Figures not
 measured at a stage are left empty. Hold is not judged before the clock tree.
+Area at synthesis includes the six macros (1,638.5 um2 in a port, as much in
+the switch); later stages give the standard-cell area and the utilization of
+the core, macros included. Overflow counts GCell edges after global routing,
+DRC the detailed router's markers. Run r06 comes before r04 in time.
 
-=====  ===============  ===========  ========  =========  ====  ========  =====  ===========  ====================
-Run    Level            Stage        WNS (ps)  TNS (ns)   Hold  Overflow  DRC    Area (um2)   Note
-=====  ===============  ===========  ========  =========  ====  ========  =====  ===========  ====================
-r01    router_port      synthesis                                                2,922        9,325 cells (r01)
-r01    router_switch    synthesis                                                5,531        31,800 cells (r01)
-r02    router_port      placement    -137.5    -87.5                             3,379 (61%)  trial floorplan
-r02    router_switch    placement    -100.2    -6.5                              6,308 (51%)  trial floorplan
-=====  ===============  ===========  ========  =========  ====  ========  =====  ===========  ====================
+====  =============  ==========  ========  ========  =========  ========  ======  =============  ====================
+Run   Level          Stage       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Area (um2)     Note
+====  =============  ==========  ========  ========  =========  ========  ======  =============  ====================
+r01   router_port    synthesis                                                    2,922          9,325 cells
+r01   router_switch  synthesis                                                    5,531          31,800 cells
+r02   router_port    placement   -137.5    -87.5                                  3,379 (61%)    trial floorplan
+r02   router_switch  placement   -100.2    -6.5                                   6,308 (51%)    trial floorplan
+r03   router_switch  clock tree  -21.8     -0.15     +7.2                         5,138 (54.7%)  tables at east end
+r03   router_switch  global rte                                 1,403                            stopped
+r06   router_port    placement   +1.6      0.00                                                  RTL timing fixes
+r04   router_port    synthesis                                                    2,905          9,014 cells
+r04   router_port    placement   -0.8      -0.001
+r04   router_port    clock tree  +2.6      0.00      +6.6                         1,670 (60.0%)  12,388 cells
+r04   router_port    global rte  -0.1      -0.0001   +15.0      0                 1,703 (60.7%)  12,840 cells
+r04   router_port    detail rte                                           5                      stopped at 5 markers
+r05   router_switch  synthesis                                                    5,613          32,483 cells
+r05   router_switch  placement   -3.3      -0.027
+r05   router_switch  clock tree  -11.9     -0.08     +10.9                        5,069 (54.1%)  40,222 cells
+r05   router_switch  global rte  -48.8     -0.36     +13.8      0                 5,114 (54.5%)  40,787 cells
+r05   router_switch  detail rte                                           22,066                 iteration 0, stopped
+r10   router_tile    global rte  -49.2                          10,654                           base, study step 2
+r10   router_tile    global rte  -47.7                          11,379                           ECO, study step 2
+r12   router_tile    placement   -161.1    -0.86                                  1,994 (73%)    first pass
+r12   router_tile    clock tree  -127.8    -10.02    -169.0                       1,994 (73%)    setup repair only
+r12   router_tile    global rte                                 11,954                           clock rules off
+====  =============  ==========  ========  ========  =========  ========  ======  =============  ====================

@@ -15,13 +15,15 @@ global plan
 # and macros over the core. The macro halos take about 900 um2 of rows in
 # each partition, so this leaves the placer near its target density. Each
 # core holds the scan netlist and six macros (1,638.5 um2) at the target:
-#   port    (1,441 + 1,638.5) / 0.56 = 5,499 um2, core 100.818 x 54.54
+#   port    (1,441 + 1,638.5) / 0.56 = 5,499 um2, core 83.97 x 65.61
 #   switch  (4,311 + 1,638.5) / 0.48 = 12,395 um2, core 162.72 x 76.14
-# The port is wide and low because four of them and the switch make a
-# near-square tile. Widths are whole sites (0.054), heights whole rows
-# (0.27), and the core sits 0.54 um inside the die.
+# Two ports and the 40 um region between them span the tile's width. The
+# port's core is as narrow as its macro row (80.16 um) allows with some
+# room, and as tall as its area then needs. Widths are whole sites
+# (0.054), heights whole rows (0.27), and the core sits 0.54 um inside the
+# die.
 set plan(margin)          0.54
-set plan(router_port)     {101.898 55.62}
+set plan(router_port)     {85.05 66.69}
 set plan(router_switch)   {163.80 77.22}
 
 # ----------------------------------------------------------------------------
@@ -29,13 +31,16 @@ set plan(router_switch)   {163.80 77.22}
 # ----------------------------------------------------------------------------
 # Rows from south to north: strip, u_port_w and u_port_s, channel, u_switch
 # between the west and east regions, channel, u_port_n and u_port_e, strip.
-set plan(port_channel)    6.00
-set plan(south_strip)     3.00
+# The two ports of a row stand on either side of a central region, which
+# carries the N or S link and the local bus up and down on every layer. Its
+# width puts the east ports on the 0.144 um grid of their pins.
+set plan(centre_region)   40.014
+set plan(south_strip)     10.00
 set plan(south_channel)   10.00
-set plan(north_channel)   4.00
-set plan(north_strip)     3.00
+set plan(north_channel)   10.00
+set plan(north_strip)     5.00
 set plan(west_region)     16.00
-set plan(region_gap)      4.00
+set plan(region_gap)      4.016
 
 proc plan_size {level} {
     global plan
@@ -56,7 +61,7 @@ proc plan_instances {} {
     global plan
     lassign $plan(router_port)   port_w   port_h
     lassign $plan(router_switch) switch_w switch_h
-    set east_x   [expr {$port_w + $plan(port_channel)}]
+    set east_x   [expr {$port_w + $plan(centre_region)}]
     set south_y  $plan(south_strip)
     set switch_y [expr {$south_y + $port_h + $plan(south_channel)}]
     set north_y  [expr {$switch_y + $switch_h + $plan(north_channel)}]
@@ -74,7 +79,7 @@ proc plan_tile_size {} {
     lassign $plan(router_port) port_w port_h
     set origins [plan_instances]
     lassign [dict get $origins u_port_n] x north_y
-    return [list [expr {2 * $port_w + $plan(port_channel)}] \
+    return [list [expr {2 * $port_w + $plan(centre_region)}] \
                  [expr {$north_y + $port_h + $plan(north_strip)}]]
 }
 
@@ -137,58 +142,18 @@ proc port_switch_group {} {
 # ----------------------------------------------------------------------------
 # local_in stands above the tile's local pins of the base revision (west
 # half of the south edge) and local_out above those after the ECO (east
-# half), so each revision moves one direction sideways below the switch.
-set plan(local_in_start)  44.00
-set plan(local_out_start) 96.00
+# half), so each revision moves one direction sideways below the ports.
+# local_in ends west of the central region. local_out starts east of the S
+# link group, which rises from u_port_s at the region's east side, so that
+# neither local group crosses the S link in the channel.
+set plan(local_in_start)  42.00
+set plan(local_out_start) 132.80
 
 proc local_group {direction} {
     set pins [list local_${direction}_valid local_${direction}_vc\[0\] \
         {*}[bus local_${direction}_credit 2] local_${direction}_up]
     lappend pins {*}[bus local_${direction}_flit 272]
     return $pins
-}
-
-# ----------------------------------------------------------------------------
-# Tile pin groups (um along each edge)
-# ----------------------------------------------------------------------------
-# Each mesh link sits mid-edge with its sideband beside it. The N and S
-# groups lie over their ports' link groups, where the buses leave on M7; the
-# W and E groups sit at mid-height, where the regions turn the buses. The
-# local port of the base revision lies on the west half of the south edge,
-# local_in right under the switch's local_in group. AHB-Lite and the clock,
-# reset and test pins are on the west edge below the W link.
-set plan(tile,north_link)   72.00
-set plan(tile,south_link)   105.00
-set plan(tile,local_out)    45.50
-set plan(tile,local_in)     62.00
-set plan(tile,side_link)    88.00
-set plan(tile,ahb)          80.00
-set plan(tile,test)         72.00
-
-# The link group of one tile edge in the port's order, renamed
-proc tile_link_group {direction} {
-    set pins {}
-    foreach name [port_link_group] {
-        lappend pins [regsub {^link_(in|out)_} $name "${direction}_\\1_"]
-    }
-    return $pins
-}
-
-proc tile_sideband_group {direction} {
-    return [list ${direction}_sb_in_valid ${direction}_sb_in_ready \
-        {*}[interleave [bus ${direction}_sb_in_data 16] [bus ${direction}_sb_out_data 16]] \
-        ${direction}_sb_out_valid ${direction}_sb_out_ready]
-}
-
-proc tile_ahb_group {} {
-    return [list ahb_hsel ahb_hwrite ahb_hready ahb_hreadyout ahb_hresp irq \
-        {*}[bus ahb_htrans 2] {*}[bus ahb_hsize 3] {*}[bus ahb_hburst 3] {*}[bus ahb_hprot 4] \
-        {*}[bus ahb_haddr 32] {*}[interleave [bus ahb_hwdata 32] [bus ahb_hrdata 32]]]
-}
-
-proc tile_test_group {} {
-    return [list fabric_rst_n sb_rst_n scan_en test_mode fabric_clk sb_clk \
-        {*}[interleave [bus scan_in 56] [bus scan_out 56]]]
 }
 
 # ----------------------------------------------------------------------------
@@ -205,12 +170,9 @@ set plan(pdn,M6)          {0.288 0.096 5.40 0.513}
 # Every routing layer of the kit is on-grid only, and a mirrored copy keeps
 # its pins on the tile's tracks for one vertical layer at most. Partition
 # pins on a horizontal edge therefore use every M3 track, about 28 pins per
-# um, and those on a vertical edge every second M4 track. Tile pins are not
-# mirrored and use M5 and M7 across, M4 and M6 up the sides.
+# um, and those on a vertical edge every second M4 track.
 set plan(slot_layers,horizontal) {{M3 0.009 0.036}}
 set plan(slot_layers,vertical)   {{M4 0.012 0.096}}
-set plan(tile_layers,horizontal) {{M5 0.012 0.096} {M7 0.016 0.128}}
-set plan(tile_layers,vertical)   {{M4 0.012 0.096} {M6 0.016 0.128}}
 
 proc under_strap {x} {
     global plan

@@ -39,22 +39,25 @@ set centre [expr {($west + $east) / 2000.0}]
 # ----------------------------------------------------------------------------
 # Macro row
 # ----------------------------------------------------------------------------
-# Buffer macros in two facing pairs, then the table macros with their pin
-# edges facing west, as in the port.
+# The table macros stand at the west end with their pin edges facing west,
+# as in the port, and the buffer macros follow in two facing pairs. The
+# tables reach 14 um lower than the buffers, and with them at the east end
+# the crossbar traffic of the pe, ps and local_out groups overflowed global
+# routing there 1,400 times; the west end carries two groups.
 set buffers [macros_of fakeregfile_64x64 4]
 set tables  [macros_of fakeram7_256x32 2]
 
-set row_width [expr {4 * $buffer_width + 2 * $table_width + 2 * $pin_gap + 2 * $table_gap + $back_gap}]
+set row_width [expr {4 * $buffer_width + 2 * $table_width + 2 * $pin_gap + $table_gap + 2 * $back_gap}]
 set x [expr {$centre - $row_width / 2}]
 
 set x [place_macro_row [list \
+    [list [lindex $tables 0] R0 $table_gap] \
+    [list [lindex $tables 1] R0 $back_gap]] \
+    $x [expr {$core_top - $table_height}]]
+
+place_macro_row [list \
     [list [lindex $buffers 0] MY $pin_gap] \
     [list [lindex $buffers 1] R0 $back_gap] \
     [list [lindex $buffers 2] MY $pin_gap] \
-    [list [lindex $buffers 3] R0 $table_gap]] \
-    $x [expr {$core_top - $buffer_height}]]
-
-place_macro_row [list \
-    [list [lindex $tables 0] R0 $table_gap] \
-    [list [lindex $tables 1] R0 0]] \
-    $x [expr {$core_top - $table_height}]
+    [list [lindex $buffers 3] R0 0]] \
+    $x [expr {$core_top - $buffer_height}]

@@ -20,3 +20,10 @@ export SCAN_CHAINS       = fabric_clk 0 15
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY     = 0.55
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+include $(PROJECT)/flow/common/clock.mk
+include $(PROJECT)/flow/common/route.mk
+include $(PROJECT)/flow/common/final.mk

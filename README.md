@@ -12,35 +12,40 @@ levels: `router_port` (placed four times), `router_switch` and the top,
 
 ![Placed tile top with its five partitions](doc/images/router_tile_place.png)
 
-**Status: not signed off.** This is the trial-netlist stage. Every level is
-synthesised at full size and placed at 1.1 GHz on a designed floorplan, but
-placed timing is not yet within 5% of the period, no level has a clock tree or
-routing, and no `signoff run` of all checks has been made. The testbench passes
-all twelve runs. What is still open stands in `signoff/pending`; the items of
-the trial that are not done are listed at the end of this file.
+**Status: not signed off.** This is the first full layout pass. Every level
+is placed at 1.1 GHz on the settled plan, and both partitions are through
+their clock trees and global routing with no overflow. No level has reached
+GDS yet, so no `signoff run` of all checks has been made, and RTL freeze is
+not declared. The top's global route still overflows in both pin revisions
+(review item R2). The testbench passes all twelve runs, mutants and coverage
+pass. What is still open stands in `signoff/pending` and at the end of this
+file.
 
 ## Targets and results
 
 The table compares the specification's targets with the figures measured so
-far. Each figure names the run that made it (see `runs/`). Commit: the one that
-carries this file.
+far. Each figure names the run that made it (see `runs/`), on the RTL of the
+commit that carries this file.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Payload throughput, workload run | >= 1.4 Tb/s | 1.4081 Tb/s | bench `test=workload` |
 | Head latency, empty buffers | <= 7 cycles | 7 cycles | bench `test=latency` |
-| Port partition cells (planned 21,000) | <= 63,000 (1.5 x lock) | 9,325 | r01 |
-| Switch partition cells (planned 22,000) | <= 66,000 (1.5 x lock) | 31,800 | r01 |
-| Port placed WNS at SS, func | >= -45 ps (trial) | -137.5 ps (TNS -87.5 ns) | r02 |
-| Switch placed WNS at SS, func | >= -45 ps (trial) | -100.2 ps (TNS -6.5 ns) | r02 |
-| Utilization, port / switch | 56% / 48% | 61% / 51% after placement repair (57% / 48% at floorplan) | r02 |
-| Mutants caught (all / control) | >= 26 of 30 / >= 14 of 20 | 25 of 30 / 17 of 20 | CI bench |
-| Line and branch coverage | >= 90% | 98.6% / 97.1% | CI bench |
+| Port partition cells (planned 21,000) | <= 63,000 (1.5 x lock) | 9,014 at synthesis, 12,840 at global route | r04 |
+| Switch partition cells (planned 22,000) | <= 66,000 (1.5 x lock) | 32,483 at synthesis, 40,787 at global route | r05 |
+| Port WNS at SS, func | >= -45 ps placed (trial) | -0.8 ps placed, +2.6 ps clock tree, -0.1 ps global route | r04 |
+| Switch WNS at SS, func | >= -45 ps placed (trial) | -3.3 ps placed, -11.9 ps clock tree, -48.8 ps global route | r05 |
+| Tile WNS at SS, func | >= -45 ps placed (trial) | -161.1 ps placed, -127.8 ps clock tree (hold -169.0 ps) | r12 |
+| Utilization, port / switch | 56% / 48% | 55.9% / 48% at synthesis, 60.7% / 54.5% at global route | r04, r05 |
+| SLVT share | <= 32% of cells | port 17.8%, switch 13.9% at global route | r04, r05 |
+| Top global route, base / ECO pin plan | no overflow (R2) | 10,654 / 11,379 GCell edges | r10 |
+| Mutants caught (all / control) | >= 26 of 30 / >= 14 of 20 | 26 of 30 / 18 of 20 | CI bench |
+| Line and branch coverage | >= 90% | 99.0% / 97.5% | CI bench |
+| Detailed routing, DRC | clean | port 5 markers (stopped), switch not finished | r04, r05 |
 | Setup and hold, all modes and corners, routed | >= 0 | not run | - |
-| Fabric skew across the hierarchy | <= 100 ps | not run (no clock tree) | - |
-| SLVT share | <= 32% of cells | not measured | - |
+| Fabric skew across the hierarchy | <= 100 ps | not run on routed data | - |
 | Static IR drop (top + partition) | <= 3% per rail | not run | - |
-| DRC, LVS | clean | not run | - |
+| LVS | clean | not run | - |
 
 ## Layout of the repository
 
@@ -50,46 +55,70 @@ carries this file.
 | `tb/` | Tile testbench (twelve runs) and the four-state reset check |
 | `model/` | Reference model (`router_model.py`), macro simulation models, Murphi protocol models |
 | `constraints/` | SDC per level, both modes |
-| `flow/` | ORFS-based flow: settings, floorplan, pins, power grid, scan scripts per level |
+| `flow/` | ORFS-based flow per level: settings, floorplan, pins, power grid, scan, clock tree, routing, final stages |
 | `signoff/` | Sign-off configurations, locked limits, design descriptions, pending list |
 | `doc/` | Specification, interface, integration notes, review record, protocol models |
 | `runs/` | Run table and records |
-| `scripts/` | CI, four-state check, floorplan check |
+| `scripts/` | CI, four-state check, floorplan check, checks across the levels |
+| `tests/` | Bad inputs of the project's own checks |
 
 ## Use
 
 The project needs the installed tools: the `signoff` sign-off command,
 OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`) and its ASAP7 platform,
-Yosys, Verilator, Icarus Verilog and, for `make model`, the Debian package
-`rumur`.
+OpenSTA (`sta`), Yosys, Verilator, Icarus Verilog, KLayout for the pictures
+and, for `make model`, the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function checks at every level, reset check, switch flow through placement, early sign-off of every level |
+| `make ci` | The test command: function checks at every level (bench, coverage and mutants at the tile), reset check, bad inputs of the own checks, switch flow through global placement with the floorplan check, early sign-off of every level |
 | `make bench` | The tile testbench through `signoff` |
 | `make xcheck` | Four-state reset simulation in Icarus |
 | `make model` | Murphi protocol models (outside CI) |
-| `make place-router_port` | Synthesis, floorplan and placement of a level (likewise for the others) |
-| `make signoff` | Full rebuild and sign-off (not complete yet) |
+| `make place-router_port` | Synthesis, floorplan and placement of a level (likewise `cts-`, `grt-`, `route-`, `final-`, `views-` for the partitions) |
+| `make study-router_tile` | Top-level global route study of the base pin plan (`study-router_tile-eco` for the ECO plan) |
+| `make checks` | Checks across the levels on the sign-off outputs: scan shift, flat timing, skew, utilization, channels, SLVT share, IR sum |
+| `make check-bad-cases` | Each of those checks on its bad input, where it must fail |
+| `make signoff` | Full rebuild and sign-off of every level (`scripts/signoff.sh`; the top's final stages are not written yet) |
 
 `build/` is the work folder and is not committed.
 
-## Open items of the trial
+## Own checks
 
-- Placed timing of the partitions misses the 5% bar (WNS -137.5 ps in the port,
-  -100.2 ps in the switch, run r02); the paths are being worked on.
-- The mutant bar is missed by one mutant (`signoff/pending`).
-- Nineteen tile outputs are tied to 0 inside the partitions (mark bit 2 of each
-  mesh link with two VCs, the local port's mark bits). With the partitions'
-  placed views loaded, the tile's early run reports them as unconstrained
-  endpoints. CI has no partition views at the tile, so it does not see them;
-  they must be settled before the first full run.
-- `make model` passes (message model on a line of three tiles and the 2x3
-  mesh, pipeline model; 4.5 minutes). The models propose eight rule changes,
-  listed in the Kemmerer-RTR Protocol Models document, that are not yet in the
-  interface document or the RTL.
-- Clock trees, routing, GDS, views, the full sign-off, flat timing, skew, IR and
-  the ECO revision are not built yet.
+`signoff` judges each level on its own. The checks across the levels are the
+project's scripts in `scripts/` (`make checks`), each seen to fail on its bad
+input in `tests/cases/` at every CI run. On the clock-tree databases with
+estimated parasitics they gave these figures, which are not sign-off figures:
+flat fabric skew 335.5 ps at SS and 240.6 ps at FF, flat setup -145.3 ps and
+hold -207.5 ps in `func` (the top had no hold repair), scan shift through all
+56 chains of the placed tile passing, utilization 60.9% (port) and 54.7%
+(switch), SLVT share under 19% at every level. The north and south channels
+of the tile measure 10.002 and 9.998 um.
 
-Figures in this file come from the runs named in the table, made on the commit
-that carries this file or on the RTL of the commit before it.
+## Open items
+
+- The top's global route overflows in both pin revisions after the plan's
+  fallback (run r10). The partition outlines and pins are settled; the
+  remaining work is at the top.
+- Neither partition finished detailed routing. The port stopped at 5 markers
+  between neighbouring M3 pins on its bottom edge, where the pin plan uses
+  every M3 track; the switch was stopped after its first iteration for time.
+  Fill, GDS, views and the full sign-off in both modes follow.
+- The top's clock tree clocks its own registers 322 to 522 ps after the root,
+  against 107 to 358 ps inside the partitions, so hold at the top fails by up
+  to 169 ps (run r12). The top's registers need a branch of their own matched
+  to the partitions' insertion.
+- The top's structure check lists 21 constant outputs and 60 unread inputs
+  (for example `ahb_hresp` and the low bits of `ahb_haddr`), which need their
+  reasons under `[[allow]]`.
+- Four mutants survive: two need a U-turn, which no table allows (an arbiter
+  order term of output N and the crossbar select of S to S), and two are
+  synchronizer resets that any legal reset also clears. Two control mutants in
+  the engine's message handshakes survive; the interface does not fix when a
+  held message is taken.
+- `ctl_crc_error` of the port also carries heads that arrive while the link is
+  neither ACKED nor UP (Integration Notes, section 1.1), to avoid a new
+  partition pin.
+- Specification: the cycle in which a change of the live mask or table valid
+  bit takes effect at route select is not stated; the mesh ports apply it one
+  cycle later than the local input.
