@@ -30,6 +30,10 @@ failed=""
 scripts/xcheck.sh > "$log/xcheck.log" 2>&1 || failed="$failed xcheck"
 tail -n 1 "$log/xcheck.log"
 
+# Project checks on their bad inputs
+tests/run_bad_cases.sh > "$log/bad-cases.log" 2>&1 || failed="$failed bad-cases"
+tail -n 1 "$log/bad-cases.log"
+
 # Switch partition through global placement, then its floorplan and scan check
 if make gplace-router_switch > "$log/gplace-router_switch.log" 2>&1; then
     make check-floorplan-router_switch CHECK_STAGE=gplaced > "$log/check-floorplan.log" 2>&1 \

@@ -1,0 +1,85 @@
+#!/bin/bash
+# ============================================================================
+# signoff.sh : rebuild every level, sign it off and check across levels
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+export NUM_CORES="${NUM_CORES:-8}"
+log=build/checks/logs
+mkdir -p "$log"
+
+summary=()
+failed=""
+pending=""
+
+# Runs a step into its log and records its result
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    if "$@" > "$log/$name.log" 2>&1; then
+        summary+=("$(printf '%-22s PASS  %5d s  %s' "$name" $((SECONDS - started)) "$(tail -n 1 "$log/$name.log")")")
+        return 0
+    fi
+    summary+=("$(printf '%-22s FAIL  %5d s  %s' "$name" $((SECONDS - started)) "$(tail -n 1 "$log/$name.log")")")
+    failed="$failed $name"
+    return 1
+}
+
+print_summary() {
+    echo
+    printf '%s\n' "${summary[@]}"
+}
+
+# ----------------------------------------------------------------------------
+# Layout of every level, to GDS and views
+# ----------------------------------------------------------------------------
+# The tile is laid out over the partitions' final views, so it waits for them
+build_ok=1
+for level in router_port router_switch; do
+    step "build-$level" make --no-print-directory "final-$level" "views-$level" || build_ok=0
+done
+if [ $build_ok -eq 1 ]; then
+    step build-router_tile make --no-print-directory final-router_tile || build_ok=0
+fi
+if [ $build_ok -eq 0 ]; then
+    print_summary
+    echo "signoff.sh: FAIL (layout:$failed)"
+    exit 1
+fi
+
+# ----------------------------------------------------------------------------
+# Sign-off of each level, partitions first
+# ----------------------------------------------------------------------------
+# An OPEN verdict has only pending rows left, so it stays pending here
+for level in router_port router_switch router_tile; do
+    started=$SECONDS
+    signoff run "signoff/$level.toml" --out "build/signoff/$level" > "$log/signoff-$level.log" 2>&1
+    verdict=$(grep -E '^SIGNOFF [A-Z]+' "$log/signoff-$level.log" | tail -n 1)
+    case "$verdict" in
+        "SIGNOFF PASS"*) result=PASS ;;
+        "SIGNOFF OPEN"*) result=OPEN; pending="$pending signoff-$level" ;;
+        *)               result=FAIL; failed="$failed signoff-$level" ;;
+    esac
+    summary+=("$(printf '%-22s %-4s  %5d s  %s' "signoff-$level" $result $((SECONDS - started)) "${verdict:-no verdict}")")
+done
+
+# ----------------------------------------------------------------------------
+# Checks across the levels
+# ----------------------------------------------------------------------------
+for check in check-scan-router_port check-scan-router_switch check-scan-router_tile check-flat check-skew \
+             check-utilization check-channels check-slvt check-ir; do
+    step "$check" make --no-print-directory -f scripts/checks.mk "$check"
+done
+
+print_summary
+if [ -n "$failed" ]; then
+    echo "signoff.sh: FAIL ($(echo $failed)${pending:+; pending:$pending})"
+    exit 1
+fi
+if [ -n "$pending" ]; then
+    echo "signoff.sh: OPEN (pending:$pending)"
+    exit 0
+fi
+echo "signoff.sh: PASS"

@@ -1,0 +1,96 @@
+#!/bin/bash
+# ============================================================================
+# run_bad_cases.sh : every cross-level check must reject its bad input
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+cases=tests/cases
+work=build/tests/bad_cases
+mkdir -p "$work"
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+lefs=$FLOW_HOME/platforms/asap7/lef
+tech_lef=$lefs/asap7_tech_1x_201209.lef
+cell_lefs="$lefs/asap7sc7p5t_28_L_1x_220121a.lef $lefs/asap7sc7p5t_28_SL_1x_220121a.lef"
+
+failed=""
+
+# A case passes when the check exits non-zero and prints the expected reason
+expect_failure() {
+    local name=$1 reason=$2
+    shift 2
+    "$@" > "$work/$name.log" 2>&1
+    local status=$?
+    if [ $status -ne 0 ] && grep -Eq -- "$reason" "$work/$name.log"; then
+        echo "ok    $name: $(tail -n 1 "$work/$name.log")"
+    else
+        echo "FAIL  $name: exit $status, expected /$reason/ (log $work/$name.log)"
+        failed="$failed $name"
+    fi
+}
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+expect_failure scan_shift "^FAIL chain  0: 3 flip-flops, inverting, output never follows" \
+    python3 scripts/scan_shift.py --top scan_shift_bad --netlist $cases/scan_shift_bad.v \
+    --work "$work/scan_shift"
+
+expect_failure scan_shift_missing "scan_shift: FAIL \(netlist .* is missing\)" \
+    python3 scripts/scan_shift.py --top scan_shift_bad --netlist $cases/no_such_netlist.v \
+    --work "$work/scan_shift_missing"
+
+# ----------------------------------------------------------------------------
+# Flat timing and skew
+# ----------------------------------------------------------------------------
+flat_levels="--level tiny_top=$cases/flat_timing_bad/tiny_top --level tiny_part=$cases/flat_timing_bad/tiny_part"
+
+expect_failure flat_timing "^flat_timing: FAIL \(func/slow setup WNS -" \
+    python3 scripts/flat_timing.py --config $cases/flat_timing_bad.toml $flat_levels \
+    --corner slow --jobs 1 --work "$work/flat_timing"
+
+expect_failure flat_timing_missing "flat_timing: FAIL \(netlist .*/no_such_level/layout/final.v is missing\)" \
+    python3 scripts/flat_timing.py --config $cases/flat_timing_bad.toml \
+    --level tiny_top=$cases/flat_timing_bad/tiny_top --level tiny_part=$cases/no_such_level \
+    --corner slow --jobs 1 --work "$work/flat_timing_missing"
+
+expect_failure skew "^skew: FAIL \(slow skew [0-9.]+ ps; at most 100 ps\)" \
+    python3 scripts/skew.py --config $cases/flat_timing_bad.toml $flat_levels --clock fabric_clk \
+    --corner slow --limit 100 --jobs 1 --work "$work/skew"
+
+# ----------------------------------------------------------------------------
+# Floorplan figures
+# ----------------------------------------------------------------------------
+expect_failure utilization "^utilization router_port: FAIL \(72\.[0-9]%, target 56%" \
+    env LEVEL=router_port TARGET=56 LEFS="$tech_lef $cell_lefs $cases/partitions_bad.lef" \
+    DEF=$cases/partition_bad.def openroad -no_init -exit -threads 1 scripts/utilization.tcl
+
+expect_failure utilization_missing "utilization router_port: FAIL \(database .* is missing\)" \
+    env LEVEL=router_port TARGET=56 ODB=$cases/no_such_database.odb \
+    openroad -no_init -exit -threads 1 scripts/utilization.tcl
+
+expect_failure channels "^FAIL    u_port_w top side, 8.00 to 40.00 um: 12.000 um to u_switch" \
+    env LIMIT=10 PARTITIONS="router_port router_switch" LEFS="$tech_lef $cases/partitions_bad.lef" \
+    DEF=$cases/channels_bad.def openroad -no_init -exit -threads 1 scripts/channels.tcl
+
+expect_failure slvt_share "^slvt_share router_port: FAIL \(3 of 4 standard cells SLVT" \
+    env LEVEL=router_port LIMIT=32 LEFS="$tech_lef $cell_lefs $cases/partitions_bad.lef" \
+    DEF=$cases/partition_bad.def openroad -no_init -exit -threads 1 scripts/slvt_share.tcl
+
+# ----------------------------------------------------------------------------
+# IR drop sum
+# ----------------------------------------------------------------------------
+expect_failure ir_sum "^FAIL VDD: 2.40% at router_tile \+ 0.75% at router_port = 3.15%" \
+    python3 scripts/ir_sum.py --top router_tile=$cases/ir_sum_bad/router_tile \
+    --partition router_port=$cases/ir_sum_bad/router_port \
+    --partition router_switch=$cases/ir_sum_bad/router_switch
+
+expect_failure ir_sum_unread "ir_sum: FAIL \(router_tile: .* has no ir check\)" \
+    python3 scripts/ir_sum.py --top router_tile=$cases/ir_sum_unread/router_tile \
+    --partition router_port=$cases/ir_sum_bad/router_port
+
+if [ -n "$failed" ]; then
+    echo "run_bad_cases: FAIL (passed or failed for another reason:$failed)"
+    exit 1
+fi
+echo "run_bad_cases: PASS (every check rejected its bad input)"
