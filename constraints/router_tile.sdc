@@ -102,7 +102,8 @@ set sb_test_outputs  [get_ports {scan_out[54] scan_out[55]}]
 # ----------------------------------------------------------------------------
 # Each budget is the time outside the tile. The mesh links get the 455 ps of
 # the later chip floorplan from the start. Test ports move only in shift,
-# so func gives them no time outside. In shift every port has 4 ns outside.
+# so func gives them a nominal 100 ps outside. In shift every port has 4 ns
+# outside.
 if {$mode eq "shift"} {
     set mesh_delay     4000
     set local_delay    4000
@@ -115,7 +116,7 @@ if {$mode eq "shift"} {
     set local_delay    400
     set ahb_delay      410
     set sideband_delay 2500
-    set test_delay     0
+    set test_delay     100
     set reset_delay    0
 }
 

@@ -136,11 +136,13 @@ grt-$(1): cts-$(1)
 	  "$(call late_orfs,$(1))$(call hook_setting,$(1),global_route,PRE_GLOBAL_ROUTE_TCL) do-5_1_grt && \
 	   $(call check,$(1),5_1_grt.odb,grt)"
 
+# The check reads the database before filler cells, which only the final
+# report joins to the rails
 route-$(1): grt-$(1)
 	$(stage) $(stamps)/route.hash $(stamps)/grt.hash $(call route_in,$(1)) -- \
 	  "$(call late_orfs,$(1)) PRE_DETAIL_ROUTE_TCL=$(PROJECT)/flow/common/detail_route.tcl \
 	   do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
-	   $(call check,$(1),5_route.odb,route)"
+	   $(call check,$(1),5_2_route.odb,route)"
 
 final-$(1): route-$(1)
 	$(stage) $(stamps)/final.hash $(stamps)/route.hash $(call final_in,$(1)) -- \

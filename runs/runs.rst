@@ -38,6 +38,8 @@ r05   router_switch  global rte  -48.8     -0.36     +13.8      0               
 r05   router_switch  detail rte                                           22,066                 iteration 0, stopped
 r10   router_tile    global rte  -49.2                          10,654                           base, study step 2
 r10   router_tile    global rte  -47.7                          11,379                           ECO, study step 2
+r10   router_tile    global rte  -49.1                          10,147                           base, study step 8
+r10   router_tile    global rte  -59.7                          9,952                            ECO, study step 8
 r12   router_tile    placement   -161.1    -0.86                                  1,994 (73%)    first pass
 r12   router_tile    clock tree  -127.8    -10.02    -169.0                       1,994 (73%)    setup repair only
 r12   router_tile    global rte                                 11,954                           clock rules off

@@ -41,8 +41,37 @@ export SCAN_BLOCKS = u_port_n 0 u_port_e 8 u_port_s 16 u_port_w 24 u_switch 32
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY     = 0.60
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(TILE_DIR)/global_place_done.tcl
+export POST_DETAIL_PLACE_TCL = $(TILE_DIR)/place_done.tcl
 
 # Timing-driven placement stops in the resizer on a port buffer whose net
 # crosses a partition, where no buffer can stand (RSZ-2008).
 export GPL_TIMING_DRIVEN = 0
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+# The tree builder balances the top's registers against the partitions'
+# clock pins, whose views give their insertion delay.
+include $(PROJECT)/flow/common/clock.mk
+include $(PROJECT)/flow/common/route.mk
+include $(PROJECT)/flow/common/final.mk
+
+export POST_CTS_TCL = $(TILE_DIR)/clock_tree_done.tcl
+
+# Gate cloning after the tree copied a clock gate of the engine and left
+# the copy's CLK pin undriven, so 24 registers lost their clock.
+export SKIP_GATE_CLONING = 1
+
+# The global route of the tile still overflows where the N and S links turn
+# (run r10). The detailed router is given that route rather than none, and
+# its rounds are bounded. The kit has no antenna rules.
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 15 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR      = 1
+export SKIP_ANTENNA_REPAIR          = 1
+export DETAILED_ROUTE_END_ITERATION = 8
+
+export PRE_FINAL_REPORT_TCL = $(TILE_DIR)/final_report.tcl
+export ADDITIONAL_GDS       = $(PROJECT)/build/router_port/out/final.gds \
+                              $(PROJECT)/build/router_switch/out/final.gds

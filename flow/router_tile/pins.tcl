@@ -57,13 +57,20 @@ proc wanted_x {prefix instance partner_prefix} {
     return $entries
 }
 
-# Tile ports of a pattern, all wanted at one position
+# Tile ports of a pattern, wanted at one position in the order of their
+# names and bits
 proc fixed {pattern position} {
-    set entries {}
+    set names {}
     foreach bterm [[ord::get_db_block] getBTerms] {
         if {[string match $pattern [$bterm getName]]} {
-            lappend entries [list [$bterm getName] $position]
+            lappend names [$bterm getName]
         }
+    }
+    set entries {}
+    set i 0
+    foreach name [lsort -dictionary $names] {
+        lappend entries [list $name [expr {$position + $i * 1e-6}]]
+        incr i
     }
     return $entries
 }
@@ -133,33 +140,31 @@ proc place_band {entries side start end} {
     return [expr {$position + 0.1}]
 }
 
-# A bus over a partition is as wide as its M7 tracks need: 15.6 a um, less
-# the global router's 0.25 adjustment and the straps, leave 10.7 a um. A
-# band is drawn at 9 a um, so that the router keeps some slack. Side bands
-# are drawn at 17.5 a um.
-proc band_width {entries} {
-    return [expr {[llength $entries] / 9.0}]
-}
-
+# Side bands are drawn at 17.5 pins a um.
 proc side_width {entries} {
     return [expr {[llength $entries] / 17.5}]
 }
 
-set centre_x [expr {$tile(width) / 2}]
+# A link's band reaches 30 um over its port and 35 um into the central
+# region. The port's part, about 290 pins at 9.8 a um, takes the bits that
+# drop straight from the link group on M7, and leaves M7 over the port room
+# for the local port's drop after the global router's 0.25 adjustment. The
+# region's part takes the rest, which turn into the region through the
+# channel.
+set over_port   30.0
+set into_region 35.0
 
 # ----------------------------------------------------------------------------
 # North edge
 # ----------------------------------------------------------------------------
-# The N link rises from u_port_n's link group, which ends at the channel
-# between the ports, and runs on M7 over the port and that channel, its pins
-# centred over the group. The sideband joins the east end and the port's
-# scan chains the west end, over the port's scan pins.
+# The N link leaves u_port_n's link group, which ends at the north region,
+# and rises on M7 over the port's east end and through the region. The
+# sideband joins the east end and the port's scan chains the west end, over
+# the port's scan pins.
+lassign $tile(north_region) region_west
 set link  [concat [wanted_x n_in_ u_port_n link_in_] [wanted_x n_out_ u_port_n link_out_]]
-set north [concat $link [fixed n_sb_* $centre_x] [chain_pins u_port_n 0 8]]
-lassign [span $link] low high
-set middle [expr {($low + $high) / 2}]
-set width  [band_width $north]
-place_band $north top [expr {$middle - $width / 2}] [expr {$middle + $width / 2}]
+set north [concat $link [fixed n_sb_* $tile(width)] [chain_pins u_port_n 0 8]]
+place_band $north top [expr {$region_west - $over_port}] [expr {$region_west + $into_region}]
 
 # u_port_e's chains leave straight above its scan pins
 set chains [chain_pins u_port_e 8 8]
@@ -169,37 +174,40 @@ place_band $chains top [expr {$low - 1.0}] [expr {$high + 1.0}]
 # ----------------------------------------------------------------------------
 # South edge
 # ----------------------------------------------------------------------------
-# The S link drops from u_port_s's link group on M7 over the port, the
-# channel between the ports and the east end of u_port_w, its pins centred
-# on the edge. Each revision's local pins then have about half the edge
-# beside it. The sideband joins the west end and the port's scan chains the
-# east end.
+# The S link leaves u_port_s's link group, which starts at the south region,
+# and drops on M7 over the port's west end and through the region. The
+# sideband joins the west end and the port's scan chains the east end.
+lassign $tile(south_region) - region_east
 set link  [concat [wanted_x s_in_ u_port_s link_in_] [wanted_x s_out_ u_port_s link_out_]]
 set south [concat $link [fixed s_sb_* 0.0] [chain_pins u_port_s 16 8]]
-set width       [band_width $south]
-set south_start [expr {$centre_x - $width / 2}]
-set south_end   [place_band $south bottom $south_start [expr {$centre_x + $width / 2}]]
+set south_end [place_band $south bottom [expr {$region_east - $into_region}] [expr {$region_east + $over_port}]]
 
-# The local port drops from the switch's local_in and local_out groups. In
-# the base revision its pins end west of the S link and both move west,
-# local_in by about 45 um and local_out by about 70. After the ECO they
-# start east of the S link and both move east, local_in by about 85 um and
-# local_out by about 60. The channel below the switch and the south strip
-# carry them.
-set local [concat \
-    [wanted_x local_in_ u_switch local_in_] \
-    [wanted_x local_out_ u_switch local_out_]]
-set base_end   [expr {$south_start - 0.5}]
-set base_start [expr {$base_end - [band_width $local]}]
+# The local port drops from the switch's local_in group over u_port_w and
+# from its local_out group over u_port_s, each in a 32 um band under its
+# group, where M7 takes its 277 wires at 8.7 a um. The base revision's pins
+# lie on the west half, local_in under its group and local_out west of it,
+# so that local_out moves west along the south strip. After the ECO they lie
+# on the east half, local_out east of the S link and local_in east of it,
+# sharing the rest of the edge, so that local_in moves east along the strip.
+# The S link's pins between them leave the strip's tracks to the local bus.
+set local_in  [wanted_x local_in_ u_switch local_in_]
+set local_out [wanted_x local_out_ u_switch local_out_]
+set band 32.0
+lassign [span $local_in] low high
+set in_start [expr {($low + $high) / 2 - $band / 2}]
 if {$::local_half eq "west"} {
-    place_band $local bottom $base_start $base_end
+    place_band $local_in  bottom $in_start [expr {$in_start + $band}]
+    place_band $local_out bottom [expr {$in_start - $band - 0.5}] [expr {$in_start - 0.5}]
 } else {
-    place_band $local bottom [expr {$south_end + 0.5}] [expr {$south_end + 0.5 + [band_width $local]}]
+    set out_start [expr {$south_end + 0.5}]
+    set next [place_band $local_out bottom $out_start [expr {($out_start + $tile(width)) / 2}]]
+    place_band $local_in bottom [expr {$next + 0.5}] [expr {$tile(width) - 0.5}]
 }
 
 # u_port_w's chains leave west of the base revision's local pins, in both
 # revisions
 set chains [chain_pins u_port_w 24 8]
+set base_start [expr {$in_start - $band - 0.5}]
 place_band $chains bottom [expr {$base_start - 2.5}] [expr {$base_start - 0.5}]
 
 # ----------------------------------------------------------------------------

@@ -1,9 +1,10 @@
 # ============================================================================
 # route_study.tcl : tile global route and channel use per bus
 # ============================================================================
-# Environment: ODB (a placed tile), OUT (a folder). Writes route.guide,
-# congestion.rpt and channels.rpt there; the router's own table gives the
-# overflow per layer.
+# Environment: ODB (a placed tile), OUT (a folder), optionally ITERATIONS
+# (the router's rounds against congestion, 50 by default). Writes
+# route.guide, congestion.rpt, channels.rpt and areas.rpt there; the
+# router's own table gives the overflow per layer.
 
 
 read_db $::env(ODB)
@@ -12,8 +13,9 @@ set out   $::env(OUT)
 file mkdir $out
 
 source [file join [file dirname [info script]] fastroute.tcl]
+set iterations [expr {[info exists ::env(ITERATIONS)] ? $::env(ITERATIONS) : 50}]
 global_route -guide_file $out/route.guide -congestion_report_file $out/congestion.rpt \
-    -allow_congestion -verbose
+    -congestion_iterations $iterations -allow_congestion -verbose
 
 # ----------------------------------------------------------------------------
 # Channels
@@ -140,3 +142,71 @@ foreach {bus ports pins} $buses {
 }
 close $report
 puts [exec cat $out/channels.rpt]
+
+# ----------------------------------------------------------------------------
+# Overflow by area
+# ----------------------------------------------------------------------------
+# Each congested GCell of the router's report goes to the partition, region,
+# channel or strip that holds its centre. congestion.txt gets the outlines
+# and the congested GCells for the picture (congestion_image.py).
+set areas {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend areas [concat [$inst getName] [box_of [$inst getName]]]
+    }
+}
+set die [$block getDieArea]
+lassign [box_of u_port_w] - - south_east
+lassign [box_of u_port_s] south_west
+lassign [box_of u_switch] switch_west - switch_east
+lappend areas \
+    [list "south region" $south_east 0 $south_west $switch_low] \
+    [list "north region" $south_east $switch_top $south_west [$die yMax]] \
+    [list "west region"  0 $south_top $switch_west $north_low] \
+    [list "east region"  $switch_east $south_top [$die xMax] $north_low]
+foreach channel $channels {
+    lassign $channel name low high
+    lappend areas [list $name 0 $low [$die xMax] $high]
+}
+
+proc area_of {x y} {
+    global areas
+    foreach area $areas {
+        lassign $area name x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+            return $name
+        }
+    }
+    return "other"
+}
+
+set dump [open $out/congestion.txt w]
+puts $dump "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+foreach area $areas {
+    if {[llength [lindex $area 0]] == 1 && [string match u_* [lindex $area 0]]} {
+        puts $dump "partition [lrange $area 1 4]"
+    }
+}
+set totals {}
+set file [open $out/congestion.rpt]
+while {[gets $file line] >= 0} {
+    if {[regexp {violation type: (\S+)} $line -> direction]} continue
+    if {[regexp {overflow:([0-9]+)} $line -> overflow]} continue
+    if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+        set name [area_of [expr {($x1 + $x2) * 500}] [expr {($y1 + $y2) * 500}]]
+        dict incr totals "$name|$direction" $overflow
+        puts $dump [format "overflow %d %d %d %d %d" [expr {round($x1 * 1000)}] [expr {round($y1 * 1000)}] \
+            [expr {round($x2 * 1000)}] [expr {round($y2 * 1000)}] $overflow]
+    }
+}
+close $file
+close $dump
+
+set report [open $out/areas.rpt w]
+puts $report [format "%-34s %-10s %8s" area direction overflow]
+foreach key [lsort [dict keys $totals]] {
+    lassign [split $key |] name direction
+    puts $report [format "%-34s %-10s %8d" $name $direction [dict get $totals $key]]
+}
+close $report
+puts [exec cat $out/areas.rpt]

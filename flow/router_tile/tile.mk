@@ -1,16 +1,27 @@
 # ============================================================================
 # tile.mk : tile rules beyond the generic level rules
 # ============================================================================
-# Included by the Makefile after flow.mk, whose stage, orfs and results
+# Included by the Makefile after flow.mk, whose stage, orfs and check
 # helpers it uses.
 
-TILE_STAMPS  = build/router_tile/stamps
-TILE_RESULTS = build/router_tile/results/asap7/router_tile
-TILE_LIBS    = $(PROJECT)/build/router_port/out/router_port_slow.lib \
-               $(PROJECT)/build/router_switch/out/router_switch_slow.lib
-TILE_OR      = openroad -no_init -exit -threads $(NUM_CORES)
+TILE_STAMPS   = build/router_tile/stamps
+TILE_RESULTS  = build/router_tile/results/asap7/router_tile
+PORT_VIEWS   ?= $(PROJECT)/build/router_port/out/router_port
+SWITCH_VIEWS ?= $(PROJECT)/build/router_switch/out/router_switch
+TILE_LIBS     = $(PORT_VIEWS)_slow.lib $(SWITCH_VIEWS)_slow.lib
+TILE_OR       = openroad -no_init -exit -threads $(NUM_CORES)
+TILE_ORFS     = $(call orfs,router_tile,$(LAYOUT_DONT_USE)) SKIP_REPORT_METRICS=1
+TILE_CHECK    = $(call check,router_tile,$(1),$(2))
 
-.PHONY: views-router_tile grt-router_tile grt-router_tile-eco timing-router_tile \
+# Settings and hooks of the stages after placement
+TILE_LATE_IN = constraints/router_tile.sdc flow/router_tile/layout.mk flow/common/clock.mk \
+               flow/common/clock_tree.tcl flow/common/clock_tree_done.tcl flow/common/route.mk \
+               flow/common/global_route_done.tcl flow/common/final.mk flow/common/final_report.tcl \
+               flow/common/stage_report.tcl flow/router_tile/final_report.tcl \
+               flow/router_tile/clock_tree_done.tcl
+
+.PHONY: views-router_tile cts-router_tile grt-router_tile route-router_tile final-router_tile \
+        study-router_tile study-router_tile-eco pins-router_tile timing-router_tile \
         sources-router_tile image-router_tile-place
 
 # ----------------------------------------------------------------------------
@@ -30,23 +41,54 @@ views-router_tile: abstract-router_port abstract-router_switch
 
 floorplan-router_tile: views-router_tile
 
-# The check after placement times paths into and out of the partitions
-place-router_tile: private export BLOCK_LIBS = $(TILE_LIBS)
+# The checks time paths into and out of the partitions
+place-router_tile cts-router_tile grt-router_tile route-router_tile final-router_tile: \
+  private export BLOCK_LIBS = $(TILE_LIBS)
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+# The partitions' GDS are merged into the tile's at the last step.
+cts-router_tile: place-router_tile
+	$(stage) $(TILE_STAMPS)/cts.hash $(TILE_STAMPS)/place.hash $(TILE_LATE_IN) -- \
+	  "$(TILE_ORFS) do-cts && $(call TILE_CHECK,4_cts.odb,cts)"
+
+grt-router_tile: cts-router_tile
+	$(stage) $(TILE_STAMPS)/grt.hash $(TILE_STAMPS)/cts.hash $(TILE_LATE_IN) flow/router_tile/fastroute.tcl -- \
+	  "$(TILE_ORFS) do-5_1_grt && $(call TILE_CHECK,5_1_grt.odb,grt)"
+
+route-router_tile: grt-router_tile
+	$(stage) $(TILE_STAMPS)/route.hash $(TILE_STAMPS)/grt.hash $(TILE_LATE_IN) -- \
+	  "$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	   $(call TILE_CHECK,5_route.odb,route)"
+
+final-router_tile: route-router_tile
+	$(stage) $(TILE_STAMPS)/final.hash $(TILE_STAMPS)/route.hash $(TILE_LATE_IN) \
+	  build/router_port/out/final.gds build/router_switch/out/final.gds -- \
+	  "$(TILE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	   $(call TILE_CHECK,6_final.odb,final) && \
+	   mkdir -p build/router_tile/out && \
+	   cp $(TILE_RESULTS)/base/6_final.odb build/router_tile/out/final.odb && \
+	   cp $(TILE_RESULTS)/base/6_final.gds build/router_tile/out/final.gds && \
+	   cp $(TILE_RESULTS)/base/6_final.spef build/router_tile/out/final.spef"
 
 # ----------------------------------------------------------------------------
 # Global route study
 # ----------------------------------------------------------------------------
 # The base revision is routed on the placed tile. The ECO revision is laid
 # out again from the same netlist with its own pin plan, so that its port
-# buffers follow the moved pins.
-grt-router_tile: place-router_tile
-	$(stage) $(TILE_STAMPS)/grt.hash $(TILE_STAMPS)/place.hash \
-	  flow/router_tile/route_study.tcl flow/router_tile/fastroute.tcl -- \
+# buffers follow the moved pins. Each writes its channel use, its overflow
+# by area and a picture of its congestion.
+study-router_tile: place-router_tile
+	$(stage) $(TILE_STAMPS)/study.hash $(TILE_STAMPS)/place.hash \
+	  flow/router_tile/route_study.tcl flow/router_tile/fastroute.tcl flow/router_tile/congestion_image.py -- \
 	  "ODB=$(TILE_RESULTS)/base/3_place.odb OUT=build/router_tile/grt/base PROJECT=$(PROJECT) \
-	   $(TILE_OR) -log build/router_tile/logs/grt_base.log flow/router_tile/route_study.tcl"
+	   $(TILE_OR) -log build/router_tile/logs/grt_base.log flow/router_tile/route_study.tcl && \
+	   klayout -zz -rd dump=build/router_tile/grt/base/congestion.txt \
+	     -rd png=doc/images/router_tile_congestion.png -rd width=600 -r flow/router_tile/congestion_image.py"
 
-grt-router_tile-eco: synth-router_tile views-router_tile
-	$(stage) $(TILE_STAMPS)/grt_eco.hash $(TILE_STAMPS)/synth.hash \
+study-router_tile-eco: synth-router_tile views-router_tile
+	$(stage) $(TILE_STAMPS)/study_eco.hash $(TILE_STAMPS)/synth.hash \
 	  $(patsubst $(PROJECT)/%,%,$(call layout_in,router_tile)) -- \
 	  "mkdir -p $(TILE_RESULTS)/eco build/router_tile/logs && \
 	   cp $(TILE_RESULTS)/base/1_2_yosys.v $(TILE_RESULTS)/base/clock_period.txt $(TILE_RESULTS)/eco/ && \
@@ -54,7 +96,17 @@ grt-router_tile-eco: synth-router_tile views-router_tile
 	   $(call orfs,router_tile,$(LAYOUT_DONT_USE)) FLOW_VARIANT=eco \
 	     FOOTPRINT_TCL=$(FLOW_DIR)/router_tile/pins_eco.tcl do-1_synth do-floorplan do-place && \
 	   ODB=$(TILE_RESULTS)/eco/3_place.odb OUT=build/router_tile/grt/eco PROJECT=$(PROJECT) \
-	   $(TILE_OR) -log build/router_tile/logs/grt_eco.log flow/router_tile/route_study.tcl"
+	   $(TILE_OR) -log build/router_tile/logs/grt_eco.log flow/router_tile/route_study.tcl && \
+	   klayout -zz -rd dump=build/router_tile/grt/eco/congestion.txt \
+	     -rd png=doc/images/router_tile_congestion_eco.png -rd width=600 -r flow/router_tile/congestion_image.py"
+
+# Pin orders of both revisions, for the hand-off
+pins-router_tile: study-router_tile study-router_tile-eco
+	cd $(PROJECT) && \
+	ODB=$(TILE_RESULTS)/base/3_place.odb REVISION=base OUT=runs/r11_pin_orders.rst \
+	  $(TILE_OR) flow/router_tile/pin_order.tcl && \
+	ODB=$(TILE_RESULTS)/eco/3_place.odb REVISION=eco OUT=runs/r11_pin_orders.rst \
+	  $(TILE_OR) flow/router_tile/pin_order.tcl
 
 # ----------------------------------------------------------------------------
 # Reports of the placed tile
@@ -64,6 +116,7 @@ timing-router_tile: place-router_tile
 	ODB=build/router_tile/out/placed.odb BLOCK_LIBS="$(TILE_LIBS)" PROJECT=$(PROJECT) FLOW_HOME=$(FLOW_HOME) \
 	  $(TILE_OR) -log build/router_tile/reports/timing_place.log flow/router_tile/timing.tcl
 
+# Bump feed points for the [power] table of the sign-off configuration
 sources-router_tile: place-router_tile
 	cd $(PROJECT) && ODB=build/router_tile/out/placed.odb OUT=build/router_tile/out/power_sources.toml \
 	  PROJECT=$(PROJECT) $(TILE_OR) flow/router_tile/bumps.tcl

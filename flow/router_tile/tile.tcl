@@ -37,29 +37,23 @@ proc lef_size {path master} {
 # Rows and columns (um)
 # ----------------------------------------------------------------------------
 # From south to north: strip, u_port_w and u_port_s, channel, u_switch between
-# the west and east regions, channel, u_port_n and u_port_e, strip. Each row
-# of ports has a channel between its two ports. The columns are the plan's,
-# to which the switch's pins are aligned. The rows are the tile's own:
-#   south strip    10  the local bus moving sideways in one revision, the
-#                      S link and local port buffers
-#   south channel  10  the local bus moving sideways in the other revision
-#   north channel   8  the N link spreading from its 25 um group to its
-#                      70 um band of M7 tracks over the port
-#   north strip     5  the N link's port buffers
-# Each gap is 10 um at most. With the outlines of the plan, 101.898 x 55.62
-# for a port and 163.80 x 77.22 for the switch:
-#   width   2 x 101.898 + 6                          = 209.796, 209.844 in sites
-#   height  10 + 55.62 + 10 + 77.22 + 8 + 55.62 + 5  = 221.46,  221.67 in rows
-#   west region 16 + 4 gap, east region 209.844 - 183.80 = 26.0 with its gap
-# The rounding to whole sites and rows widens the east region and the north
-# strip. The partitions touch the west and east edges, so the core spans the
-# die's width. It leaves out one row at the south and north edges, whose
-# outer rail would lie on the die's edge and lose its vias.
-set tile(south_strip)   10.0
-set tile(south_channel) 10.0
-set tile(north_channel)  8.0
-set tile(north_strip)    5.0
-
+# the west and east regions, channel, u_port_n and u_port_e, strip. The two
+# ports of each row stand on either side of a central region. The rows and
+# columns are the plan's, to which the switch's pins are aligned:
+#   south strip     10  the local bus moving sideways, local and S link
+#                       port buffers
+#   south channel   10  the S link turning west into the south region
+#   south region    40  the S link going down on every layer
+#   north channel   10  the N link turning east into the north region
+#   north region    40  the N link going up on every layer
+#   north strip      5  the N link's port buffers
+# With a port of 85.05 x 66.69 and the switch of 163.80 x 77.22:
+#   width   2 x 85.05 + 40.014                        = 210.114, whole sites
+#   height  10 + 66.69 + 10 + 77.22 + 10 + 66.69 + 5  = 245.6, 245.7 in rows
+#   west region 16 + 4.016 gap, east region 210.114 - 183.816 = 26.3
+# The partitions touch the west and east edges, so the core spans the die's
+# width. It leaves out one row at the south and north edges, whose outer
+# rail would lie on the die's edge and lose its vias.
 proc whole {value step} {
     return [expr {ceil($value / $step - 1e-6) * $step}]
 }
@@ -69,14 +63,14 @@ proc tile_layout {port_size switch_size} {
     lassign $port_size   port_w   port_h
     lassign $switch_size switch_w switch_h
 
-    set east_x   [expr {$port_w + $plan(port_channel)}]
-    set south_y  $tile(south_strip)
+    set east_x   [expr {$port_w + $plan(centre_region)}]
+    set south_y  $plan(south_strip)
     set switch_x [expr {$plan(west_region) + $plan(region_gap)}]
-    set switch_y [expr {$south_y + $port_h + $tile(south_channel)}]
-    set north_y  [expr {$switch_y + $switch_h + $tile(north_channel)}]
+    set switch_y [expr {$south_y + $port_h + $plan(south_channel)}]
+    set north_y  [expr {$switch_y + $switch_h + $plan(north_channel)}]
 
-    set tile(width)    [whole [expr {2 * $port_w + $plan(port_channel)}] 0.054]
-    set tile(height)   [whole [expr {$north_y + $port_h + $tile(north_strip)}] 0.27]
+    set tile(width)    [whole [expr {2 * $port_w + $plan(centre_region)}] 0.054]
+    set tile(height)   [whole [expr {$north_y + $port_h + $plan(north_strip)}] 0.27]
     set tile(port)     [list $port_w $port_h]
     set tile(switch)   [list $switch_w $switch_h]
     set tile(u_port_n) [list 0.0       $north_y  MY]
@@ -85,10 +79,12 @@ proc tile_layout {port_size switch_size} {
     set tile(u_port_s) [list $east_x   $south_y  MX]
     set tile(u_switch) [list $switch_x $switch_y R0]
 
-    # Top-level regions beside the switch, as x and y ranges
-    set tile(west_region) [list 0.0 $switch_x [expr {$south_y + $port_h}] $north_y]
-    set tile(east_region) [list [expr {$switch_x + $switch_w}] $tile(width) \
-                                [expr {$south_y + $port_h}] $north_y]
+    # Top-level regions, as x and y ranges
+    set tile(west_region)  [list 0.0 $switch_x [expr {$south_y + $port_h}] $north_y]
+    set tile(east_region)  [list [expr {$switch_x + $switch_w}] $tile(width) \
+                                 [expr {$south_y + $port_h}] $north_y]
+    set tile(south_region) [list $port_w $east_x 0.0 $switch_y]
+    set tile(north_region) [list $port_w $east_x [expr {$switch_y + $switch_h}] $tile(height)]
 }
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,13 @@
+# ============================================================================
+# place_done.tcl : setup repair of the placed tile, no gate cloning
+# ============================================================================
+
+# The flow passes SKIP_GATE_CLONING to the floorplan, clock tree and route
+# stages only, so the setup repair after placement could still copy a clock
+# gate and leave the copy's clock pin undriven. The option is given here.
+rename repair_timing_helper repair_timing_stock
+proc repair_timing_helper {args} {
+    repair_timing_stock -skip_gate_cloning {*}$args
+}
+
+source $::env(PROJECT)/flow/common/place_done.tcl

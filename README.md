@@ -38,7 +38,7 @@ commit that carries this file.
 | Tile WNS at SS, func | >= -45 ps placed (trial) | -161.1 ps placed, -127.8 ps clock tree (hold -169.0 ps) | r12 |
 | Utilization, port / switch | 56% / 48% | 55.9% / 48% at synthesis, 60.7% / 54.5% at global route | r04, r05 |
 | SLVT share | <= 32% of cells | port 17.8%, switch 13.9% at global route | r04, r05 |
-| Top global route, base / ECO pin plan | no overflow (R2) | 10,654 / 11,379 GCell edges | r10 |
+| Top global route, base / ECO pin plan | no overflow (R2) | 10,147 / 9,952 GCell edges | r10 |
 | Mutants caught (all / control) | >= 26 of 30 / >= 14 of 20 | 26 of 30 / 18 of 20 | CI bench |
 | Line and branch coverage | >= 90% | 99.0% / 97.5% | CI bench |
 | Detailed routing, DRC | clean | port 5 markers (stopped), switch not finished | r04, r05 |
@@ -98,8 +98,10 @@ of the tile measure 10.002 and 9.998 um.
 ## Open items
 
 - The top's global route overflows in both pin revisions after the plan's
-  fallback (run r10). The partition outlines and pins are settled; the
-  remaining work is at the top.
+  fallback (run r10). The partition outlines and pins are settled. No pin plan
+  of the top alone met both the overflow and the 60% channel limits: the
+  corners of the south channel and the north strip beside the central regions
+  need more room, which changes the tile plan.
 - Neither partition finished detailed routing. The port stopped at 5 markers
   between neighbouring M3 pins on its bottom edge, where the pin plan uses
   every M3 track; the switch was stopped after its first iteration for time.
