@@ -31,6 +31,7 @@ r04   router_port    placement   -0.8      -0.001
 r04   router_port    clock tree  +2.6      0.00      +6.6                         1,670 (60.0%)  12,388 cells
 r04   router_port    global rte  -0.1      -0.0001   +15.0      0                 1,703 (60.7%)  12,840 cells
 r04   router_port    detail rte                                           5                      stopped at 5 markers
+r07   router_port    final       -4.0      -0.004    +9.4       0         3       1,703 (60.7%)  GDS and views
 r05   router_switch  synthesis                                                    5,613          32,483 cells
 r05   router_switch  placement   -3.3      -0.027
 r05   router_switch  clock tree  -11.9     -0.08     +10.9                        5,069 (54.1%)  40,222 cells

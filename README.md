@@ -13,13 +13,17 @@ levels: `router_port` (placed four times), `router_switch` and the top,
 ![Placed tile top with its five partitions](doc/images/router_tile_place.png)
 
 **Status: not signed off.** This is the first full layout pass. Every level
-is placed at 1.1 GHz on the settled plan, and both partitions are through
-their clock trees and global routing with no overflow. No level has reached
-GDS yet, so no `signoff run` of all checks has been made, and RTL freeze is
-not declared. The top's global route still overflows in both pin revisions
-(review item R2). The testbench passes all twelve runs, mutants and coverage
-pass. What is still open stands in `signoff/pending` and at the end of this
-file.
+is placed at 1.1 GHz on the settled plan. The port partition has reached GDS
+and its views, and its first whole `signoff run` is recorded (SIGNOFF FAIL,
+misses listed by check in `signoff/pending`). The switch is through its clock
+tree and global routing with no overflow, but its detailed routing is not
+finished. The top has its clock tree and a global route that still overflows
+in both pin revisions (review item R2). RTL freeze is not declared, because
+the switch and the top have not reached GDS. The testbench passes all twelve
+runs, and mutants and coverage pass at the tile. What is still open stands in
+`signoff/pending` and at the end of this file.
+
+![Routed port partition](doc/images/router_port.png)
 
 ## Targets and results
 
@@ -33,7 +37,8 @@ commit that carries this file.
 | Head latency, empty buffers | <= 7 cycles | 7 cycles | bench `test=latency` |
 | Port partition cells (planned 21,000) | <= 63,000 (1.5 x lock) | 9,014 at synthesis, 12,840 at global route | r04 |
 | Switch partition cells (planned 22,000) | <= 66,000 (1.5 x lock) | 32,483 at synthesis, 40,787 at global route | r05 |
-| Port WNS at SS, func | >= -45 ps placed (trial) | -0.8 ps placed, +2.6 ps clock tree, -0.1 ps global route | r04 |
+| Port WNS at SS, func | >= -45 ps placed (trial); >= 0 routed | -0.8 ps placed, -0.1 ps global route, -5.9 ps routed (signoff, 3 endpoints) | r04, r07 |
+| Port hold WNS, routed | >= 0 | +9.4 ps at FF | r07 |
 | Switch WNS at SS, func | >= -45 ps placed (trial) | -3.3 ps placed, -11.9 ps clock tree, -48.8 ps global route | r05 |
 | Tile WNS at SS, func | >= -45 ps placed (trial) | -161.1 ps placed, -127.8 ps clock tree (hold -169.0 ps) | r12 |
 | Utilization, port / switch | 56% / 48% | 55.9% / 48% at synthesis, 60.7% / 54.5% at global route | r04, r05 |
@@ -41,11 +46,14 @@ commit that carries this file.
 | Top global route, base / ECO pin plan | no overflow (R2) | 10,147 / 9,952 GCell edges | r10 |
 | Mutants caught (all / control) | >= 26 of 30 / >= 14 of 20 | 26 of 30 / 18 of 20 | CI bench |
 | Line and branch coverage | >= 90% | 99.0% / 97.5% | CI bench |
-| Detailed routing, DRC | clean | port 5 markers (stopped), switch not finished | r04, r05 |
+| Detailed routing | no open or short | port 3 M3 shorts between bottom-edge pins; switch not finished | r07, r05 |
+| DRC (kit deck) | clean | port clean | r07 |
+| Static IR drop, partition | <= 0.5% per rail | port 1.28% (VDD), 1.12% (VSS) | r07 |
+| Port power, workload | - | 44.7 mW | r07 |
 | Setup and hold, all modes and corners, routed | >= 0 | not run | - |
 | Fabric skew across the hierarchy | <= 100 ps | not run on routed data | - |
-| Static IR drop (top + partition) | <= 3% per rail | not run | - |
-| LVS | clean | not run | - |
+| Static IR drop (top + partition) | <= 3% per rail | not run (no top) | - |
+| LVS | clean | port: the 3 shorts | r07 |
 
 ## Layout of the repository
 
@@ -102,10 +110,14 @@ of the tile measure 10.002 and 9.998 um.
   of the top alone met both the overflow and the 60% channel limits: the
   corners of the south channel and the north strip beside the central regions
   need more room, which changes the tile plan.
-- Neither partition finished detailed routing. The port stopped at 5 markers
-  between neighbouring M3 pins on its bottom edge, where the pin plan uses
-  every M3 track; the switch was stopped after its first iteration for time.
-  Fill, GDS, views and the full sign-off in both modes follow.
+- The port's first whole sign-off (run r07) fails routing and LVS on three
+  M3 shorts between neighbouring bottom-edge pins (the pin plan uses every M3
+  track), setup by 5.9 ps on three CRC endpoints, clock slew behind the small
+  clock gates (98.8 ps against 60 ps at TT), buffers on the scan outputs, the
+  reasons for its constant outputs and unread inputs, IR drop (1.28% against
+  0.5%) and its own mutant draw (25 of 30). The switch was stopped after its
+  first detailed-routing iteration for time; fill, GDS, views and its
+  sign-off follow.
 - The top's clock tree clocks its own registers 322 to 522 ps after the root,
   against 107 to 358 ps inside the partitions, so hold at the top fails by up
   to 169 ps (run r12). The top's registers need a branch of their own matched
