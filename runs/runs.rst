@@ -63,4 +63,5 @@ r17   router_port    global rte  +14.3     0.00      +13.0      0               
 r17   router_switch  clock tree  -37.4     -1.34     +9.4                         5,116 (54.5%)  r14 pins, new grid
 r17   router_switch  global rte  -49.6     -3.94     +14.8      0                 5,143 (54.7%)  40,412 cells
 r17   router_port    detail rte                                           0                      round 17 of 20
+r18   router_port    final       +14.7     0.00      +10.9      0         0       1,749 (62.4%)  SIGNOFF PASS
 ====  =============  ==========  ========  ========  =========  ========  ======  =============  ====================
