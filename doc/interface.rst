@@ -37,10 +37,12 @@ Port                Dir   Width  Function
 ``irq``             out   1      Interrupt, active high level
 ==================  ====  =====  ==================================================
 
-Scan chains are stitched after synthesis. In the RTL ``scan_out`` is driven low
-and ``scan_in`` is not read. Chains 0 to 31 belong to the four port partitions
-(eight each, N first), 32 to 47 to the switch partition, 48 to 53 to the top's
-``fabric_clk`` logic and 54 to 55 to the top's ``sb_clk`` logic.
+Chains 0 to 31 belong to the four port partitions (eight each, N first), 32
+to 47 to the switch partition, 48 to 53 to the top's ``fabric_clk`` logic and
+54 to 55 to the top's ``sb_clk`` logic. The tile's RTL joins chains 0 to 47 to
+the partitions' own scan ports. The top's own chains are stitched after
+synthesis, so in the RTL ``scan_out[55:48]`` is driven low and
+``scan_in[55:48]`` is not read.
 
 1.2 Mesh links
 --------------

@@ -128,8 +128,8 @@ module router_tile #(
     output wire [31:0]          ahb_hrdata
 );
 
-    // Chains are stitched after synthesis
-    assign scan_out = 56'd0;
+    // The top's own chains are stitched after synthesis
+    assign scan_out[55:48] = 8'd0;
 
     // ------------------------------------------------------------------------
     // Resets
@@ -677,14 +677,13 @@ module router_tile #(
     // ------------------------------------------------------------------------
     // Ports
     // ------------------------------------------------------------------------
-    // verilator lint_off PINCONNECTEMPTY
     router_port u_port_n (
         .fabric_clk      (fabric_clk),
         .fabric_rst_n    (fabric_reset_n),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
-        .scan_in         (8'd0),
-        .scan_out        (),
+        .scan_in         (scan_in[7:0]),
+        .scan_out        (scan_out[7:0]),
         .link_in_valid   (n_in_valid),
         .link_in_vc      (n_in_vc),
         .link_in_flit    (n_in_flit),
@@ -722,16 +721,14 @@ module router_tile #(
         .ctl_crc_error   (port_crc_error[0]),
         .ctl_poisoned    (port_poisoned[0])
     );
-    // verilator lint_on PINCONNECTEMPTY
 
-    // verilator lint_off PINCONNECTEMPTY
     router_port u_port_e (
         .fabric_clk      (fabric_clk),
         .fabric_rst_n    (fabric_reset_n),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
-        .scan_in         (8'd0),
-        .scan_out        (),
+        .scan_in         (scan_in[15:8]),
+        .scan_out        (scan_out[15:8]),
         .link_in_valid   (e_in_valid),
         .link_in_vc      (e_in_vc),
         .link_in_flit    (e_in_flit),
@@ -769,16 +766,14 @@ module router_tile #(
         .ctl_crc_error   (port_crc_error[1]),
         .ctl_poisoned    (port_poisoned[1])
     );
-    // verilator lint_on PINCONNECTEMPTY
 
-    // verilator lint_off PINCONNECTEMPTY
     router_port u_port_s (
         .fabric_clk      (fabric_clk),
         .fabric_rst_n    (fabric_reset_n),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
-        .scan_in         (8'd0),
-        .scan_out        (),
+        .scan_in         (scan_in[23:16]),
+        .scan_out        (scan_out[23:16]),
         .link_in_valid   (s_in_valid),
         .link_in_vc      (s_in_vc),
         .link_in_flit    (s_in_flit),
@@ -816,16 +811,14 @@ module router_tile #(
         .ctl_crc_error   (port_crc_error[2]),
         .ctl_poisoned    (port_poisoned[2])
     );
-    // verilator lint_on PINCONNECTEMPTY
 
-    // verilator lint_off PINCONNECTEMPTY
     router_port u_port_w (
         .fabric_clk      (fabric_clk),
         .fabric_rst_n    (fabric_reset_n),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
-        .scan_in         (8'd0),
-        .scan_out        (),
+        .scan_in         (scan_in[31:24]),
+        .scan_out        (scan_out[31:24]),
         .link_in_valid   (w_in_valid),
         .link_in_vc      (w_in_vc),
         .link_in_flit    (w_in_flit),
@@ -863,19 +856,17 @@ module router_tile #(
         .ctl_crc_error   (port_crc_error[3]),
         .ctl_poisoned    (port_poisoned[3])
     );
-    // verilator lint_on PINCONNECTEMPTY
 
     // ------------------------------------------------------------------------
     // Switch
     // ------------------------------------------------------------------------
-    // verilator lint_off PINCONNECTEMPTY
     router_switch u_switch (
         .fabric_clk        (fabric_clk),
         .fabric_rst_n      (fabric_reset_n),
         .scan_en           (scan_en),
         .test_mode         (test_mode),
-        .scan_in           (16'd0),
-        .scan_out          (),
+        .scan_in           (scan_in[47:32]),
+        .scan_out          (scan_out[47:32]),
         .pn_arrive_valid   (pn_arrive_valid),
         .pn_arrive_vc      (pn_arrive_vc),
         .pn_arrive_tail    (pn_arrive_tail),
@@ -967,6 +958,5 @@ module router_tile #(
         .ctl_discard       (switch_discard),
         .ctl_poisoned      (switch_poisoned)
     );
-    // verilator lint_on PINCONNECTEMPTY
 
 endmodule

@@ -69,9 +69,12 @@ output_ns = [0.0, 0.1]
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in[48]", "scan_in[49]", "scan_in[50]", "scan_in[51]",
+          "scan_in[52]", "scan_in[53]", "scan_in[54]", "scan_in[55]",
+          "scan_out[48]", "scan_out[49]", "scan_out[50]", "scan_out[51]",
+          "scan_out[52]", "scan_out[53]", "scan_out[54]", "scan_out[55]"]
 stage  = "layout"
-reason = "scan flip-flops are swapped in and stitched after synthesis"
+reason = "the top's own flip-flops are swapped for scan flip-flops and stitched into chains 48 to 55 after synthesis, while the RTL joins the partitions' chains 0 to 47"
 
 # ----------------------------------------------------------------------------
 # Structure

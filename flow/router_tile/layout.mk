@@ -33,10 +33,9 @@ export MAX_ROUTING_LAYER   = M7
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-# The top's own chains, and the partitions' chains with the first tile chain
-# of each, in the order of the interface
+# The top's own chains only. The RTL joins the partitions' chains to scan
+# ports 0 to 47.
 export SCAN_CHAINS = fabric_clk 48 53 sb_clk 54 55
-export SCAN_BLOCKS = u_port_n 0 u_port_e 8 u_port_s 16 u_port_w 24 u_switch 32
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -63,6 +62,7 @@ include $(PROJECT)/flow/common/clock.mk
 include $(PROJECT)/flow/common/route.mk
 include $(PROJECT)/flow/common/final.mk
 
+export PRE_CTS_TCL  = $(TILE_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(TILE_DIR)/clock_tree_done.tcl
 
 # The tree builder copies the engine's transmit clock gate and leaves the
