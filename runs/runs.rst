@@ -64,4 +64,8 @@ r17   router_switch  clock tree  -37.4     -1.34     +9.4                       
 r17   router_switch  global rte  -49.6     -3.94     +14.8      0                 5,143 (54.7%)  40,412 cells
 r17   router_port    detail rte                                           0                      round 17 of 20
 r18   router_port    final       +14.7     0.00      +10.9      0         0       1,749 (62.4%)  SIGNOFF PASS
+r19   router_switch  clock tree  -22.6     -1.37     +12.4                        5,110 (54.5%)  fences at the pins
+r19   router_switch  global rte                                 704                              stopped, see record
+r19   router_switch  clock tree  -8.3      -0.02     +2.9                         5,101 (54.4%)  fences 12 um back
+r19   router_switch  global rte  -6.3      -0.007    +12.7      0                 5,119 (54.5%)  40,744 cells
 ====  =============  ==========  ========  ========  =========  ========  ======  =============  ====================

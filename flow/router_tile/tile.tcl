@@ -92,10 +92,12 @@ proc tile_layout {port_size switch_size} {
 # ----------------------------------------------------------------------------
 # Width, spacing, pitch and offset of each VDD and VSS pair. M7 crosses the
 # partitions' M6 supply pins and keeps 5 um clear of the west and east edges,
-# where the pins are. M8 and M9 carry the bumps' current.
+# where the pins are. M8 and M9 carry the bumps' current and no signal, so
+# they are as full as the kit allows: straps at the 2 um maximum width, 1 um
+# apart. With 1.6 um straps every 8 um the top dropped 4.56% (run r15).
 set tile(pdn,M7) {0.288 0.288 10.80 5.400}
-set tile(pdn,M8) {1.600 2.400  8.00 2.000}
-set tile(pdn,M9) {1.600 2.400  8.00 2.000}
+set tile(pdn,M8) {2.000 1.000  6.00 2.000}
+set tile(pdn,M9) {2.000 1.000  6.00 2.000}
 
 # Bumps on a 28 um checkerboard of VDD and VSS, centred on the tile, so each
 # rail's bumps are 39.6 um apart. Each pad is 16 um square.
