@@ -462,3 +462,146 @@ that the rows under the link groups are cut. The fences stay in the database
 through the later stages, and the repair buffers of their nets belong to no
 fence. Step 17 ran in the base plan only, and no step was run twice to
 measure the spread between placements.
+
+8. Steps 18 to 22
+=================
+
+Steps 18 to 22 read the port's abstract and views of run r17, which was
+routed on the pins of step 16, and the current constraints. Steps 18 to 21
+used the tile netlist synthesized from the frozen RTL. The switch is still the stand-in
+abstract of step 7 without its M6 obstruction, with the timing views of run
+r10, because its pins have not changed. Every step was run in both plans.
+
+==  ===================================================================  ====================================
+#   Change                                                               Files
+==  ===================================================================  ====================================
+18  Step 16, with the port of run r17 and the netlist of the frozen
+    RTL.
+19  Step 18's placements, routed with M7 derated by 0.10 instead of      ``flow/router_tile/fastroute.tcl``,
+    0.25.                                                                ``route_study.tcl``
+20  Step 19, laid out again.                                             as step 19
+21  Step 20, with the synthesis buffers of both reset trees removed      ``flow/router_tile/``
+    after global placement.                                              ``global_place_done.tcl``
+22  Step 21, with the tile netlist of the current RTL, which joins the
+    partitions' scan chains itself.
+==  ===================================================================  ====================================
+
+The results are given in the form of section 3.
+
+=====  ==========  ==========  ==================  ========  ========  ===========
+Step   Base        ECO         Base: partitions /  WNS base  WNS ECO   Wire (um)
+                               elsewhere           (ps)      (ps)
+=====  ==========  ==========  ==================  ========  ========  ===========
+18     123         195         82 / 21             -290.5    -259.2    459,388
+19     0           0           0 / 0               -290.5    -259.2    439,328
+20     0           0           0 / 0               -30.0     -297.2    439,050
+21     0           0           0 / 0               -15.5     -11.2     420,807
+22     0           0           0 / 0               -14.7     -13.4     419,750
+=====  ==========  ==========  ==================  ========  ========  ===========
+
+The busiest buses are counted as in section 3.
+
+=====  ====  ===========  ===========  ===========  ===========  ===========  ===========
+Step   Plan  ``s_link``   ``n_link``   ``n_link``   local        ``w_link``   ``e_link``
+             south        north        north        south        south        north
+             channel      channel      strip        strip        channel      channel
+=====  ====  ===========  ===========  ===========  ===========  ===========  ===========
+18     base  263 (55%)    259 (54%)    92 (38%)     136 (28%)    216 (45%)    245 (51%)
+18     ECO   264 (55%)    257 (53%)    91 (37%)     154 (32%)    215 (45%)    250 (52%)
+19     base  183 (38%)    183 (38%)    63 (26%)     133 (28%)    214 (44%)    235 (49%)
+19     ECO   179 (37%)    188 (39%)    71 (29%)     126 (26%)    215 (45%)    244 (51%)
+20     base  185 (38%)    187 (39%)    64 (26%)     130 (27%)    214 (44%)    236 (49%)
+20     ECO   179 (37%)    190 (40%)    69 (28%)     128 (27%)    215 (45%)    243 (51%)
+21     base  186 (39%)    189 (39%)    57 (23%)     137 (28%)    221 (46%)    250 (52%)
+21     ECO   187 (39%)    190 (40%)    56 (23%)     137 (28%)    221 (46%)    246 (51%)
+22     base  185 (38%)    191 (40%)    58 (24%)     136 (28%)    221 (46%)    248 (52%)
+22     ECO   185 (38%)    189 (39%)    56 (23%)     134 (28%)    222 (46%)    243 (51%)
+=====  ====  ===========  ===========  ===========  ===========  ===========  ===========
+
+In step 18 the overflow was 123 edges in the base plan and 195 in the ECO
+plan, all of it at the corners of the N and S links. No M7
+edge overflowed. The base plan's overflow lay on M6 (97 edges), M2 (13), M4
+(10), M5 (2) and M3 (1). Over the partitions it took horizontal edges that
+have no capacity, within 13 um of the N corner over ``u_port_n`` and 23 um
+of the S corner over ``u_port_s``, used by link bits that found the channel
+full at the corner. There the N link crossed the north channel at x 85 um
+253 times beside 165 of the top's own nets, and the S link crossed the south
+channel at x 126 um 256 times beside 119.
+
+The links turned at the corners because the router found too few M7 tracks
+over their ports. A GCell of 0.57 um holds 8 or 9 M7 tracks, and the 0.25
+adjustment with the router's rounding left 6 of them. Of the 416 N link bits
+whose pins lie over ``u_port_n``, 311 crossed the port on M7, and 299 S link
+bits crossed ``u_port_s``. The others were sent along the strip into the
+central region and back through the corner. Over a partition M7 holds
+nothing but the tile's straps, since the partitions route up to M6 and M6 is
+closed there. A pair of straps (0.288 um wide, 10.8 um pitch) keeps 14.4 of
+the 169 tracks of its pitch free of signals at the 0.072 um spacing of a wide
+wire, and the router takes out 10.4. Leaving out a pair over each corner
+would give 1.3 tracks a um, and derating M7 by 0.10 gives about 2.6, so the
+grid was kept.
+
+Step 19 routed step 18's placements again with M7 derated by 0.10, which
+gives the router 7 or 8 tracks of a GCell. Both plans routed without
+overflow. The N link now crossed ``u_port_n`` on M7 with 396 bits and the S
+link ``u_port_s`` with 394, their crossings of the channels at the corners
+fell to 187 (north channel at x 85 um) and 183 (south channel at x 126 um),
+and the wire length fell by 4%. Over the partitions no M7 edge of steps 19 to
+22 carried more nets than the tracks that the straps leave free, counted
+from the straps' places and spacing. M7 is derated by 0.10 over the top's
+own areas as well. There steps 21 and 22 put more than the 6 nets that 0.25
+allowed on 85 to 197 M7 edges, in the channels and beside the switch's east
+edge, and 30 to 47 of them carried one net more than the free tracks. These
+lie in the channels, in GCell columns that a pair of straps leaves 2 free
+tracks, so the detailed router must move such a net into the next column.
+
+Step 20 laid out both plans again. Both routed without overflow, and the
+base plan's WNS was -30.0 ps, but the ECO plan's was -297.2 ps on the path
+from the fabric reset synchronizer (``u_fabric_reset.stage2``) to the
+switch's ``fabric_rst_n``. Steps 18 and 19 failed in the same way, by
+-290.5 ps (base) and -259.2 ps (ECO) to ``ahb_hreadyout``, which the register
+file gates with its reset. Synthesis splits each synchronized reset into
+chains of buffers, 9 in all, and the placer puts each buffer among its own
+loads. The gate of ``ahb_hreadyout`` stands 12 um from the synchronizer but
+was reached through 8 buffers that crossed the tile four times. Step 16 had
+12.0 ps of slack on that path by the chance of its placement.
+
+Step 21 removes those buffers after global placement, and the resizer then
+buffers each reset from its synchronizer by placement. The path to
+``ahb_hreadyout`` has two stages and 280.9 ps (base) and 270.6 ps (ECO) of
+slack, and the switch's ``fabric_rst_n`` has 17.2 and 13.1 ps. Both plans
+route without overflow, no bus takes more than 52% of a channel or strip,
+and the placed WNS is -15.5 ps in the base plan (``u_regs.dest_count[7]`` to
+``ahb_hrdata[7]``) and -11.2 ps in the ECO plan (``u_engine.epoch_q[7]`` to
+``ahb_hrdata[15]``).
+
+Step 22 repeats step 21 on the netlist of the current RTL. Both plans route
+without overflow, and the placed WNS is -14.7 ps (base, ``u_regs.dest_count[4]``
+to ``ahb_hrdata[4]``) and -13.4 ps (ECO, ``g_link[1].u_dispatch.message_data[12]``
+to ``g_link[1].u_link_manager.window_open``). The switch's ``fabric_rst_n``
+has 2.6 ps (base) and 16.7 ps (ECO). Steps 21 and 22 are the plan, and with
+it the global route of review item R2 has no overflow in either pin plan at
+the tile's placement.
+
+The flow's own global route stage, run on step 22's placed tile without a
+clock tree, also routes both plans without overflow (420,614 and 422,376 um
+of wire). The derating of M7 is set in the floorplan stage and kept in the
+database, and that stage found it there.
+
+The router writes no congestion report when nothing overflows, and
+``route_study.tcl`` stopped there without its table of areas and without the
+outlines of its picture. It now writes an empty report in that case.
+
+Not checked
+-----------
+
+The switch is a stand-in with the timing views of run r10, so the slack at
+its ``fabric_rst_n`` (2.6 ps in the base plan of step 22) rests on a setup
+time of 432 ps in those views. The clock tree stage was tried on steps 18 and 21 in
+the base plan and stopped in both in its hold repair (RSZ-0060, after 3,853
+and 3,134 buffers, with about -900 ps of hold slack left), after the tile's
+hook had delayed the top's register groups to about 6.0 ns, so no global
+route after the clock tree was reached. The detailed router has not seen the
+M7 edges that carry as many nets as free tracks, about 470 in each plan over
+the partitions in the columns of the straps, nor the 30 to 47 edges in the
+channels that carry one net more. The rest of section 7 still holds.

@@ -1,5 +1,5 @@
 # ============================================================================
-# global_place_done.tcl : tile port buffers, keep-outs, scan and supplies
+# global_place_done.tcl : tile port buffers, keep-outs, reset trees and scan
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -87,6 +87,41 @@ foreach region [$block getRegions] {
     }
     odb::dbRegion_destroy $region
 }
+
+# ----------------------------------------------------------------------------
+# Reset trees
+# ----------------------------------------------------------------------------
+# Synthesis splits each synchronized reset into chains of buffers, which the
+# placer spreads after their loads. A load beside the synchronizer, such as
+# the gate of ahb_hreadyout, can then sit at the end of a chain that crosses
+# the tile and back. The chains are removed here, so that the resizer
+# buffers each reset from its synchronizer by placement.
+proc buffer_tree {net} {
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || [llength [$output getBTerms]]} continue
+        lappend buffers [$inst getName] {*}[buffer_tree $output]
+    }
+    return $buffers
+}
+
+set chains {}
+foreach inst [$block getInsts] {
+    if {![string match {u_fabric_reset.stage2*} [$inst getName]] && ![string match {u_sb_reset.stage2*} [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend chains {*}[buffer_tree [$iterm getNet]]
+        }
+    }
+}
+# remove_buffers with no cells would remove every buffer
+if {[llength $chains]} {
+    remove_buffers [get_cells $chains]
+}
+utl::info FLW 973 "[llength $chains] buffers removed from the reset trees."
 
 # ----------------------------------------------------------------------------
 # Scan and supplies

@@ -4,7 +4,8 @@
 
 # The stock step routes once more after power recovery without the flow's
 # arguments, and that route stops on the overflow the first one was allowed
-# (GRT-0116). The tile's route still overflows, so every call allows it.
+# (GRT-0116). Every call allows overflow, so that a tile that overflows
+# after its clock tree still reaches the detailed router.
 rename global_route global_route_stock
 
 proc global_route {args} {

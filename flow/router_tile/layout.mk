@@ -69,9 +69,11 @@ export POST_CTS_TCL = $(TILE_DIR)/clock_tree_done.tcl
 # copy's CLK pin open, which the tile's hook joins. Repair clones no gate.
 export SKIP_GATE_CLONING = 1
 
-# The global route of the tile still overflows where the N and S links turn
-# (run r10). The detailed router is given that route rather than none, and
-# its rounds are bounded. The kit has no antenna rules.
+# The placed tile routes globally with no overflow in either pin plan (run
+# r14, step 19 on), but the route after the clock tree and repair has not
+# been seen yet. A route that overflows still goes on to the detailed
+# router, whose markers then show where, and its rounds are bounded. The kit
+# has no antenna rules.
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 15 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL         = $(TILE_DIR)/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR      = 1

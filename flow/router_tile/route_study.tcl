@@ -11,11 +11,17 @@ read_db $::env(ODB)
 set block [ord::get_db_block]
 set out   $::env(OUT)
 file mkdir $out
+file delete $out/congestion.rpt
 
 source [file join [file dirname [info script]] fastroute.tcl]
 set iterations [expr {[info exists ::env(ITERATIONS)] ? $::env(ITERATIONS) : 50}]
 global_route -guide_file $out/route.guide -congestion_report_file $out/congestion.rpt \
     -congestion_iterations $iterations -allow_congestion -verbose
+
+# The router writes no report when nothing overflows
+if {![file exists $out/congestion.rpt]} {
+    close [open $out/congestion.rpt w]
+}
 
 # ----------------------------------------------------------------------------
 # Channels
