@@ -46,7 +46,8 @@ export POST_DETAIL_PLACE_TCL = $(TILE_DIR)/place_done.tcl
 
 # The channels under the links' turns have no open rows, so a repair buffer
 # over the middle of the switch can lie 40 um from the nearest one
-export DETAIL_PLACEMENT_ARGS = -max_displacement {60 45}
+export TILE_PLACE_REACH      = 60 45
+export DETAIL_PLACEMENT_ARGS = -max_displacement {$(TILE_PLACE_REACH)}
 
 # Timing-driven placement stops in the resizer on a port buffer whose net
 # crosses a partition, where no buffer can stand (RSZ-2008).
