@@ -31,8 +31,8 @@ R1    Three packets queued on one input VC to three outputs:     serious   Route
 R2    The 552-wire local bus moved sideways in one 10 um         serious   Separate switch pin groups for ``local_in`` and        Top global route of both pin plans,
       channel (481 tracks after adjustment) and overflowed                 ``local_out``, one above each revision's tile pins     runs r10, r11 and r14; no overflow in
                                                                            Fallback applied: 40 um central regions,               either plan from run r14's step 19 on
-                                                                           ports narrowed, both local groups over the             (placed tile, real port views)
-                                                                           south region, link groups spread, M6
+                                                                           ports narrowed, both local groups over the             (placed tile); after the tree open, run
+                                                                           south region, link groups spread, M6                   r20 (``signoff/pending``)
                                                                            blocked over the partitions, top logic fenced,
                                                                            M7 derated only as far as its straps block it
 R3    Uniform random traffic reaches about 64% of peak           minor     Workload is a fixed permutation without U-turns on      ``workload`` (``payload_tbps`` >= 1.4)
