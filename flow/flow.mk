@@ -42,13 +42,15 @@ stage   = cd $(PROJECT) && $(FLOW_DIR)/common/run_stage.sh
 # change to them restarts the flow at their own stage.
 late_tcl     = $(addprefix $(PROJECT)/flow/common/,abstract.tcl layout_dump.tcl clock_tree.tcl \
                  clock_tree_done.tcl global_route_done.tcl detail_route.tcl final_report.tcl stage_report.tcl) \
-               $(wildcard $(PROJECT)/flow/*/global_route.tcl)
+               $(wildcard $(PROJECT)/flow/*/global_route.tcl) \
+               $(wildcard $(PARTITIONS:%=$(PROJECT)/flow/%/clock_tree_done.tcl))
 rtl_of       = $(patsubst $$(PROJECT)/%,%,$(shell test -f $(FLOW_DIR)/$(1)/config.mk && sed -n 's/.*\($$(PROJECT)\/rtl\/[A-Za-z0-9_]*\.v\).*/\1/p' $(FLOW_DIR)/$(1)/config.mk))
 synth_in     = $(call rtl_of,$(1)) flow/$(1)/config.mk flow/common/platform.mk
 layout_in    = constraints/$(1).sdc flow/$(1)/layout.mk flow/common/layout.mk \
                $(filter-out $(late_tcl),$(wildcard $(PROJECT)/flow/common/*.tcl $(PROJECT)/flow/$(1)/*.tcl))
 cts_in       = constraints/$(1).sdc flow/common/clock.mk \
-               flow/common/clock_tree.tcl flow/common/clock_tree_done.tcl flow/common/stage_report.tcl
+               flow/common/clock_tree.tcl flow/common/clock_tree_done.tcl flow/common/stage_report.tcl$(if \
+               $(call level_hook,$(1),clock_tree_done), $(call level_hook,$(1),clock_tree_done))
 grt_in       = flow/common/route.mk flow/common/global_route_done.tcl flow/common/stage_report.tcl$(if \
                $(call level_hook,$(1),global_route), $(call level_hook,$(1),global_route))
 route_in     = flow/common/route.mk flow/common/detail_route.tcl
@@ -128,7 +130,7 @@ define partition_rules
 
 cts-$(1): place-$(1)
 	$(stage) $(stamps)/cts.hash $(stamps)/place.hash $(call cts_in,$(1)) -- \
-	  "$(call late_orfs,$(1)) do-cts && \
+	  "$(call late_orfs,$(1))$(call hook_setting,$(1),clock_tree_done,POST_CTS_TCL) do-cts && \
 	   $(call check,$(1),4_cts.odb,cts)"
 
 grt-$(1): cts-$(1)
