@@ -47,8 +47,13 @@ The route after the tree overflowed 2,020 GCell edges: 1,346 on M4, 667 on
 M6 and 7 elsewhere, with 559,160 um of wire. The report's overflowing
 GCells lie mostly in the east region, x 180 to 200 um and y 100 to 160 um,
 round the engine's fence and the E link's path to its port. At the placed
-stage the same placement had none, so the hold buffers and the tree's
-buffers are the likely cause; this was not traced further. Slack at the
+stage the same placement had none. In the clock tree database the region
+(x over 180 um, y 95 to 165 um) holds 690 hold buffers and 96 clock buffers
+beside its 361 placed cells; the hold buffers' chains end at registers of
+``u_engine`` (145 of them) and ``g_link[1]`` (116), and 32 at the engine
+SRAM's ``wd_in``. Over the whole tile the chains end at ``u_regs`` (144) and
+each link manager (127 to 155). Why those paths miss hold by so much was
+not traced. Slack at the
 route's estimate was -1,111.5 ps (setup, SS) and -107.5 ps (hold, FF), and
 the clock spread grew to 249.2 ps, the usual sign of clock nets detoured
 round congestion.

@@ -68,6 +68,7 @@ r19   router_switch  clock tree  -22.6     -1.37     +12.4                      
 r19   router_switch  global rte                                 704                              stopped, see record
 r19   router_switch  clock tree  -8.3      -0.02     +2.9                         5,101 (54.4%)  fences 12 um back
 r19   router_switch  global rte  -6.3      -0.007    +12.7      0                 5,119 (54.5%)  40,744 cells
+r19   router_switch  detail rte                                           94                     round 14, stopped
 r20   router_tile    clock tree  -96.3     -0.62     +4.5                         1,848 (72.9%)  trial, r14 step 22
 r20   router_tile    global rte  -1,111.5  -110.40   -107.5     2,020                            trial, after the tree
 ====  =============  ==========  ========  ========  =========  ========  ======  =============  ====================

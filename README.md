@@ -10,55 +10,55 @@ and change routing epoch without draining traffic. The tile is built in three
 levels: `router_port` (placed four times), `router_switch` and the top,
 `router_tile`.
 
-![Routed tile top (run r15)](doc/images/router_tile.png)
+![Routed port partition, signed off (run r18)](doc/images/router_port.png)
 
-**Status: not signed off.** Every level has reached GDS once and has had a
-whole `signoff run` in both modes, and every miss stands in `signoff/pending`
-with its figure. The port (run r13) fails only on four M3 shorts at its link
-pins, its VDD drop and its record row. The switch (run r16) and the tile
-(run r15) are routed but dirty: the switch at its dense `local_in` pin group
-and the tile over a global route that still overflowed. RTL freeze is
-declared with the outlines of the specification, section 9 (port 85.05 x
-66.69 um, switch 163.80 x 77.22 um, tile 210.114 x 245.7 um). Later RTL
-changes need a reason from a report, a review or a failing test.
+**Status: the port partition is signed off; the switch and the tile are
+not.** `router_port` passes its whole `signoff run` in both modes (run r18,
+SIGNOFF PASS) on the committed plan. `router_switch` has been laid out again
+on that plan through global routing with no overflow and -6.3 ps of setup
+slack (run r19); its detailed route fell to 94 markers in 14 rounds and was
+stopped there, before fill, views and sign-off. `router_tile` was last routed
+and signed off in run r15 over an older plan and older partitions; its
+misses stand in `signoff/pending` by class. RTL freeze is declared with the
+outlines of the specification, section 9 (port 85.05 x 66.69 um, switch
+163.80 x 77.22 um, tile 210.114 x 245.7 um); the one change since, the
+tile's own joining of the partitions' scan chains, came from the tile's
+equivalence report of run r15.
 
-The committed plan is newer than those layouts. It takes the top's global
-route from 10,147 to 207 overflowing GCell edges (base) and from 9,952 to
-212 (ECO), and the tile's placed WNS to -23.8 ps and -43.3 ps (run r14), but
-not yet to zero overflow (review item R2). It moves partition pins, so the
-next build lays out every level again. Run r17 built the partitions on it
-through global routing with no overflow, and the port through detailed
-routing with no marker left.
-
-![Routed switch partition (run r16)](doc/images/router_switch.png)
+The placed tile now routes globally with no overflow in either pin plan
+(run r14, steps 19 to 22), but a trial of its clock tree and global route
+overflowed 2,020 GCell edges in the east region (run r20), so review item R2
+stays open.
 
 ## Targets and results
 
 The table compares the specification's targets with the figures measured so
-far. Each figure names the run that made it (see `runs/`). The RTL is that of
-the commit that carries this file. Layouts of runs r13, r15 and r16 were made
-with the plan before run r14.
+far. Each figure names the run that made it (see `runs/`). Run r18 is the
+port as built by this commit's flow; runs r19 to r21 come from the commits
+that carry their records, and run r15 from the plan before run r14.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Payload throughput, workload run | >= 1.4 Tb/s | 1.4081 Tb/s | bench `test=workload` |
 | Head latency, empty buffers | <= 7 cycles | 7 cycles | bench `test=latency` |
-| Port partition cells (planned 21,000) | <= 63,000 (1.5 x lock) | 9,014 at synthesis, 12,629 routed | r04, r13 |
-| Switch partition cells (planned 22,000) | <= 66,000 (1.5 x lock) | 32,483 at synthesis, 40,787 routed | r05, r16 |
-| Placed WNS at SS, func | >= -45 ps (trial) | port -1.0 ps, switch -3.3 ps, tile -23.8 ps (base) and -43.3 ps (ECO) | r13, r05, r14 |
-| Routed setup WNS at SS, sign-off | >= 0 | port +17.8 ps; switch -86.7 ps; tile -584.8 ps | r13, r16, r15 |
-| Routed hold WNS, sign-off | >= 0 | port +11.7 ps; switch +9.4 ps; tile -169.3 ps at FF | r13, r16, r15 |
-| Utilization, port / switch | 56% / 48% | 55.9% / 48% at synthesis, 60.5% / 54.5% routed | r13, r16 |
-| SLVT share | <= 32% of cells | port 19.4%, switch 13.9%, tile 12.9% | r13, r16, r15 |
-| Top global route, base / ECO pin plan | no overflow (R2) | 207 / 212 GCell edges | r14 |
-| Detailed routing | no open or short | port 4 M3 shorts; switch 1,587 markers; tile 5,912 markers | r13, r16, r15 |
-| DRC (kit deck) | clean | port clean; switch 115 markers at `local_in`; tile 6,664 markers in 24 rules | r13, r16, r15 |
-| Static IR drop, partition | <= 0.5% per rail | port 0.91% VDD, 0.48% VSS; switch 1.85% / 1.62% | r13, r16 |
-| Clock slew at TT | <= 60 ps | port 40.9 ps; switch 86.0 ps | r13, r16 |
-| Mutants caught (all / control) | >= 26 of 30 / >= 14 of 20 | tile 26 / 18, port 28 / 20, switch 27 / 19 | CI bench, r13, r16 |
+| Port partition cells (planned 21,000) | <= 63,000 (1.5 x lock) | 9,008 at synthesis, 13,099 routed | r18 |
+| Switch partition cells (planned 22,000) | <= 66,000 (1.5 x lock) | 32,483 at synthesis, 40,744 at global route | r05, r19 |
+| Placed WNS at SS, func | >= -45 ps (trial) | port -1.0 ps, switch -11.8 ps (ideal clocks), tile -14.7 ps (base) and -13.4 ps (ECO) | r13, r19, r14 |
+| Setup WNS at SS, sign-off | >= 0 | port +14.7 ps; switch -6.3 ps at global route; tile -584.8 ps | r18, r19, r15 |
+| Hold WNS, sign-off | >= 0 | port +10.9 ps at FF; switch +12.7 ps at global route; tile -169.3 ps at FF | r18, r19, r15 |
+| Port skew at SS | <= 45.5 ps | port 39.4 ps; switch 87.0 ps | r18, r16 |
+| Utilization, port / switch | 56% / 48% | 62.4% / 54.5% with macros, routed / at global route | r18, r19 |
+| SLVT share | <= 32% of cells | port 19.2%, switch 13.2%, tile 12.9% | r18, r19, r15 |
+| Top global route, base / ECO pin plan | no overflow (R2) | 0 / 0 placed; 2,020 after the tree (base, trial) | r14, r20 |
+| Detailed routing | no open or short | port clean; switch 94 markers after 14 of 20 rounds (stopped); tile 5,912 markers | r18, r19, r15 |
+| DRC (kit deck) | clean | port clean; switch 115 markers; tile 6,664 markers in 24 rules | r18, r16, r15 |
+| Static IR drop, partition | <= 0.5% per rail | port 0.28% VDD, 0.27% VSS; switch 1.85% / 1.62% | r18, r16 |
+| Static IR drop, top | <= 2.5% per rail | 4.56% VDD, 4.08% VSS (grid since widened, not yet run) | r15 |
+| Clock slew at TT | <= 60 ps | port 41.2 ps; switch 86.0 ps | r18, r16 |
+| Mutants caught (all / control) | >= 26 of 30 / >= 14 of 20 | tile 26 / 18, port 28 / 20, switch 27 / 19 | CI bench, r18, r16 |
 | Line and branch coverage | >= 90% | 99.0% / 97.5% | CI bench |
-| Power, workload | - | port 44.8 mW, switch 58.5 mW, tile 249.7 mW | r13, r16, r15 |
-| Fabric skew across the hierarchy | <= 100 ps | not run on routed data; the partitions' own trees span 99 to 118 ps at SS | r17 |
+| Power, workload | - | port 45.0 mW, switch 58.5 mW, tile 249.7 mW | r18, r16, r15 |
+| Fabric skew across the hierarchy | <= 100 ps | not run on routed data; the switch's own tree spans 132.5 ps at SS after the tree, 41.9 ps with the balance step of run r21 | r19, r21 |
 | Static IR drop (top + partition) | <= 3% per rail | not run | - |
 
 ## Layout of the repository
@@ -101,33 +101,27 @@ and, for `make model`, the Debian package `rumur`.
 
 `signoff` judges each level on its own. The checks across the levels are the
 project's scripts in `scripts/` (`make checks`), each seen to fail on its bad
-input in `tests/cases/` at every CI run. They have run only on the clock-tree
-databases with estimated parasitics, which gave flat fabric skew 335.5 ps at
-SS and 240.6 ps at FF, flat setup -145.3 ps and hold -207.5 ps in `func`, and
-scan shift through all 56 chains of the placed tile passing. Those are not
-sign-off figures. They have not run on the routed levels, because the tile
-and the switch were routed over different views.
+input in `tests/cases/` at every CI run. On routed data only the port's scan
+shift has run (run r18: 8 chains, longest 189 flip-flops, PASS). The others
+ran on the clock-tree databases with estimated parasitics in an earlier
+session (flat fabric skew 335.5 ps at SS and 240.6 ps at FF, flat setup
+-145.3 ps and hold -207.5 ps in `func`, scan shift through all 56 chains of
+the placed tile passing); those are not sign-off figures.
 
 ## Open items
 
-- Review item R2: the top's global route still overflows by 207 (base) and
-  212 (ECO) GCell edges, mostly at the N link's corner (run r14).
-- The switch routes dirty at its `local_in` pin group (277 pins on
-  consecutive M3 tracks), which the committed plan spreads; its setup misses
-  by 86.7 ps on the `pn_flit` inputs into the crossbar, and its IR drop,
-  clock skew at the ports and scan-output buffers fail (run r16, laid out
-  before the fixes of run r13).
-- The port keeps four M3 shorts at its link pins after 10 rounds of detailed
-  routing, and 0.91% of VDD drop at two SRAM clock buffers (run r13). On the
-  committed plan and grid it routes clean in 17 rounds (run r17), which is
-  not yet extracted or signed off.
-- The tile was routed in two rounds over an overflowing global route
-  (5,912 markers, 3,119 of them on M8), and its clock spread grew from 74 ps
-  after the tree to 266 ps after routing (run r15).
-- Fabric skew across the hierarchy cannot meet 100 ps while each partition's
-  own tree spans about 100 ps; the partitions' trees need to be tighter.
+- The switch: its detailed route on the committed plan was stopped at 94
+  markers (run r19), and it has not been signed off on that plan. Its port skew fails while its small clock
+  gates hang one stage below the leaves (run r21 has a balance step, tried
+  at the clock tree stage only); its IR drop and clock slew were last
+  judged in run r16.
+- The tile: after its clock tree the global route overflows in the east
+  region (run r20, trial), so R2 is open; it has not been laid out on the
+  partitions of runs r18 and r19. The widened M8 and M9 straps, the tile's
+  own scan joining and the zero-overflow derating are in the flow but not
+  yet in a routed tile.
 - `make signoff` has not been run end to end from a clean checkout, and the
-  checks across the levels have not run on routed data.
+  checks across the levels have not run on routed data of all three levels.
 - `ctl_crc_error` of the port also carries heads that arrive while the link
   is neither ACKED nor UP (Integration Notes, section 1.1), to avoid a new
   partition pin.
