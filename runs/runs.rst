@@ -71,4 +71,7 @@ r19   router_switch  global rte  -6.3      -0.007    +12.7      0               
 r19   router_switch  detail rte                                           94                     round 14, stopped
 r20   router_tile    clock tree  -96.3     -0.62     +4.5                         1,848 (72.9%)  trial, r14 step 22
 r20   router_tile    global rte  -1,111.5  -110.40   -107.5     2,020                            trial, after the tree
+r22   router_tile    clock tree  +0.2      0.00      +15.0                        1,851 (72.9%)  fences, r14 step 22
+r22   router_tile    global rte  -204.6    -17.85    -43.1      1,801                            15 rounds of rip-up
+r22   router_tile    global rte                                 0                                50 rounds, study script
 ====  =============  ==========  ========  ========  =========  ========  ======  =============  ====================

@@ -71,11 +71,12 @@ export POST_CTS_TCL = $(TILE_DIR)/clock_tree_done.tcl
 export SKIP_GATE_CLONING = 1
 
 # The placed tile routes globally with no overflow in either pin plan (run
-# r14, step 19 on), but the route after the clock tree and repair has not
-# been seen yet. A route that overflows still goes on to the detailed
-# router, whose markers then show where, and its rounds are bounded. The kit
-# has no antenna rules.
-export GLOBAL_ROUTE_ARGS            = -congestion_iterations 15 -allow_congestion -verbose
+# r14, step 19 on), with the route study's 50 rounds of rip-up. After the
+# clock tree and repair, 15 rounds left 1,801 overflowing edges on M4 and M6
+# and 50 left none (run r22). A route that still overflows goes on to the
+# detailed router, whose markers then show where, and its rounds are
+# bounded. The kit has no antenna rules.
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 50 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL         = $(TILE_DIR)/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR      = 1
 export SKIP_ANTENNA_REPAIR          = 1
