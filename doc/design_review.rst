@@ -31,10 +31,10 @@ R1    Three packets queued on one input VC to three outputs:     serious   Route
 R2    The 552-wire local bus moved sideways in one 10 um         serious   Separate switch pin groups for ``local_in`` and        Top global route of both pin plans,
       channel (481 tracks after adjustment) and overflowed                 ``local_out``, one above each revision's tile pins     runs r10, r11 and r14; no overflow in
                                                                            Fallback applied: 40 um central regions,               either plan from run r14's step 19 on
-                                                                           ports narrowed, both local groups over the             (placed tile); after the tree open, run
-                                                                           south region, link groups spread, M6                   r20 (``signoff/pending``)
-                                                                           blocked over the partitions, top logic fenced,
-                                                                           M7 derated only as far as its straps block it
+                                                                           ports narrowed, both local groups over the             (placed tile); after the tree and
+                                                                           south region, link groups spread, M6                   repair none in the base plan with 50
+                                                                           blocked over the partitions, top logic fenced,         rounds of rip-up (runs r22, r23); the
+                                                                           M7 derated only as far as its straps block it          ECO plan after the tree not routed
 R3    Uniform random traffic reaches about 64% of peak           minor     Workload is a fixed permutation without U-turns on      ``workload`` (``payload_tbps`` >= 1.4)
       through head-of-line blocking                                        both classes; random reported for information
 R4    "Link down when the sideband stops" could not be judged    minor     Heartbeat every ``HB_PERIOD`` cycles; a set number     ``link_down``
