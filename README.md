@@ -14,51 +14,55 @@ levels: `router_port` (placed four times), `router_switch` and the top,
 
 **Status: the port partition is signed off; the switch and the tile are
 not.** `router_port` passes its whole `signoff run` in both modes (run r18,
-SIGNOFF PASS) on the committed plan. `router_switch` has been laid out again
-on that plan through global routing with no overflow and -6.3 ps of setup
-slack (run r19); its detailed route fell to 94 markers in 14 rounds and was
-stopped there, before fill, views and sign-off. `router_tile` was last routed
-and signed off in run r15 over an older plan and older partitions; its
-misses stand in `signoff/pending` by class. RTL freeze is declared with the
-outlines of the specification, section 9 (port 85.05 x 66.69 um, switch
-163.80 x 77.22 um, tile 210.114 x 245.7 um); the one change since, the
-tile's own joining of the partitions' scan chains, came from the tile's
-equivalence report of run r15.
+SIGNOFF PASS) on the committed plan. `router_switch` was taken by make to
+GDS and views on that plan and its whole `signoff run` is OPEN (run r24):
+20 checks pass, among them port skew (29.9 ps), and routing (33 markers),
+LVS shorts, DRC, setup (-46.4 ps at SS), clock slew, slew and VSS drop stand
+in `signoff/pending`. `router_tile` was last routed and signed off in run
+r15 over an older plan; on this plan it has been laid out in a trial up to
+global route (run r23), not yet by its own make targets on the final
+partitions. RTL freeze is declared with the outlines of the specification,
+section 9 (port 85.05 x 66.69 um, switch 163.80 x 77.22 um, tile 210.114 x
+245.7 um); the one change since, the tile's own joining of the partitions'
+scan chains, came from the tile's equivalence report of run r15.
 
-The placed tile now routes globally with no overflow in either pin plan
-(run r14, steps 19 to 22), but a trial of its clock tree and global route
-overflowed 2,020 GCell edges in the east region (run r20), so review item R2
-stays open.
+The tile's global route has no overflow in either pin plan when placed (run
+r14) and in the base plan after its clock tree and repair (runs r22 and
+r23, 50 rounds of rip-up), so review item R2 is met. After that route the
+tile's setup reads -420.3 ps at SS (run r23): detoured data nets that no
+repair after global route fixes, and clock gates on the tree builder's
+macro tree far from their registers.
 
 ## Targets and results
 
 The table compares the specification's targets with the figures measured so
-far. Each figure names the run that made it (see `runs/`). Run r18 is the
-port as built by this commit's flow; runs r19 to r21 come from the commits
-that carry their records, and run r15 from the plan before run r14.
+far. Each figure names the run that made it (see `runs/`). Runs r18 and r24
+are the port and the switch as built by this commit's flow; runs r19 to r23
+come from the commits that carry their records or from trials in a copy of
+the project, and run r15 from the plan before run r14.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Payload throughput, workload run | >= 1.4 Tb/s | 1.4081 Tb/s | bench `test=workload` |
 | Head latency, empty buffers | <= 7 cycles | 7 cycles | bench `test=latency` |
 | Port partition cells (planned 21,000) | <= 63,000 (1.5 x lock) | 9,008 at synthesis, 13,099 routed | r18 |
-| Switch partition cells (planned 22,000) | <= 66,000 (1.5 x lock) | 32,483 at synthesis, 40,744 at global route | r05, r19 |
+| Switch partition cells (planned 22,000) | <= 66,000 (1.5 x lock) | 32,477 at synthesis, 40,355 routed | r24 |
 | Placed WNS at SS, func | >= -45 ps (trial) | port -1.0 ps, switch -11.8 ps (ideal clocks), tile -14.7 ps (base) and -13.4 ps (ECO) | r13, r19, r14 |
-| Setup WNS at SS, sign-off | >= 0 | port +14.7 ps; switch -6.3 ps at global route; tile -584.8 ps | r18, r19, r15 |
-| Hold WNS, sign-off | >= 0 | port +10.9 ps at FF; switch +12.7 ps at global route; tile -169.3 ps at FF | r18, r19, r15 |
-| Port skew at SS | <= 45.5 ps | port 39.4 ps; switch 87.0 ps | r18, r16 |
-| Utilization, port / switch | 56% / 48% | 62.4% / 54.5% with macros, routed / at global route | r18, r19 |
-| SLVT share | <= 32% of cells | port 19.2%, switch 13.2%, tile 12.9% | r18, r19, r15 |
-| Top global route, base / ECO pin plan | no overflow (R2) | 0 / 0 placed; 2,020 after the tree (base, trial) | r14, r20 |
-| Detailed routing | no open or short | port clean; switch 94 markers after 14 of 20 rounds (stopped); tile 5,912 markers | r18, r19, r15 |
-| DRC (kit deck) | clean | port clean; switch 115 markers; tile 6,664 markers in 24 rules | r18, r16, r15 |
-| Static IR drop, partition | <= 0.5% per rail | port 0.28% VDD, 0.27% VSS; switch 1.85% / 1.62% | r18, r16 |
+| Setup WNS at SS, sign-off | >= 0 | port +14.7 ps; switch -46.4 ps; tile -584.8 ps (old plan), -420.3 ps at global route (trial) | r18, r24, r15, r23 |
+| Hold WNS, sign-off | >= 0 | port +10.9 ps at FF; switch +7.9 ps at FF; tile -169.3 ps at FF (old plan) | r18, r24, r15 |
+| Port skew at SS | <= 45.5 ps | port 39.4 ps; switch 29.9 ps | r18, r24 |
+| Utilization, port / switch | 56% / 48% | 62.4% / 54.8% with macros, routed | r18, r24 |
+| SLVT share | <= 32% of cells | port 19.2%, switch 13.0%, tile 12.9% | r18, r24, r15 |
+| Top global route, base / ECO pin plan | no overflow (R2) | 0 / 0 placed; 0 / not run after the tree and repair | r14, r22, r23 |
+| Detailed routing | no open or short | port clean; switch 33 markers after 20 rounds; tile 5,912 markers (old plan) | r18, r24, r15 |
+| DRC (kit deck) | clean | port clean; switch 2 markers; tile 6,664 markers in 24 rules (old plan) | r18, r24, r15 |
+| Static IR drop, partition | <= 0.5% per rail | port 0.28% VDD, 0.27% VSS; switch VSS 0.63%, VDD passes | r18, r24 |
 | Static IR drop, top | <= 2.5% per rail | 4.56% VDD, 4.08% VSS (grid since widened, not yet run) | r15 |
-| Clock slew at TT | <= 60 ps | port 41.2 ps; switch 86.0 ps | r18, r16 |
-| Mutants caught (all / control) | >= 26 of 30 / >= 14 of 20 | tile 26 / 18, port 28 / 20, switch 27 / 19 | CI bench, r18, r16 |
+| Clock slew at TT | <= 60 ps | port 41.2 ps; switch 103.5 ps | r18, r24 |
+| Mutants caught (all / control) | >= 26 of 30 / >= 14 of 20 | tile 26 / 18, port 28 / 20, switch 27 / 19 (90% / 95%) | CI bench, r18, r24 |
 | Line and branch coverage | >= 90% | 99.0% / 97.5% | CI bench |
-| Power, workload | - | port 45.0 mW, switch 58.5 mW, tile 249.7 mW | r18, r16, r15 |
-| Fabric skew across the hierarchy | <= 100 ps | not run on routed data; the switch's own tree spans 132.5 ps at SS after the tree, 41.9 ps with the balance step of run r21 | r19, r21 |
+| Power, workload | - | port 45.0 mW, switch 58.1 mW, tile 249.7 mW | r18, r24, r15 |
+| Fabric skew across the hierarchy | <= 100 ps | not run on routed data; the switch's own registers span 56.2 ps at SS routed, the port's 103.7 ps | r24, r18 |
 | Static IR drop (top + partition) | <= 3% per rail | not run | - |
 
 ## Layout of the repository
@@ -110,16 +114,16 @@ the placed tile passing); those are not sign-off figures.
 
 ## Open items
 
-- The switch: its detailed route on the committed plan was stopped at 94
-  markers (run r19), and it has not been signed off on that plan. Its port skew fails while its small clock
-  gates hang one stage below the leaves (run r21 has a balance step, tried
-  at the clock tree stage only); its IR drop and clock slew were last
-  judged in run r16.
-- The tile: after its clock tree the global route overflows in the east
-  region (run r20, trial), so R2 is open; it has not been laid out on the
-  partitions of runs r18 and r19. The widened M8 and M9 straps, the tile's
-  own scan joining and the zero-overflow derating are in the flow but not
-  yet in a routed tile.
+- The switch (run r24): 33 routing markers at the `pw` pin group and in the
+  channel between the facing register files, left for an ECO route; setup
+  -46.4 ps at SS on 236 endpoints; clock slew 103.5 ps at TT on 179 pins;
+  slew over 0.32 ns on 79 pins; VSS drop 0.63%.
+- The tile: not yet laid out by make on the final partitions. The trial of
+  run r23 shows what its route after the tree needs: a repair at global
+  route that ends in time (the stock one ran an hour on 1,535 hold
+  endpoints), and clock gates hung near their registers. The widened M8 and
+  M9 straps, the tile's own scan joining and the zero-overflow settings are
+  in the flow but not yet in a routed tile.
 - `make signoff` has not been run end to end from a clean checkout, and the
   checks across the levels have not run on routed data of all three levels.
 - `ctl_crc_error` of the port also carries heads that arrive while the link
