@@ -76,6 +76,8 @@ r22   router_tile    global rte  -204.6    -17.85    -43.1      1,801           
 r22   router_tile    global rte                                 0                                50 rounds, study script
 r23   router_tile    clock tree  0.0       0.00      +15.0                        1,860 (72.9%)  trial, session 5
 r23   router_tile    global rte  -420.3    -43.59    -96.9      0                                 trial, no repair
+r23   router_tile    detail rte                                           814                    4 rounds (trial)
+r23   router_tile    final       -348.7    -37.26    -95.4      0         627     1,860 (73.1%)  GDS, sign-off less drc
 r24   router_switch  clock tree  -20.4     -0.04     +2.9                         5,061 (54.1%)  balance step
 r24   router_switch  global rte  -17.7     -0.03     +14.6      0                 5,086 (54.3%)  40,355 cells
 r24   router_switch  final       -46.4     -2.65     +7.9       0         33      5,086 (54.3%)  sign-off figures

@@ -61,9 +61,22 @@ def read_levels(pairs):
     return levels
 
 
+# Sign-off names its parasitics by the kit's corner (SS, FF, TT) since
+# version 1.6, and by the corner's name before
+SPEF_NAMES = {"slow": "SS", "fast": "FF", "typical": "TT"}
+
+
+def spef_path(folder, corner):
+    for name in (SPEF_NAMES.get(corner, corner), corner):
+        path = os.path.join(folder, "parasitics", f"{name}.spef")
+        if os.path.isfile(path):
+            return path
+    return os.path.join(folder, "parasitics", f"{SPEF_NAMES.get(corner, corner)}.spef")
+
+
 def session_environment(levels, mode, sdc, variables, corner, report):
     top, top_folder = levels[0]
-    spef = lambda folder: os.path.join(folder, "parasitics", f"{corner}.spef")
+    spef = lambda folder: spef_path(folder, corner)
     for _, folder in levels:
         if not os.path.isfile(spef(folder)):
             fail(f"parasitics {spef(folder)} are missing")

@@ -167,494 +167,679 @@ reason = "heartbeat settings, held while the request toggle crosses and taken af
 [power]
 # Bump feed points of router_tile: 32 VDD and 31 VSS bumps on a 28.0 um checkerboard, points every 4 um along the M9 straps under each 16.0 um pad
 sources.VDD = [
-    ["M9", 22.000, 8.850],
-    ["M9", 22.000, 12.850],
-    ["M9", 22.000, 16.850],
-    ["M9", 14.000, 8.850],
-    ["M9", 14.000, 12.850],
-    ["M9", 14.000, 16.850],
-    ["M9", 22.000, 60.850],
-    ["M9", 22.000, 64.850],
-    ["M9", 22.000, 68.850],
-    ["M9", 22.000, 72.850],
-    ["M9", 14.000, 60.850],
-    ["M9", 14.000, 64.850],
-    ["M9", 14.000, 68.850],
-    ["M9", 14.000, 72.850],
-    ["M9", 22.000, 116.850],
-    ["M9", 22.000, 120.850],
-    ["M9", 22.000, 124.850],
-    ["M9", 22.000, 128.850],
-    ["M9", 14.000, 116.850],
-    ["M9", 14.000, 120.850],
-    ["M9", 14.000, 124.850],
-    ["M9", 14.000, 128.850],
-    ["M9", 22.000, 172.850],
-    ["M9", 22.000, 176.850],
-    ["M9", 22.000, 180.850],
-    ["M9", 22.000, 184.850],
-    ["M9", 14.000, 172.850],
-    ["M9", 14.000, 176.850],
-    ["M9", 14.000, 180.850],
-    ["M9", 14.000, 184.850],
-    ["M9", 22.000, 228.850],
-    ["M9", 22.000, 232.850],
-    ["M9", 22.000, 236.850],
-    ["M9", 14.000, 228.850],
-    ["M9", 14.000, 232.850],
-    ["M9", 14.000, 236.850],
-    ["M9", 54.000, 32.850],
-    ["M9", 54.000, 36.850],
-    ["M9", 54.000, 40.850],
-    ["M9", 54.000, 44.850],
-    ["M9", 46.000, 32.850],
-    ["M9", 46.000, 36.850],
-    ["M9", 46.000, 40.850],
-    ["M9", 46.000, 44.850],
-    ["M9", 54.000, 88.850],
-    ["M9", 54.000, 92.850],
-    ["M9", 54.000, 96.850],
-    ["M9", 54.000, 100.850],
-    ["M9", 46.000, 88.850],
-    ["M9", 46.000, 92.850],
-    ["M9", 46.000, 96.850],
-    ["M9", 46.000, 100.850],
-    ["M9", 54.000, 144.850],
-    ["M9", 54.000, 148.850],
-    ["M9", 54.000, 152.850],
-    ["M9", 54.000, 156.850],
-    ["M9", 46.000, 144.850],
-    ["M9", 46.000, 148.850],
-    ["M9", 46.000, 152.850],
-    ["M9", 46.000, 156.850],
-    ["M9", 54.000, 200.850],
-    ["M9", 54.000, 204.850],
-    ["M9", 54.000, 208.850],
-    ["M9", 54.000, 212.850],
-    ["M9", 46.000, 200.850],
-    ["M9", 46.000, 204.850],
-    ["M9", 46.000, 208.850],
-    ["M9", 46.000, 212.850],
-    ["M9", 78.000, 8.850],
-    ["M9", 78.000, 12.850],
-    ["M9", 78.000, 16.850],
-    ["M9", 70.000, 8.850],
-    ["M9", 70.000, 12.850],
-    ["M9", 70.000, 16.850],
-    ["M9", 78.000, 60.850],
-    ["M9", 78.000, 64.850],
-    ["M9", 78.000, 68.850],
-    ["M9", 78.000, 72.850],
-    ["M9", 70.000, 60.850],
-    ["M9", 70.000, 64.850],
-    ["M9", 70.000, 68.850],
-    ["M9", 70.000, 72.850],
-    ["M9", 78.000, 116.850],
-    ["M9", 78.000, 120.850],
-    ["M9", 78.000, 124.850],
-    ["M9", 78.000, 128.850],
-    ["M9", 70.000, 116.850],
-    ["M9", 70.000, 120.850],
-    ["M9", 70.000, 124.850],
-    ["M9", 70.000, 128.850],
-    ["M9", 78.000, 172.850],
-    ["M9", 78.000, 176.850],
-    ["M9", 78.000, 180.850],
-    ["M9", 78.000, 184.850],
-    ["M9", 70.000, 172.850],
-    ["M9", 70.000, 176.850],
-    ["M9", 70.000, 180.850],
-    ["M9", 70.000, 184.850],
-    ["M9", 78.000, 228.850],
-    ["M9", 78.000, 232.850],
-    ["M9", 78.000, 236.850],
-    ["M9", 70.000, 228.850],
-    ["M9", 70.000, 232.850],
-    ["M9", 70.000, 236.850],
-    ["M9", 110.000, 32.850],
-    ["M9", 110.000, 36.850],
-    ["M9", 110.000, 40.850],
-    ["M9", 110.000, 44.850],
-    ["M9", 102.000, 32.850],
-    ["M9", 102.000, 36.850],
-    ["M9", 102.000, 40.850],
-    ["M9", 102.000, 44.850],
-    ["M9", 110.000, 88.850],
-    ["M9", 110.000, 92.850],
-    ["M9", 110.000, 96.850],
-    ["M9", 110.000, 100.850],
-    ["M9", 102.000, 88.850],
-    ["M9", 102.000, 92.850],
-    ["M9", 102.000, 96.850],
-    ["M9", 102.000, 100.850],
-    ["M9", 110.000, 144.850],
-    ["M9", 110.000, 148.850],
-    ["M9", 110.000, 152.850],
-    ["M9", 110.000, 156.850],
-    ["M9", 102.000, 144.850],
-    ["M9", 102.000, 148.850],
-    ["M9", 102.000, 152.850],
-    ["M9", 102.000, 156.850],
-    ["M9", 110.000, 200.850],
-    ["M9", 110.000, 204.850],
-    ["M9", 110.000, 208.850],
-    ["M9", 110.000, 212.850],
-    ["M9", 102.000, 200.850],
-    ["M9", 102.000, 204.850],
-    ["M9", 102.000, 208.850],
-    ["M9", 102.000, 212.850],
-    ["M9", 134.000, 8.850],
-    ["M9", 134.000, 12.850],
-    ["M9", 134.000, 16.850],
-    ["M9", 126.000, 8.850],
-    ["M9", 126.000, 12.850],
-    ["M9", 126.000, 16.850],
-    ["M9", 134.000, 60.850],
-    ["M9", 134.000, 64.850],
-    ["M9", 134.000, 68.850],
-    ["M9", 134.000, 72.850],
-    ["M9", 126.000, 60.850],
-    ["M9", 126.000, 64.850],
-    ["M9", 126.000, 68.850],
-    ["M9", 126.000, 72.850],
-    ["M9", 134.000, 116.850],
-    ["M9", 134.000, 120.850],
-    ["M9", 134.000, 124.850],
-    ["M9", 134.000, 128.850],
-    ["M9", 126.000, 116.850],
-    ["M9", 126.000, 120.850],
-    ["M9", 126.000, 124.850],
-    ["M9", 126.000, 128.850],
-    ["M9", 134.000, 172.850],
-    ["M9", 134.000, 176.850],
-    ["M9", 134.000, 180.850],
-    ["M9", 134.000, 184.850],
-    ["M9", 126.000, 172.850],
-    ["M9", 126.000, 176.850],
-    ["M9", 126.000, 180.850],
-    ["M9", 126.000, 184.850],
-    ["M9", 134.000, 228.850],
-    ["M9", 134.000, 232.850],
-    ["M9", 134.000, 236.850],
-    ["M9", 126.000, 228.850],
-    ["M9", 126.000, 232.850],
-    ["M9", 126.000, 236.850],
-    ["M9", 166.000, 32.850],
-    ["M9", 166.000, 36.850],
-    ["M9", 166.000, 40.850],
-    ["M9", 166.000, 44.850],
-    ["M9", 158.000, 32.850],
-    ["M9", 158.000, 36.850],
-    ["M9", 158.000, 40.850],
-    ["M9", 158.000, 44.850],
-    ["M9", 166.000, 88.850],
-    ["M9", 166.000, 92.850],
-    ["M9", 166.000, 96.850],
-    ["M9", 166.000, 100.850],
-    ["M9", 158.000, 88.850],
-    ["M9", 158.000, 92.850],
-    ["M9", 158.000, 96.850],
-    ["M9", 158.000, 100.850],
-    ["M9", 166.000, 144.850],
-    ["M9", 166.000, 148.850],
-    ["M9", 166.000, 152.850],
-    ["M9", 166.000, 156.850],
-    ["M9", 158.000, 144.850],
-    ["M9", 158.000, 148.850],
-    ["M9", 158.000, 152.850],
-    ["M9", 158.000, 156.850],
-    ["M9", 166.000, 200.850],
-    ["M9", 166.000, 204.850],
-    ["M9", 166.000, 208.850],
-    ["M9", 166.000, 212.850],
-    ["M9", 158.000, 200.850],
-    ["M9", 158.000, 204.850],
-    ["M9", 158.000, 208.850],
-    ["M9", 158.000, 212.850],
-    ["M9", 190.000, 8.850],
-    ["M9", 190.000, 12.850],
-    ["M9", 190.000, 16.850],
-    ["M9", 182.000, 8.850],
-    ["M9", 182.000, 12.850],
-    ["M9", 182.000, 16.850],
-    ["M9", 190.000, 60.850],
-    ["M9", 190.000, 64.850],
-    ["M9", 190.000, 68.850],
-    ["M9", 190.000, 72.850],
-    ["M9", 182.000, 60.850],
-    ["M9", 182.000, 64.850],
-    ["M9", 182.000, 68.850],
-    ["M9", 182.000, 72.850],
-    ["M9", 190.000, 116.850],
-    ["M9", 190.000, 120.850],
-    ["M9", 190.000, 124.850],
-    ["M9", 190.000, 128.850],
-    ["M9", 182.000, 116.850],
-    ["M9", 182.000, 120.850],
-    ["M9", 182.000, 124.850],
-    ["M9", 182.000, 128.850],
-    ["M9", 190.000, 172.850],
-    ["M9", 190.000, 176.850],
-    ["M9", 190.000, 180.850],
-    ["M9", 190.000, 184.850],
-    ["M9", 182.000, 172.850],
-    ["M9", 182.000, 176.850],
-    ["M9", 182.000, 180.850],
-    ["M9", 182.000, 184.850],
-    ["M9", 190.000, 228.850],
-    ["M9", 190.000, 232.850],
-    ["M9", 190.000, 236.850],
-    ["M9", 182.000, 228.850],
-    ["M9", 182.000, 232.850],
-    ["M9", 182.000, 236.850]
+    ["M9", 29.000, 4.850],
+    ["M9", 29.000, 8.850],
+    ["M9", 29.000, 12.850],
+    ["M9", 29.000, 16.850],
+    ["M9", 23.000, 4.850],
+    ["M9", 23.000, 8.850],
+    ["M9", 23.000, 12.850],
+    ["M9", 23.000, 16.850],
+    ["M9", 17.000, 4.850],
+    ["M9", 17.000, 8.850],
+    ["M9", 17.000, 12.850],
+    ["M9", 17.000, 16.850],
+    ["M9", 29.000, 60.850],
+    ["M9", 29.000, 64.850],
+    ["M9", 29.000, 68.850],
+    ["M9", 29.000, 72.850],
+    ["M9", 23.000, 60.850],
+    ["M9", 23.000, 64.850],
+    ["M9", 23.000, 68.850],
+    ["M9", 23.000, 72.850],
+    ["M9", 17.000, 60.850],
+    ["M9", 17.000, 64.850],
+    ["M9", 17.000, 68.850],
+    ["M9", 17.000, 72.850],
+    ["M9", 29.000, 116.850],
+    ["M9", 29.000, 120.850],
+    ["M9", 29.000, 124.850],
+    ["M9", 29.000, 128.850],
+    ["M9", 23.000, 116.850],
+    ["M9", 23.000, 120.850],
+    ["M9", 23.000, 124.850],
+    ["M9", 23.000, 128.850],
+    ["M9", 17.000, 116.850],
+    ["M9", 17.000, 120.850],
+    ["M9", 17.000, 124.850],
+    ["M9", 17.000, 128.850],
+    ["M9", 29.000, 172.850],
+    ["M9", 29.000, 176.850],
+    ["M9", 29.000, 180.850],
+    ["M9", 29.000, 184.850],
+    ["M9", 23.000, 172.850],
+    ["M9", 23.000, 176.850],
+    ["M9", 23.000, 180.850],
+    ["M9", 23.000, 184.850],
+    ["M9", 17.000, 172.850],
+    ["M9", 17.000, 176.850],
+    ["M9", 17.000, 180.850],
+    ["M9", 17.000, 184.850],
+    ["M9", 29.000, 228.850],
+    ["M9", 29.000, 232.850],
+    ["M9", 29.000, 236.850],
+    ["M9", 23.000, 228.850],
+    ["M9", 23.000, 232.850],
+    ["M9", 23.000, 236.850],
+    ["M9", 17.000, 228.850],
+    ["M9", 17.000, 232.850],
+    ["M9", 17.000, 236.850],
+    ["M9", 53.000, 32.850],
+    ["M9", 53.000, 36.850],
+    ["M9", 53.000, 40.850],
+    ["M9", 53.000, 44.850],
+    ["M9", 47.000, 32.850],
+    ["M9", 47.000, 36.850],
+    ["M9", 47.000, 40.850],
+    ["M9", 47.000, 44.850],
+    ["M9", 53.000, 88.850],
+    ["M9", 53.000, 92.850],
+    ["M9", 53.000, 96.850],
+    ["M9", 53.000, 100.850],
+    ["M9", 47.000, 88.850],
+    ["M9", 47.000, 92.850],
+    ["M9", 47.000, 96.850],
+    ["M9", 47.000, 100.850],
+    ["M9", 53.000, 144.850],
+    ["M9", 53.000, 148.850],
+    ["M9", 53.000, 152.850],
+    ["M9", 53.000, 156.850],
+    ["M9", 47.000, 144.850],
+    ["M9", 47.000, 148.850],
+    ["M9", 47.000, 152.850],
+    ["M9", 47.000, 156.850],
+    ["M9", 53.000, 200.850],
+    ["M9", 53.000, 204.850],
+    ["M9", 53.000, 208.850],
+    ["M9", 53.000, 212.850],
+    ["M9", 47.000, 200.850],
+    ["M9", 47.000, 204.850],
+    ["M9", 47.000, 208.850],
+    ["M9", 47.000, 212.850],
+    ["M9", 83.000, 4.850],
+    ["M9", 83.000, 8.850],
+    ["M9", 83.000, 12.850],
+    ["M9", 83.000, 16.850],
+    ["M9", 77.000, 4.850],
+    ["M9", 77.000, 8.850],
+    ["M9", 77.000, 12.850],
+    ["M9", 77.000, 16.850],
+    ["M9", 71.000, 4.850],
+    ["M9", 71.000, 8.850],
+    ["M9", 71.000, 12.850],
+    ["M9", 71.000, 16.850],
+    ["M9", 83.000, 60.850],
+    ["M9", 83.000, 64.850],
+    ["M9", 83.000, 68.850],
+    ["M9", 83.000, 72.850],
+    ["M9", 77.000, 60.850],
+    ["M9", 77.000, 64.850],
+    ["M9", 77.000, 68.850],
+    ["M9", 77.000, 72.850],
+    ["M9", 71.000, 60.850],
+    ["M9", 71.000, 64.850],
+    ["M9", 71.000, 68.850],
+    ["M9", 71.000, 72.850],
+    ["M9", 83.000, 116.850],
+    ["M9", 83.000, 120.850],
+    ["M9", 83.000, 124.850],
+    ["M9", 83.000, 128.850],
+    ["M9", 77.000, 116.850],
+    ["M9", 77.000, 120.850],
+    ["M9", 77.000, 124.850],
+    ["M9", 77.000, 128.850],
+    ["M9", 71.000, 116.850],
+    ["M9", 71.000, 120.850],
+    ["M9", 71.000, 124.850],
+    ["M9", 71.000, 128.850],
+    ["M9", 83.000, 172.850],
+    ["M9", 83.000, 176.850],
+    ["M9", 83.000, 180.850],
+    ["M9", 83.000, 184.850],
+    ["M9", 77.000, 172.850],
+    ["M9", 77.000, 176.850],
+    ["M9", 77.000, 180.850],
+    ["M9", 77.000, 184.850],
+    ["M9", 71.000, 172.850],
+    ["M9", 71.000, 176.850],
+    ["M9", 71.000, 180.850],
+    ["M9", 71.000, 184.850],
+    ["M9", 83.000, 228.850],
+    ["M9", 83.000, 232.850],
+    ["M9", 83.000, 236.850],
+    ["M9", 77.000, 228.850],
+    ["M9", 77.000, 232.850],
+    ["M9", 77.000, 236.850],
+    ["M9", 71.000, 228.850],
+    ["M9", 71.000, 232.850],
+    ["M9", 71.000, 236.850],
+    ["M9", 113.000, 32.850],
+    ["M9", 113.000, 36.850],
+    ["M9", 113.000, 40.850],
+    ["M9", 113.000, 44.850],
+    ["M9", 107.000, 32.850],
+    ["M9", 107.000, 36.850],
+    ["M9", 107.000, 40.850],
+    ["M9", 107.000, 44.850],
+    ["M9", 101.000, 32.850],
+    ["M9", 101.000, 36.850],
+    ["M9", 101.000, 40.850],
+    ["M9", 101.000, 44.850],
+    ["M9", 113.000, 88.850],
+    ["M9", 113.000, 92.850],
+    ["M9", 113.000, 96.850],
+    ["M9", 113.000, 100.850],
+    ["M9", 107.000, 88.850],
+    ["M9", 107.000, 92.850],
+    ["M9", 107.000, 96.850],
+    ["M9", 107.000, 100.850],
+    ["M9", 101.000, 88.850],
+    ["M9", 101.000, 92.850],
+    ["M9", 101.000, 96.850],
+    ["M9", 101.000, 100.850],
+    ["M9", 113.000, 144.850],
+    ["M9", 113.000, 148.850],
+    ["M9", 113.000, 152.850],
+    ["M9", 113.000, 156.850],
+    ["M9", 107.000, 144.850],
+    ["M9", 107.000, 148.850],
+    ["M9", 107.000, 152.850],
+    ["M9", 107.000, 156.850],
+    ["M9", 101.000, 144.850],
+    ["M9", 101.000, 148.850],
+    ["M9", 101.000, 152.850],
+    ["M9", 101.000, 156.850],
+    ["M9", 113.000, 200.850],
+    ["M9", 113.000, 204.850],
+    ["M9", 113.000, 208.850],
+    ["M9", 113.000, 212.850],
+    ["M9", 107.000, 200.850],
+    ["M9", 107.000, 204.850],
+    ["M9", 107.000, 208.850],
+    ["M9", 107.000, 212.850],
+    ["M9", 101.000, 200.850],
+    ["M9", 101.000, 204.850],
+    ["M9", 101.000, 208.850],
+    ["M9", 101.000, 212.850],
+    ["M9", 137.000, 4.850],
+    ["M9", 137.000, 8.850],
+    ["M9", 137.000, 12.850],
+    ["M9", 137.000, 16.850],
+    ["M9", 131.000, 4.850],
+    ["M9", 131.000, 8.850],
+    ["M9", 131.000, 12.850],
+    ["M9", 131.000, 16.850],
+    ["M9", 137.000, 60.850],
+    ["M9", 137.000, 64.850],
+    ["M9", 137.000, 68.850],
+    ["M9", 137.000, 72.850],
+    ["M9", 131.000, 60.850],
+    ["M9", 131.000, 64.850],
+    ["M9", 131.000, 68.850],
+    ["M9", 131.000, 72.850],
+    ["M9", 137.000, 116.850],
+    ["M9", 137.000, 120.850],
+    ["M9", 137.000, 124.850],
+    ["M9", 137.000, 128.850],
+    ["M9", 131.000, 116.850],
+    ["M9", 131.000, 120.850],
+    ["M9", 131.000, 124.850],
+    ["M9", 131.000, 128.850],
+    ["M9", 137.000, 172.850],
+    ["M9", 137.000, 176.850],
+    ["M9", 137.000, 180.850],
+    ["M9", 137.000, 184.850],
+    ["M9", 131.000, 172.850],
+    ["M9", 131.000, 176.850],
+    ["M9", 131.000, 180.850],
+    ["M9", 131.000, 184.850],
+    ["M9", 137.000, 228.850],
+    ["M9", 137.000, 232.850],
+    ["M9", 137.000, 236.850],
+    ["M9", 131.000, 228.850],
+    ["M9", 131.000, 232.850],
+    ["M9", 131.000, 236.850],
+    ["M9", 167.000, 32.850],
+    ["M9", 167.000, 36.850],
+    ["M9", 167.000, 40.850],
+    ["M9", 167.000, 44.850],
+    ["M9", 161.000, 32.850],
+    ["M9", 161.000, 36.850],
+    ["M9", 161.000, 40.850],
+    ["M9", 161.000, 44.850],
+    ["M9", 155.000, 32.850],
+    ["M9", 155.000, 36.850],
+    ["M9", 155.000, 40.850],
+    ["M9", 155.000, 44.850],
+    ["M9", 167.000, 88.850],
+    ["M9", 167.000, 92.850],
+    ["M9", 167.000, 96.850],
+    ["M9", 167.000, 100.850],
+    ["M9", 161.000, 88.850],
+    ["M9", 161.000, 92.850],
+    ["M9", 161.000, 96.850],
+    ["M9", 161.000, 100.850],
+    ["M9", 155.000, 88.850],
+    ["M9", 155.000, 92.850],
+    ["M9", 155.000, 96.850],
+    ["M9", 155.000, 100.850],
+    ["M9", 167.000, 144.850],
+    ["M9", 167.000, 148.850],
+    ["M9", 167.000, 152.850],
+    ["M9", 167.000, 156.850],
+    ["M9", 161.000, 144.850],
+    ["M9", 161.000, 148.850],
+    ["M9", 161.000, 152.850],
+    ["M9", 161.000, 156.850],
+    ["M9", 155.000, 144.850],
+    ["M9", 155.000, 148.850],
+    ["M9", 155.000, 152.850],
+    ["M9", 155.000, 156.850],
+    ["M9", 167.000, 200.850],
+    ["M9", 167.000, 204.850],
+    ["M9", 167.000, 208.850],
+    ["M9", 167.000, 212.850],
+    ["M9", 161.000, 200.850],
+    ["M9", 161.000, 204.850],
+    ["M9", 161.000, 208.850],
+    ["M9", 161.000, 212.850],
+    ["M9", 155.000, 200.850],
+    ["M9", 155.000, 204.850],
+    ["M9", 155.000, 208.850],
+    ["M9", 155.000, 212.850],
+    ["M9", 197.000, 4.850],
+    ["M9", 197.000, 8.850],
+    ["M9", 197.000, 12.850],
+    ["M9", 197.000, 16.850],
+    ["M9", 191.000, 4.850],
+    ["M9", 191.000, 8.850],
+    ["M9", 191.000, 12.850],
+    ["M9", 191.000, 16.850],
+    ["M9", 185.000, 4.850],
+    ["M9", 185.000, 8.850],
+    ["M9", 185.000, 12.850],
+    ["M9", 185.000, 16.850],
+    ["M9", 197.000, 60.850],
+    ["M9", 197.000, 64.850],
+    ["M9", 197.000, 68.850],
+    ["M9", 197.000, 72.850],
+    ["M9", 191.000, 60.850],
+    ["M9", 191.000, 64.850],
+    ["M9", 191.000, 68.850],
+    ["M9", 191.000, 72.850],
+    ["M9", 185.000, 60.850],
+    ["M9", 185.000, 64.850],
+    ["M9", 185.000, 68.850],
+    ["M9", 185.000, 72.850],
+    ["M9", 197.000, 116.850],
+    ["M9", 197.000, 120.850],
+    ["M9", 197.000, 124.850],
+    ["M9", 197.000, 128.850],
+    ["M9", 191.000, 116.850],
+    ["M9", 191.000, 120.850],
+    ["M9", 191.000, 124.850],
+    ["M9", 191.000, 128.850],
+    ["M9", 185.000, 116.850],
+    ["M9", 185.000, 120.850],
+    ["M9", 185.000, 124.850],
+    ["M9", 185.000, 128.850],
+    ["M9", 197.000, 172.850],
+    ["M9", 197.000, 176.850],
+    ["M9", 197.000, 180.850],
+    ["M9", 197.000, 184.850],
+    ["M9", 191.000, 172.850],
+    ["M9", 191.000, 176.850],
+    ["M9", 191.000, 180.850],
+    ["M9", 191.000, 184.850],
+    ["M9", 185.000, 172.850],
+    ["M9", 185.000, 176.850],
+    ["M9", 185.000, 180.850],
+    ["M9", 185.000, 184.850],
+    ["M9", 197.000, 228.850],
+    ["M9", 197.000, 232.850],
+    ["M9", 197.000, 236.850],
+    ["M9", 191.000, 228.850],
+    ["M9", 191.000, 232.850],
+    ["M9", 191.000, 236.850],
+    ["M9", 185.000, 228.850],
+    ["M9", 185.000, 232.850],
+    ["M9", 185.000, 236.850]
 ]
 sources.VSS = [
     ["M9", 26.000, 32.850],
     ["M9", 26.000, 36.850],
     ["M9", 26.000, 40.850],
     ["M9", 26.000, 44.850],
-    ["M9", 18.000, 32.850],
-    ["M9", 18.000, 36.850],
-    ["M9", 18.000, 40.850],
-    ["M9", 18.000, 44.850],
+    ["M9", 20.000, 32.850],
+    ["M9", 20.000, 36.850],
+    ["M9", 20.000, 40.850],
+    ["M9", 20.000, 44.850],
+    ["M9", 14.000, 32.850],
+    ["M9", 14.000, 36.850],
+    ["M9", 14.000, 40.850],
+    ["M9", 14.000, 44.850],
     ["M9", 26.000, 88.850],
     ["M9", 26.000, 92.850],
     ["M9", 26.000, 96.850],
     ["M9", 26.000, 100.850],
-    ["M9", 18.000, 88.850],
-    ["M9", 18.000, 92.850],
-    ["M9", 18.000, 96.850],
-    ["M9", 18.000, 100.850],
+    ["M9", 20.000, 88.850],
+    ["M9", 20.000, 92.850],
+    ["M9", 20.000, 96.850],
+    ["M9", 20.000, 100.850],
+    ["M9", 14.000, 88.850],
+    ["M9", 14.000, 92.850],
+    ["M9", 14.000, 96.850],
+    ["M9", 14.000, 100.850],
     ["M9", 26.000, 144.850],
     ["M9", 26.000, 148.850],
     ["M9", 26.000, 152.850],
     ["M9", 26.000, 156.850],
-    ["M9", 18.000, 144.850],
-    ["M9", 18.000, 148.850],
-    ["M9", 18.000, 152.850],
-    ["M9", 18.000, 156.850],
+    ["M9", 20.000, 144.850],
+    ["M9", 20.000, 148.850],
+    ["M9", 20.000, 152.850],
+    ["M9", 20.000, 156.850],
+    ["M9", 14.000, 144.850],
+    ["M9", 14.000, 148.850],
+    ["M9", 14.000, 152.850],
+    ["M9", 14.000, 156.850],
     ["M9", 26.000, 200.850],
     ["M9", 26.000, 204.850],
     ["M9", 26.000, 208.850],
     ["M9", 26.000, 212.850],
-    ["M9", 18.000, 200.850],
-    ["M9", 18.000, 204.850],
-    ["M9", 18.000, 208.850],
-    ["M9", 18.000, 212.850],
+    ["M9", 20.000, 200.850],
+    ["M9", 20.000, 204.850],
+    ["M9", 20.000, 208.850],
+    ["M9", 20.000, 212.850],
+    ["M9", 14.000, 200.850],
+    ["M9", 14.000, 204.850],
+    ["M9", 14.000, 208.850],
+    ["M9", 14.000, 212.850],
+    ["M9", 56.000, 4.850],
+    ["M9", 56.000, 8.850],
+    ["M9", 56.000, 12.850],
+    ["M9", 56.000, 16.850],
     ["M9", 50.000, 4.850],
     ["M9", 50.000, 8.850],
     ["M9", 50.000, 12.850],
     ["M9", 50.000, 16.850],
-    ["M9", 42.000, 4.850],
-    ["M9", 42.000, 8.850],
-    ["M9", 42.000, 12.850],
-    ["M9", 42.000, 16.850],
+    ["M9", 44.000, 4.850],
+    ["M9", 44.000, 8.850],
+    ["M9", 44.000, 12.850],
+    ["M9", 44.000, 16.850],
+    ["M9", 56.000, 60.850],
+    ["M9", 56.000, 64.850],
+    ["M9", 56.000, 68.850],
+    ["M9", 56.000, 72.850],
     ["M9", 50.000, 60.850],
     ["M9", 50.000, 64.850],
     ["M9", 50.000, 68.850],
     ["M9", 50.000, 72.850],
-    ["M9", 42.000, 60.850],
-    ["M9", 42.000, 64.850],
-    ["M9", 42.000, 68.850],
-    ["M9", 42.000, 72.850],
+    ["M9", 44.000, 60.850],
+    ["M9", 44.000, 64.850],
+    ["M9", 44.000, 68.850],
+    ["M9", 44.000, 72.850],
+    ["M9", 56.000, 116.850],
+    ["M9", 56.000, 120.850],
+    ["M9", 56.000, 124.850],
+    ["M9", 56.000, 128.850],
     ["M9", 50.000, 116.850],
     ["M9", 50.000, 120.850],
     ["M9", 50.000, 124.850],
     ["M9", 50.000, 128.850],
-    ["M9", 42.000, 116.850],
-    ["M9", 42.000, 120.850],
-    ["M9", 42.000, 124.850],
-    ["M9", 42.000, 128.850],
+    ["M9", 44.000, 116.850],
+    ["M9", 44.000, 120.850],
+    ["M9", 44.000, 124.850],
+    ["M9", 44.000, 128.850],
+    ["M9", 56.000, 172.850],
+    ["M9", 56.000, 176.850],
+    ["M9", 56.000, 180.850],
+    ["M9", 56.000, 184.850],
     ["M9", 50.000, 172.850],
     ["M9", 50.000, 176.850],
     ["M9", 50.000, 180.850],
     ["M9", 50.000, 184.850],
-    ["M9", 42.000, 172.850],
-    ["M9", 42.000, 176.850],
-    ["M9", 42.000, 180.850],
-    ["M9", 42.000, 184.850],
+    ["M9", 44.000, 172.850],
+    ["M9", 44.000, 176.850],
+    ["M9", 44.000, 180.850],
+    ["M9", 44.000, 184.850],
+    ["M9", 56.000, 228.850],
+    ["M9", 56.000, 232.850],
+    ["M9", 56.000, 236.850],
+    ["M9", 56.000, 240.850],
     ["M9", 50.000, 228.850],
     ["M9", 50.000, 232.850],
     ["M9", 50.000, 236.850],
     ["M9", 50.000, 240.850],
-    ["M9", 42.000, 228.850],
-    ["M9", 42.000, 232.850],
-    ["M9", 42.000, 236.850],
-    ["M9", 42.000, 240.850],
-    ["M9", 82.000, 32.850],
-    ["M9", 82.000, 36.850],
-    ["M9", 82.000, 40.850],
-    ["M9", 82.000, 44.850],
+    ["M9", 44.000, 228.850],
+    ["M9", 44.000, 232.850],
+    ["M9", 44.000, 236.850],
+    ["M9", 44.000, 240.850],
+    ["M9", 80.000, 32.850],
+    ["M9", 80.000, 36.850],
+    ["M9", 80.000, 40.850],
+    ["M9", 80.000, 44.850],
     ["M9", 74.000, 32.850],
     ["M9", 74.000, 36.850],
     ["M9", 74.000, 40.850],
     ["M9", 74.000, 44.850],
-    ["M9", 82.000, 88.850],
-    ["M9", 82.000, 92.850],
-    ["M9", 82.000, 96.850],
-    ["M9", 82.000, 100.850],
+    ["M9", 80.000, 88.850],
+    ["M9", 80.000, 92.850],
+    ["M9", 80.000, 96.850],
+    ["M9", 80.000, 100.850],
     ["M9", 74.000, 88.850],
     ["M9", 74.000, 92.850],
     ["M9", 74.000, 96.850],
     ["M9", 74.000, 100.850],
-    ["M9", 82.000, 144.850],
-    ["M9", 82.000, 148.850],
-    ["M9", 82.000, 152.850],
-    ["M9", 82.000, 156.850],
+    ["M9", 80.000, 144.850],
+    ["M9", 80.000, 148.850],
+    ["M9", 80.000, 152.850],
+    ["M9", 80.000, 156.850],
     ["M9", 74.000, 144.850],
     ["M9", 74.000, 148.850],
     ["M9", 74.000, 152.850],
     ["M9", 74.000, 156.850],
-    ["M9", 82.000, 200.850],
-    ["M9", 82.000, 204.850],
-    ["M9", 82.000, 208.850],
-    ["M9", 82.000, 212.850],
+    ["M9", 80.000, 200.850],
+    ["M9", 80.000, 204.850],
+    ["M9", 80.000, 208.850],
+    ["M9", 80.000, 212.850],
     ["M9", 74.000, 200.850],
     ["M9", 74.000, 204.850],
     ["M9", 74.000, 208.850],
     ["M9", 74.000, 212.850],
-    ["M9", 106.000, 4.850],
-    ["M9", 106.000, 8.850],
-    ["M9", 106.000, 12.850],
-    ["M9", 106.000, 16.850],
+    ["M9", 110.000, 4.850],
+    ["M9", 110.000, 8.850],
+    ["M9", 110.000, 12.850],
+    ["M9", 110.000, 16.850],
+    ["M9", 104.000, 4.850],
+    ["M9", 104.000, 8.850],
+    ["M9", 104.000, 12.850],
+    ["M9", 104.000, 16.850],
     ["M9", 98.000, 4.850],
     ["M9", 98.000, 8.850],
     ["M9", 98.000, 12.850],
     ["M9", 98.000, 16.850],
-    ["M9", 106.000, 60.850],
-    ["M9", 106.000, 64.850],
-    ["M9", 106.000, 68.850],
-    ["M9", 106.000, 72.850],
+    ["M9", 110.000, 60.850],
+    ["M9", 110.000, 64.850],
+    ["M9", 110.000, 68.850],
+    ["M9", 110.000, 72.850],
+    ["M9", 104.000, 60.850],
+    ["M9", 104.000, 64.850],
+    ["M9", 104.000, 68.850],
+    ["M9", 104.000, 72.850],
     ["M9", 98.000, 60.850],
     ["M9", 98.000, 64.850],
     ["M9", 98.000, 68.850],
     ["M9", 98.000, 72.850],
-    ["M9", 106.000, 116.850],
-    ["M9", 106.000, 120.850],
-    ["M9", 106.000, 124.850],
-    ["M9", 106.000, 128.850],
+    ["M9", 110.000, 116.850],
+    ["M9", 110.000, 120.850],
+    ["M9", 110.000, 124.850],
+    ["M9", 110.000, 128.850],
+    ["M9", 104.000, 116.850],
+    ["M9", 104.000, 120.850],
+    ["M9", 104.000, 124.850],
+    ["M9", 104.000, 128.850],
     ["M9", 98.000, 116.850],
     ["M9", 98.000, 120.850],
     ["M9", 98.000, 124.850],
     ["M9", 98.000, 128.850],
-    ["M9", 106.000, 172.850],
-    ["M9", 106.000, 176.850],
-    ["M9", 106.000, 180.850],
-    ["M9", 106.000, 184.850],
+    ["M9", 110.000, 172.850],
+    ["M9", 110.000, 176.850],
+    ["M9", 110.000, 180.850],
+    ["M9", 110.000, 184.850],
+    ["M9", 104.000, 172.850],
+    ["M9", 104.000, 176.850],
+    ["M9", 104.000, 180.850],
+    ["M9", 104.000, 184.850],
     ["M9", 98.000, 172.850],
     ["M9", 98.000, 176.850],
     ["M9", 98.000, 180.850],
     ["M9", 98.000, 184.850],
-    ["M9", 106.000, 228.850],
-    ["M9", 106.000, 232.850],
-    ["M9", 106.000, 236.850],
-    ["M9", 106.000, 240.850],
+    ["M9", 110.000, 228.850],
+    ["M9", 110.000, 232.850],
+    ["M9", 110.000, 236.850],
+    ["M9", 110.000, 240.850],
+    ["M9", 104.000, 228.850],
+    ["M9", 104.000, 232.850],
+    ["M9", 104.000, 236.850],
+    ["M9", 104.000, 240.850],
     ["M9", 98.000, 228.850],
     ["M9", 98.000, 232.850],
     ["M9", 98.000, 236.850],
     ["M9", 98.000, 240.850],
-    ["M9", 138.000, 32.850],
-    ["M9", 138.000, 36.850],
-    ["M9", 138.000, 40.850],
-    ["M9", 138.000, 44.850],
-    ["M9", 130.000, 32.850],
-    ["M9", 130.000, 36.850],
-    ["M9", 130.000, 40.850],
-    ["M9", 130.000, 44.850],
-    ["M9", 138.000, 88.850],
-    ["M9", 138.000, 92.850],
-    ["M9", 138.000, 96.850],
-    ["M9", 138.000, 100.850],
-    ["M9", 130.000, 88.850],
-    ["M9", 130.000, 92.850],
-    ["M9", 130.000, 96.850],
-    ["M9", 130.000, 100.850],
-    ["M9", 138.000, 144.850],
-    ["M9", 138.000, 148.850],
-    ["M9", 138.000, 152.850],
-    ["M9", 138.000, 156.850],
-    ["M9", 130.000, 144.850],
-    ["M9", 130.000, 148.850],
-    ["M9", 130.000, 152.850],
-    ["M9", 130.000, 156.850],
-    ["M9", 138.000, 200.850],
-    ["M9", 138.000, 204.850],
-    ["M9", 138.000, 208.850],
-    ["M9", 138.000, 212.850],
-    ["M9", 130.000, 200.850],
-    ["M9", 130.000, 204.850],
-    ["M9", 130.000, 208.850],
-    ["M9", 130.000, 212.850],
-    ["M9", 162.000, 4.850],
-    ["M9", 162.000, 8.850],
-    ["M9", 162.000, 12.850],
-    ["M9", 162.000, 16.850],
-    ["M9", 154.000, 4.850],
-    ["M9", 154.000, 8.850],
-    ["M9", 154.000, 12.850],
-    ["M9", 154.000, 16.850],
-    ["M9", 162.000, 60.850],
-    ["M9", 162.000, 64.850],
-    ["M9", 162.000, 68.850],
-    ["M9", 162.000, 72.850],
-    ["M9", 154.000, 60.850],
-    ["M9", 154.000, 64.850],
-    ["M9", 154.000, 68.850],
-    ["M9", 154.000, 72.850],
-    ["M9", 162.000, 116.850],
-    ["M9", 162.000, 120.850],
-    ["M9", 162.000, 124.850],
-    ["M9", 162.000, 128.850],
-    ["M9", 154.000, 116.850],
-    ["M9", 154.000, 120.850],
-    ["M9", 154.000, 124.850],
-    ["M9", 154.000, 128.850],
-    ["M9", 162.000, 172.850],
-    ["M9", 162.000, 176.850],
-    ["M9", 162.000, 180.850],
-    ["M9", 162.000, 184.850],
-    ["M9", 154.000, 172.850],
-    ["M9", 154.000, 176.850],
-    ["M9", 154.000, 180.850],
-    ["M9", 154.000, 184.850],
-    ["M9", 162.000, 228.850],
-    ["M9", 162.000, 232.850],
-    ["M9", 162.000, 236.850],
-    ["M9", 162.000, 240.850],
-    ["M9", 154.000, 228.850],
-    ["M9", 154.000, 232.850],
-    ["M9", 154.000, 236.850],
-    ["M9", 154.000, 240.850],
+    ["M9", 140.000, 32.850],
+    ["M9", 140.000, 36.850],
+    ["M9", 140.000, 40.850],
+    ["M9", 140.000, 44.850],
+    ["M9", 134.000, 32.850],
+    ["M9", 134.000, 36.850],
+    ["M9", 134.000, 40.850],
+    ["M9", 134.000, 44.850],
+    ["M9", 128.000, 32.850],
+    ["M9", 128.000, 36.850],
+    ["M9", 128.000, 40.850],
+    ["M9", 128.000, 44.850],
+    ["M9", 140.000, 88.850],
+    ["M9", 140.000, 92.850],
+    ["M9", 140.000, 96.850],
+    ["M9", 140.000, 100.850],
+    ["M9", 134.000, 88.850],
+    ["M9", 134.000, 92.850],
+    ["M9", 134.000, 96.850],
+    ["M9", 134.000, 100.850],
+    ["M9", 128.000, 88.850],
+    ["M9", 128.000, 92.850],
+    ["M9", 128.000, 96.850],
+    ["M9", 128.000, 100.850],
+    ["M9", 140.000, 144.850],
+    ["M9", 140.000, 148.850],
+    ["M9", 140.000, 152.850],
+    ["M9", 140.000, 156.850],
+    ["M9", 134.000, 144.850],
+    ["M9", 134.000, 148.850],
+    ["M9", 134.000, 152.850],
+    ["M9", 134.000, 156.850],
+    ["M9", 128.000, 144.850],
+    ["M9", 128.000, 148.850],
+    ["M9", 128.000, 152.850],
+    ["M9", 128.000, 156.850],
+    ["M9", 140.000, 200.850],
+    ["M9", 140.000, 204.850],
+    ["M9", 140.000, 208.850],
+    ["M9", 140.000, 212.850],
+    ["M9", 134.000, 200.850],
+    ["M9", 134.000, 204.850],
+    ["M9", 134.000, 208.850],
+    ["M9", 134.000, 212.850],
+    ["M9", 128.000, 200.850],
+    ["M9", 128.000, 204.850],
+    ["M9", 128.000, 208.850],
+    ["M9", 128.000, 212.850],
+    ["M9", 164.000, 4.850],
+    ["M9", 164.000, 8.850],
+    ["M9", 164.000, 12.850],
+    ["M9", 164.000, 16.850],
+    ["M9", 158.000, 4.850],
+    ["M9", 158.000, 8.850],
+    ["M9", 158.000, 12.850],
+    ["M9", 158.000, 16.850],
+    ["M9", 164.000, 60.850],
+    ["M9", 164.000, 64.850],
+    ["M9", 164.000, 68.850],
+    ["M9", 164.000, 72.850],
+    ["M9", 158.000, 60.850],
+    ["M9", 158.000, 64.850],
+    ["M9", 158.000, 68.850],
+    ["M9", 158.000, 72.850],
+    ["M9", 164.000, 116.850],
+    ["M9", 164.000, 120.850],
+    ["M9", 164.000, 124.850],
+    ["M9", 164.000, 128.850],
+    ["M9", 158.000, 116.850],
+    ["M9", 158.000, 120.850],
+    ["M9", 158.000, 124.850],
+    ["M9", 158.000, 128.850],
+    ["M9", 164.000, 172.850],
+    ["M9", 164.000, 176.850],
+    ["M9", 164.000, 180.850],
+    ["M9", 164.000, 184.850],
+    ["M9", 158.000, 172.850],
+    ["M9", 158.000, 176.850],
+    ["M9", 158.000, 180.850],
+    ["M9", 158.000, 184.850],
+    ["M9", 164.000, 228.850],
+    ["M9", 164.000, 232.850],
+    ["M9", 164.000, 236.850],
+    ["M9", 164.000, 240.850],
+    ["M9", 158.000, 228.850],
+    ["M9", 158.000, 232.850],
+    ["M9", 158.000, 236.850],
+    ["M9", 158.000, 240.850],
     ["M9", 194.000, 32.850],
     ["M9", 194.000, 36.850],
     ["M9", 194.000, 40.850],
     ["M9", 194.000, 44.850],
-    ["M9", 186.000, 32.850],
-    ["M9", 186.000, 36.850],
-    ["M9", 186.000, 40.850],
-    ["M9", 186.000, 44.850],
+    ["M9", 188.000, 32.850],
+    ["M9", 188.000, 36.850],
+    ["M9", 188.000, 40.850],
+    ["M9", 188.000, 44.850],
+    ["M9", 182.000, 32.850],
+    ["M9", 182.000, 36.850],
+    ["M9", 182.000, 40.850],
+    ["M9", 182.000, 44.850],
     ["M9", 194.000, 88.850],
     ["M9", 194.000, 92.850],
     ["M9", 194.000, 96.850],
     ["M9", 194.000, 100.850],
-    ["M9", 186.000, 88.850],
-    ["M9", 186.000, 92.850],
-    ["M9", 186.000, 96.850],
-    ["M9", 186.000, 100.850],
+    ["M9", 188.000, 88.850],
+    ["M9", 188.000, 92.850],
+    ["M9", 188.000, 96.850],
+    ["M9", 188.000, 100.850],
+    ["M9", 182.000, 88.850],
+    ["M9", 182.000, 92.850],
+    ["M9", 182.000, 96.850],
+    ["M9", 182.000, 100.850],
     ["M9", 194.000, 144.850],
     ["M9", 194.000, 148.850],
     ["M9", 194.000, 152.850],
     ["M9", 194.000, 156.850],
-    ["M9", 186.000, 144.850],
-    ["M9", 186.000, 148.850],
-    ["M9", 186.000, 152.850],
-    ["M9", 186.000, 156.850],
+    ["M9", 188.000, 144.850],
+    ["M9", 188.000, 148.850],
+    ["M9", 188.000, 152.850],
+    ["M9", 188.000, 156.850],
+    ["M9", 182.000, 144.850],
+    ["M9", 182.000, 148.850],
+    ["M9", 182.000, 152.850],
+    ["M9", 182.000, 156.850],
     ["M9", 194.000, 200.850],
     ["M9", 194.000, 204.850],
     ["M9", 194.000, 208.850],
     ["M9", 194.000, 212.850],
-    ["M9", 186.000, 200.850],
-    ["M9", 186.000, 204.850],
-    ["M9", 186.000, 208.850],
-    ["M9", 186.000, 212.850]
+    ["M9", 188.000, 200.850],
+    ["M9", 188.000, 204.850],
+    ["M9", 188.000, 208.850],
+    ["M9", 188.000, 212.850],
+    ["M9", 182.000, 200.850],
+    ["M9", 182.000, 204.850],
+    ["M9", 182.000, 208.850],
+    ["M9", 182.000, 212.850]
 ]

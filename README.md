@@ -19,9 +19,10 @@ GDS and views on that plan and its whole `signoff run` is OPEN (run r24):
 20 checks pass, among them port skew (29.9 ps), and routing (33 markers),
 LVS shorts, DRC, setup (-46.4 ps at SS), clock slew, slew and VSS drop stand
 in `signoff/pending`. `router_tile` was last routed and signed off in run
-r15 over an older plan; on this plan it has been laid out in a trial up to
-global route (run r23), not yet by its own make targets on the final
-partitions. RTL freeze is declared with the outlines of the specification,
+r15 over an older plan; on this plan a trial took it to GDS over the final
+partitions, on the switch's global-route views, and its sign-off (all but
+drc) lists its misses (run r23); it has not been built by its own make
+targets on the final views. RTL freeze is declared with the outlines of the specification,
 section 9 (port 85.05 x 66.69 um, switch 163.80 x 77.22 um, tile 210.114 x
 245.7 um); the one change since, the tile's own joining of the partitions'
 scan chains, came from the tile's equivalence report of run r15.
@@ -48,20 +49,20 @@ the project, and run r15 from the plan before run r14.
 | Port partition cells (planned 21,000) | <= 63,000 (1.5 x lock) | 9,008 at synthesis, 13,099 routed | r18 |
 | Switch partition cells (planned 22,000) | <= 66,000 (1.5 x lock) | 32,477 at synthesis, 40,355 routed | r24 |
 | Placed WNS at SS, func | >= -45 ps (trial) | port -1.0 ps, switch -11.8 ps (ideal clocks), tile -14.7 ps (base) and -13.4 ps (ECO) | r13, r19, r14 |
-| Setup WNS at SS, sign-off | >= 0 | port +14.7 ps; switch -46.4 ps; tile -584.8 ps (old plan), -420.3 ps at global route (trial) | r18, r24, r15, r23 |
-| Hold WNS, sign-off | >= 0 | port +10.9 ps at FF; switch +7.9 ps at FF; tile -169.3 ps at FF (old plan) | r18, r24, r15 |
+| Setup WNS at SS, sign-off | >= 0 | port +14.7 ps; switch -46.4 ps; tile -348.7 ps (trial) | r18, r24, r23 |
+| Hold WNS, sign-off | >= 0 | port +10.9 ps at FF; switch +7.9 ps at FF; tile -95.4 ps at FF (trial) | r18, r24, r23 |
 | Port skew at SS | <= 45.5 ps | port 39.4 ps; switch 29.9 ps | r18, r24 |
 | Utilization, port / switch | 56% / 48% | 62.4% / 54.8% with macros, routed | r18, r24 |
-| SLVT share | <= 32% of cells | port 19.2%, switch 13.0%, tile 12.9% | r18, r24, r15 |
+| SLVT share | <= 32% of cells | port 19.2%, switch 13.0%, tile 11.8% | r18, r24, r23 |
 | Top global route, base / ECO pin plan | no overflow (R2) | 0 / 0 placed; 0 / not run after the tree and repair | r14, r22, r23 |
-| Detailed routing | no open or short | port clean; switch 33 markers after 20 rounds; tile 5,912 markers (old plan) | r18, r24, r15 |
+| Detailed routing | no open or short | port clean; switch 33 markers after 20 rounds; tile 627 after 4 (trial) | r18, r24, r23 |
 | DRC (kit deck) | clean | port clean; switch 2 markers; tile 6,664 markers in 24 rules (old plan) | r18, r24, r15 |
 | Static IR drop, partition | <= 0.5% per rail | port 0.28% VDD, 0.27% VSS; switch VSS 0.63%, VDD passes | r18, r24 |
-| Static IR drop, top | <= 2.5% per rail | 4.56% VDD, 4.08% VSS (grid since widened, not yet run) | r15 |
+| Static IR drop, top | <= 2.5% per rail | 3.82% VDD, 3.55% VSS (trial, widened grid) | r23 |
 | Clock slew at TT | <= 60 ps | port 41.2 ps; switch 103.5 ps | r18, r24 |
 | Mutants caught (all / control) | >= 26 of 30 / >= 14 of 20 | tile 26 / 18, port 28 / 20, switch 27 / 19 (90% / 95%) | CI bench, r18, r24 |
 | Line and branch coverage | >= 90% | 99.0% / 97.5% | CI bench |
-| Power, workload | - | port 45.0 mW, switch 58.1 mW, tile 249.7 mW | r18, r24, r15 |
+| Power, workload | - | port 45.0 mW, switch 58.1 mW, tile 246.2 mW | r18, r24, r23 |
 | Fabric skew across the hierarchy | <= 100 ps | not run on routed data; the switch's own registers span 56.2 ps at SS routed, the port's 103.7 ps | r24, r18 |
 | Static IR drop (top + partition) | <= 3% per rail | not run | - |
 
@@ -124,6 +125,15 @@ the placed tile passing); those are not sign-off figures.
   endpoints), and clock gates hung near their registers. The widened M8 and
   M9 straps, the tile's own scan joining and the zero-overflow settings are
   in the flow but not yet in a routed tile.
+- Checks across the levels on the sign-off folders of runs r18, r24 and the
+  trial r23: utilization and SLVT share pass; the channels between the N and
+  E ports and the switch are 10.002 um against 10 um; the IR sum script
+  takes an `ir` check that is open as not run, so it gave no sum; flat
+  timing and skew across the hierarchy were started at the end of the
+  session (see run r23).
+- The tile is laid out with routing views of the partitions that leave out
+  their M6 obstruction, so sign-off's `macros` check fails and `lvs` cannot
+  trace the partitions' cells (run r23).
 - `make signoff` has not been run end to end from a clean checkout, and the
   checks across the levels have not run on routed data of all three levels.
 - `ctl_crc_error` of the port also carries heads that arrive while the link
