@@ -133,3 +133,14 @@ script takes an ``ir`` check that is open as not run. The flat timing and
 skew scripts looked for the parasitics under the corner's name (``slow``),
 which sign-off 1.6 writes under the kit's (``SS``); the scripts now take
 either.
+
+With that change both ran on the three sign-off folders (final netlists and
+SPEF of every level, each partition copy with its own parasitics):
+
+- ``make check-skew``: FAIL, fabric skew across the hierarchy 210.4 ps at
+  SS over 12,654 registers (477.8 ps at ``u_port_w`` to 688.2 ps at
+  ``u_engine.tbl_addr[5]``), 210.9 ps at FF and 209.7 ps at TT, against
+  100 ps;
+- ``make check-flat``: FAIL, func setup -348.7 ps at SS (1,033 endpoints),
+  hold -81.0 ps at SS and -95.4 ps at FF (460 endpoints); shift hold the
+  same, setup met.

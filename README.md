@@ -63,7 +63,7 @@ the project, and run r15 from the plan before run r14.
 | Mutants caught (all / control) | >= 26 of 30 / >= 14 of 20 | tile 26 / 18, port 28 / 20, switch 27 / 19 (90% / 95%) | CI bench, r18, r24 |
 | Line and branch coverage | >= 90% | 99.0% / 97.5% | CI bench |
 | Power, workload | - | port 45.0 mW, switch 58.1 mW, tile 246.2 mW | r18, r24, r23 |
-| Fabric skew across the hierarchy | <= 100 ps | not run on routed data; the switch's own registers span 56.2 ps at SS routed, the port's 103.7 ps | r24, r18 |
+| Fabric skew across the hierarchy | <= 100 ps | 210.4 ps at SS (tile trial over the routed partitions) | r23 |
 | Static IR drop (top + partition) | <= 3% per rail | not run | - |
 
 ## Layout of the repository
@@ -106,12 +106,12 @@ and, for `make model`, the Debian package `rumur`.
 
 `signoff` judges each level on its own. The checks across the levels are the
 project's scripts in `scripts/` (`make checks`), each seen to fail on its bad
-input in `tests/cases/` at every CI run. On routed data only the port's scan
-shift has run (run r18: 8 chains, longest 189 flip-flops, PASS). The others
-ran on the clock-tree databases with estimated parasitics in an earlier
-session (flat fabric skew 335.5 ps at SS and 240.6 ps at FF, flat setup
--145.3 ps and hold -207.5 ps in `func`, scan shift through all 56 chains of
-the placed tile passing); those are not sign-off figures.
+input in `tests/cases/` at every CI run. On routed data: the port's scan
+shift passes (run r18, 8 chains) and the switch's (run r24, 16 chains);
+over the port of run r18, the switch of run r24 and the tile trial of run
+r23, utilization and SLVT share pass, and channels (10.002 um), fabric skew
+(210.4 ps at SS) and flat timing (setup -348.7 ps, hold -95.4 ps) fail.
+None of these are sign-off figures.
 
 ## Open items
 
@@ -128,9 +128,9 @@ the placed tile passing); those are not sign-off figures.
 - Checks across the levels on the sign-off folders of runs r18, r24 and the
   trial r23: utilization and SLVT share pass; the channels between the N and
   E ports and the switch are 10.002 um against 10 um; the IR sum script
-  takes an `ir` check that is open as not run, so it gave no sum; flat
-  timing and skew across the hierarchy were started at the end of the
-  session (see run r23).
+  takes an `ir` check that is open as not run, so it gave no sum; fabric
+  skew across the hierarchy is 210.4 ps at SS against 100 ps, and flat
+  timing misses setup by 348.7 ps at SS and hold by 95.4 ps at FF (run r23).
 - The tile is laid out with routing views of the partitions that leave out
   their M6 obstruction, so sign-off's `macros` check fails and `lvs` cannot
   trace the partitions' cells (run r23).
