@@ -36,7 +36,9 @@ def rail_drops(level, folder):
     check = report["checks"].get("ir")
     if not isinstance(check, dict):
         fail(f"{level}: {path} has no ir check")
-    if check.get("status") not in ("pass", "fail"):
+    # An ir check that fails under a pending row is 'open': it ran, and its
+    # items carry the figures. Any other status is no result.
+    if check.get("status") not in ("pass", "fail", "open"):
         fail(f"{level}: the ir check is {check.get('status')!r}, not run to a result")
     items = check.get("items")
     if not isinstance(items, list) or not items:
@@ -46,6 +48,8 @@ def rail_drops(level, folder):
     for item in items:
         name = str(item.get("name", ""))
         text = str(item.get("text", ""))
+        if item.get("status") not in ("pass", "fail"):
+            fail(f"{level}: ir item {name!r} is {item.get('status')!r}, not run to a result: {text!r}")
         rail = name.split("/")[-1]
         found = re.search(r"(-?\d+(?:\.\d+)?)\s*%", text)
         if not rail or not found:

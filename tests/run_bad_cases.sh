@@ -89,6 +89,10 @@ expect_failure ir_sum_unread "ir_sum: FAIL \(router_tile: .* has no ir check\)" 
     python3 scripts/ir_sum.py --top router_tile=$cases/ir_sum_unread/router_tile \
     --partition router_port=$cases/ir_sum_bad/router_port
 
+expect_failure ir_sum_error "ir_sum: FAIL \(router_tile: ir item 'drop/VDD' is 'error', not run to a result" \
+    python3 scripts/ir_sum.py --top router_tile=$cases/ir_sum_error/router_tile \
+    --partition router_port=$cases/ir_sum_bad/router_port
+
 if [ -n "$failed" ]; then
     echo "run_bad_cases: FAIL (passed or failed for another reason:$failed)"
     exit 1
