@@ -43,7 +43,9 @@ stage   = cd $(PROJECT) && $(FLOW_DIR)/common/run_stage.sh
 late_tcl     = $(addprefix $(PROJECT)/flow/common/,abstract.tcl layout_dump.tcl clock_tree.tcl \
                  clock_tree_done.tcl global_route_done.tcl detail_route.tcl final_report.tcl stage_report.tcl) \
                $(wildcard $(PROJECT)/flow/*/global_route.tcl) \
-               $(wildcard $(PARTITIONS:%=$(PROJECT)/flow/%/clock_tree_done.tcl))
+               $(wildcard $(PROJECT)/flow/*/global_route_done.tcl) \
+               $(wildcard $(PARTITIONS:%=$(PROJECT)/flow/%/clock_tree_done.tcl)) \
+               $(addprefix $(PROJECT)/flow/router_tile/,fences.tcl partition_obstruction.tcl)
 rtl_of       = $(patsubst $$(PROJECT)/%,%,$(shell test -f $(FLOW_DIR)/$(1)/config.mk && sed -n 's/.*\($$(PROJECT)\/rtl\/[A-Za-z0-9_]*\.v\).*/\1/p' $(FLOW_DIR)/$(1)/config.mk))
 synth_in     = $(call rtl_of,$(1)) flow/$(1)/config.mk flow/common/platform.mk
 layout_in    = constraints/$(1).sdc flow/$(1)/layout.mk flow/common/layout.mk \

@@ -78,9 +78,19 @@ export SKIP_GATE_CLONING = 1
 # bounded. The kit has no antenna rules.
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 50 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL         = $(TILE_DIR)/global_route.tcl
-export SKIP_INCREMENTAL_REPAIR      = 1
 export SKIP_ANTENNA_REPAIR          = 1
 export DETAILED_ROUTE_END_ITERATION = 8
+
+# The stock repair after global route did not end within a stage in run
+# r23 (an hour of hold repair on 1,535 endpoints). The tile's own hook
+# repairs slew and load, and setup in a bounded number of iterations.
+export SKIP_INCREMENTAL_REPAIR      = 1
+export POST_GLOBAL_ROUTE_TCL        = $(TILE_DIR)/global_route_done.tcl
+export TILE_GRT_SETUP_ITERATIONS    = 800
+
+# The detailed router and the final database see the partitions' own M6
+# obstruction again, copied from their abstracts
+export PRE_DETAIL_ROUTE_TCL         = $(TILE_DIR)/partition_obstruction.tcl
 
 export PRE_FINAL_REPORT_TCL = $(TILE_DIR)/final_report.tcl
 export ADDITIONAL_GDS       = $(PROJECT)/build/router_port/out/final.gds \

@@ -18,7 +18,9 @@ TILE_LATE_IN = constraints/router_tile.sdc flow/router_tile/layout.mk flow/commo
                flow/common/clock_tree.tcl flow/common/clock_tree_done.tcl flow/common/route.mk \
                flow/common/global_route_done.tcl flow/common/final.mk flow/common/final_report.tcl \
                flow/common/stage_report.tcl flow/router_tile/final_report.tcl \
-               flow/router_tile/clock_tree.tcl flow/router_tile/clock_tree_done.tcl
+               flow/router_tile/clock_tree.tcl flow/router_tile/clock_tree_done.tcl \
+               flow/router_tile/fences.tcl flow/router_tile/global_route_done.tcl \
+               flow/router_tile/partition_obstruction.tcl
 
 .PHONY: views-router_tile cts-router_tile grt-router_tile route-router_tile final-router_tile \
         study-router_tile study-router_tile-eco pins-router_tile timing-router_tile \
@@ -67,10 +69,23 @@ route-router_tile: grt-router_tile
 	  "$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	   $(call TILE_CHECK,5_2_route.odb,route)"
 
+# The GDS is merged by the tile's own script, which keeps each partition
+# drawn as in its own GDS (merge_gds.py), from the flow's KLayout technology
+# file. The technology file's LEF paths count from the DEF's folder, so the
+# script runs there.
+TILE_KIT_GDS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TILE_OBJECTS = build/router_tile/objects/asap7/router_tile/base
+TILE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
 final-router_tile: route-router_tile
 	$(stage) $(TILE_STAMPS)/final.hash $(TILE_STAMPS)/route.hash $(TILE_LATE_IN) \
-	  build/router_port/out/final.gds build/router_switch/out/final.gds -- \
-	  "$(TILE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	  flow/router_tile/merge_gds.py build/router_port/out/final.gds build/router_switch/out/final.gds -- \
+	  "$(TILE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-klayout_tech do-klayout && \
+	   (cd $(TILE_RESULTS)/base && $(TILE_PYTHON) $(PROJECT)/flow/router_tile/merge_gds.py \
+	     $(PROJECT)/$(TILE_OBJECTS)/klayout.lyt '' 6_final.def router_tile 6_final.gds 'fake.*' \
+	     --kit $(TILE_KIT_GDS) \
+	     --partition $(PROJECT)/build/router_port/out/final.gds $(PROJECT)/build/router_switch/out/final.gds \
+	     > $(PROJECT)/build/router_tile/logs/merge_gds.log 2>&1) && \
 	   $(call TILE_CHECK,6_final.odb,final) && \
 	   mkdir -p build/router_tile/out && \
 	   cp $(TILE_RESULTS)/base/6_final.odb build/router_tile/out/final.odb && \

@@ -66,7 +66,11 @@ proc tile_layout {port_size switch_size} {
     set east_x   [expr {$port_w + $plan(centre_region)}]
     set south_y  $plan(south_strip)
     set switch_x [expr {$plan(west_region) + $plan(region_gap)}]
-    set switch_y [expr {$south_y + $port_h + $plan(south_channel)}]
+    # The switch stands on a multiple of 48 nm (its east pins on M4 tracks),
+    # taken downwards, and the north row counts from there, so that neither
+    # channel exceeds the plan's width (86.69 had become 86.688, leaving the
+    # north channel 10.002 um wide)
+    set switch_y [expr {floor(($south_y + $port_h + $plan(south_channel)) / 0.048 + 1e-6) * 0.048}]
     set north_y  [expr {$switch_y + $switch_h + $plan(north_channel)}]
 
     set tile(width)    [whole [expr {2 * $port_w + $plan(centre_region)}] 0.054]

@@ -1,0 +1,56 @@
+# ============================================================================
+# global_route_done.tcl : tile repair at the global route's parasitics
+# ============================================================================
+# In the trial of run r23 the tile went from 0.0 ps of setup slack after the
+# tree to -420.3 ps at the global route's parasitics: flip-flops and
+# inverters drove 39 to 55 fF of routed wire at up to 503 ps of slew, which
+# the placement estimate had not shown. The stock repair after global route
+# brought setup to -63.5 ps in about ten minutes, and then repaired hold on
+# 1,535 endpoints for an hour without ending (about 3.5 s an endpoint, each
+# buffer routed again). Here repair_design mends slew and load, and setup
+# repair runs a bounded number of iterations; each is followed by
+# legalization and an incremental route of the nets that changed. Buffers
+# whose loads lie in one fence join it before each legalization
+# (fences.tcl).
+#
+# Hold is not repaired here. Neither -max_iterations nor -max_passes nor
+# -max_buffer_percent bounded repair_timing -hold on run r23's tree-stage
+# database (each trial ran past its bound), and the misses come from the
+# clock's spread at the route's parasitics (run r23). They are left to the
+# sign-off's list.
+#
+# The flow has already routed and estimated the parasitics when this runs.
+
+source [file join [file dirname [info script]] fences.tcl]
+
+proc tile_legalize {known} {
+    join_fences {.} $known
+    detailed_placement -max_displacement $::env(TILE_PLACE_REACH)
+}
+
+proc tile_slack_report {title} {
+    estimate_parasitics -global_routing
+    utl::info FLW 960 [format "%s: setup %.1f ps, hold %.1f ps, %d instances." $title \
+        [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+        [llength [$::tile_block getInsts]]]
+}
+
+tile_slack_report "global route"
+
+# Slew and load
+set known [instance_names]
+repair_design_helper
+global_route -start_incremental
+tile_legalize $known
+global_route -end_incremental
+tile_slack_report "after repair_design"
+
+# Setup, bounded
+set known [instance_names]
+global_route -start_incremental
+repair_timing_helper -setup -max_iterations $::env(TILE_GRT_SETUP_ITERATIONS)
+tile_legalize $known
+global_route -end_incremental
+tile_slack_report "after repair_timing"
+
+source $::env(PROJECT)/flow/common/global_route_done.tcl
