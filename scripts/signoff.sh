@@ -33,37 +33,63 @@ print_summary() {
 }
 
 # ----------------------------------------------------------------------------
-# Layout of every level, to GDS and views
+# Sign-off of one level into build/signoff/LEVEL
 # ----------------------------------------------------------------------------
-# The tile is laid out over the partitions' final views, so it waits for them
+# An OPEN verdict has only pending rows left, so it stays pending here. The
+# result goes to a file, since the partitions' runs go in the background.
+signoff_level() {
+    local level=$1 started=$SECONDS verdict result
+    signoff run "signoff/$level.toml" --out "build/signoff/$level" > "$log/signoff-$level.log" 2>&1
+    verdict=$(grep -E '^SIGNOFF [A-Z]+' "$log/signoff-$level.log" | tail -n 1)
+    case "$verdict" in
+        "SIGNOFF PASS"*) result=PASS ;;
+        "SIGNOFF OPEN"*) result=OPEN ;;
+        *)               result=FAIL ;;
+    esac
+    printf '%s %-22s %-4s  %5d s  %s\n' "$result" "signoff-$level" $result $((SECONDS - started)) \
+        "${verdict:-no verdict}" > "$log/signoff-$level.result"
+}
+
+collect_signoff() {
+    local level=$1 line
+    line=$(cat "$log/signoff-$level.result" 2>/dev/null) || line="FAIL signoff-$level FAIL no result"
+    case "${line%% *}" in
+        PASS) ;;
+        OPEN) pending="$pending signoff-$level" ;;
+        *)    failed="$failed signoff-$level" ;;
+    esac
+    summary+=("${line#* }")
+}
+
+# ----------------------------------------------------------------------------
+# Layout of every level, to GDS and views, and the partitions' sign-off
+# ----------------------------------------------------------------------------
+# The tile is laid out over the partitions' final views, so it waits for
+# them. The partitions' sign-off runs meanwhile; the tile's waits for
+# theirs, since its levels check reads their verdicts.
+rm -f "$log"/signoff-*.result
 build_ok=1
 for level in router_port router_switch; do
     step "build-$level" make --no-print-directory "final-$level" "views-$level" || build_ok=0
 done
 if [ $build_ok -eq 1 ]; then
+    partition_jobs=()
+    for level in router_port router_switch; do
+        signoff_level $level &
+        partition_jobs+=($!)
+    done
     step build-router_tile make --no-print-directory final-router_tile || build_ok=0
+    wait "${partition_jobs[@]}"
+    collect_signoff router_port
+    collect_signoff router_switch
 fi
 if [ $build_ok -eq 0 ]; then
     print_summary
     echo "signoff.sh: FAIL (layout:$failed)"
     exit 1
 fi
-
-# ----------------------------------------------------------------------------
-# Sign-off of each level, partitions first
-# ----------------------------------------------------------------------------
-# An OPEN verdict has only pending rows left, so it stays pending here
-for level in router_port router_switch router_tile; do
-    started=$SECONDS
-    signoff run "signoff/$level.toml" --out "build/signoff/$level" > "$log/signoff-$level.log" 2>&1
-    verdict=$(grep -E '^SIGNOFF [A-Z]+' "$log/signoff-$level.log" | tail -n 1)
-    case "$verdict" in
-        "SIGNOFF PASS"*) result=PASS ;;
-        "SIGNOFF OPEN"*) result=OPEN; pending="$pending signoff-$level" ;;
-        *)               result=FAIL; failed="$failed signoff-$level" ;;
-    esac
-    summary+=("$(printf '%-22s %-4s  %5d s  %s' "signoff-$level" $result $((SECONDS - started)) "${verdict:-no verdict}")")
-done
+signoff_level router_tile
+collect_signoff router_tile
 
 # ----------------------------------------------------------------------------
 # Checks across the levels
