@@ -499,6 +499,10 @@ repair_timing_helper
 join_fences {^(hold|rebuffer|split)}
 detailed_placement
 check_placement -verbose
+
+# The second repair's buffers get their supply pins (the stage check found
+# 30 loose ones on hold buffers without this)
+global_connect
 estimate_parasitics -placement
 report_stage_figures 4_cts
 
