@@ -119,7 +119,7 @@ endef
 # are written from the final database, one corner a session, and the tile
 # reads them from build/LEVEL/out. abstract-LEVEL stands for them there.
 PARTITIONS  := router_port router_switch
-image_stage  = $(if $(filter $(1),$(PARTITIONS)),final,placed)
+image_stage  = final
 late_orfs    = $(call orfs,$(1),$(LAYOUT_DONT_USE)) SKIP_REPORT_METRICS=1
 
 # Hooks of a single step go on that step's command line, so that a change
