@@ -81,4 +81,9 @@ r23   router_tile    final       -348.7    -37.26    -95.4      0         627   
 r24   router_switch  clock tree  -20.4     -0.04     +2.9                         5,061 (54.1%)  balance step
 r24   router_switch  global rte  -17.7     -0.03     +14.6      0                 5,086 (54.3%)  40,355 cells
 r24   router_switch  final       -46.4     -2.65     +7.9       0         33      5,086 (54.3%)  sign-off figures
+r25   router_tile    clock tree  -2.6      -0.004    +21.3                        1,856 (72.9%)  make, final views
+r25   router_tile    global rte  -108.7    -2.49     -299.9     0                 1,916 (73.0%)  bounded repair
+r25   router_tile    detail rte                                           638                    9 rounds (0 to 8)
+r25   router_tile    final       -112.6    -4.61     -259.7     0         638     1,916 (73.0%)  GDS, own merge
+r26   router_switch  detail rte                                                                  ECO trial, DRT-1231
 ====  =============  ==========  ========  ========  =========  ========  ======  =============  ====================

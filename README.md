@@ -12,35 +12,43 @@ levels: `router_port` (placed four times), `router_switch` and the top,
 
 ![Routed port partition, signed off (run r18)](doc/images/router_port.png)
 
+![Tile built by make to GDS over the final partitions (run r25)](doc/images/router_tile.png)
+
 **Status: the port partition is signed off; the switch and the tile are
 not.** `router_port` passes its whole `signoff run` in both modes (run r18,
 SIGNOFF PASS) on the committed plan. `router_switch` was taken by make to
 GDS and views on that plan and its whole `signoff run` is OPEN (run r24):
 20 checks pass, among them port skew (29.9 ps), and routing (33 markers),
 LVS shorts, DRC, setup (-46.4 ps at SS), clock slew, slew and VSS drop stand
-in `signoff/pending`. `router_tile` was last routed and signed off in run
-r15 over an older plan; on this plan a trial took it to GDS over the final
-partitions, on the switch's global-route views, and its sign-off (all but
-drc) lists its misses (run r23); it has not been built by its own make
-targets on the final views. RTL freeze is declared with the outlines of the specification,
-section 9 (port 85.05 x 66.69 um, switch 163.80 x 77.22 um, tile 210.114 x
+in `signoff/pending`. `router_tile` was built by its own make targets on the
+final views of both partitions, and its whole `signoff run` in both modes
+(run r25) says FAIL only for a pending row with nothing left under it
+(`macros`, which passes again alone with the row removed), so it stands
+OPEN: 20 checks pass, among them macros and power, and LVS traces through
+the partitions; routing (638 markers), LVS shorts, DRC,
+setup (-112.6 ps at SS), hold (-259.7 ps), clock skew and slew, slew,
+top-level drop and the switch's level stand in `signoff/pending`. RTL
+freeze is declared with the outlines of the specification, section 9 (port 85.05 x 66.69 um, switch 163.80 x 77.22 um, tile 210.114 x
 245.7 um); the one change since, the tile's own joining of the partitions'
 scan chains, came from the tile's equivalence report of run r15.
 
 The tile's global route has no overflow in either pin plan when placed (run
-r14) and in the base plan after its clock tree and repair (runs r22 and
-r23, 50 rounds of rip-up), so review item R2 is met. After that route the
-tile's setup reads -420.3 ps at SS (run r23): detoured data nets that no
-repair after global route fixes, and clock gates on the tree builder's
-macro tree far from their registers.
+r14) and in the base plan after its clock tree and repair (runs r22, r23
+and r25, 50 rounds of rip-up), so review item R2 is met. After that route
+the tile's clock spreads: 175.6 ps at SS without repair (run r23) and
+357.5 ps after the repair of run r25, whose legalization moved cells and
+whose incremental route took their clock leaves again without the first
+route's rounds (setup -108.7 ps, hold -299.9 ps at the route's parasitics).
 
 ## Targets and results
 
 The table compares the specification's targets with the figures measured so
-far. Each figure names the run that made it (see `runs/`). Runs r18 and r24
-are the port and the switch as built by this commit's flow; runs r19 to r23
-come from the commits that carry their records or from trials in a copy of
-the project, and run r15 from the plan before run r14.
+far. Each figure names the run that made it (see `runs/`). Runs r18, r24
+and r25 are the port, the switch and the tile as built by make; run r25
+used the tile flow of commit "Tile tree hook joins the second repair's
+buffers to the supplies". Runs r19 to r23 come from the commits that carry
+their records or from trials in a copy of the project, and run r15 from the
+plan before run r14.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -49,22 +57,22 @@ the project, and run r15 from the plan before run r14.
 | Port partition cells (planned 21,000) | <= 63,000 (1.5 x lock) | 9,008 at synthesis, 13,099 routed | r18 |
 | Switch partition cells (planned 22,000) | <= 66,000 (1.5 x lock) | 32,477 at synthesis, 40,355 routed | r24 |
 | Placed WNS at SS, func | >= -45 ps (trial) | port -1.0 ps, switch -11.8 ps (ideal clocks), tile -14.7 ps (base) and -13.4 ps (ECO) | r13, r19, r14 |
-| Setup WNS at SS, sign-off | >= 0 | port +14.7 ps; switch -46.4 ps; tile -348.7 ps (trial) | r18, r24, r23 |
-| Hold WNS, sign-off | >= 0 | port +10.9 ps at FF; switch +7.9 ps at FF; tile -95.4 ps at FF (trial) | r18, r24, r23 |
-| Port skew at SS | <= 45.5 ps | port 39.4 ps; switch 29.9 ps | r18, r24 |
+| Setup WNS at SS, sign-off | >= 0 | port +14.7 ps; switch -46.4 ps; tile -112.6 ps | r18, r24, r25 |
+| Hold WNS, sign-off | >= 0 | port +10.9 ps at FF; switch +7.9 ps at FF; tile -259.7 ps at SS, -257.7 ps at FF | r18, r24, r25 |
+| Port skew at SS | <= 45.5 ps | port 39.4 ps; switch 29.9 ps; tile 49.3 ps | r18, r24, r25 |
 | Utilization, port / switch | 56% / 48% | 62.4% / 54.8% with macros, routed | r18, r24 |
-| SLVT share | <= 32% of cells | port 19.2%, switch 13.0%, tile 11.8% | r18, r24, r23 |
-| Top global route, base / ECO pin plan | no overflow (R2) | 0 / 0 placed; 0 / not run after the tree and repair | r14, r22, r23 |
-| Detailed routing | no open or short | port clean; switch 33 markers after 20 rounds; tile 627 after 4 (trial) | r18, r24, r23 |
-| DRC (kit deck) | clean | port clean; switch 2 markers; tile 6,664 markers in 24 rules (old plan) | r18, r24, r15 |
+| SLVT share | <= 32% of cells | port 19.2%, switch 13.0%, tile 14.5% | r18, r24, r25 |
+| Top global route, base / ECO pin plan | no overflow (R2) | 0 / 0 placed; 0 / not run after the tree and repair | r14, r22, r23, r25 |
+| Detailed routing | no open or short | port clean; switch 33 markers after 20 rounds; tile 638 after 9 | r18, r24, r25 |
+| DRC (kit deck) | clean | port clean; switch 2 markers; tile 2,812 markers in 15 rules | r18, r24, r25 |
 | Static IR drop, partition | <= 0.5% per rail | port 0.28% VDD, 0.27% VSS; switch VSS 0.63%, VDD passes | r18, r24 |
-| Static IR drop, top | <= 2.5% per rail | 3.82% VDD, 3.55% VSS (trial, widened grid) | r23 |
-| Clock slew at TT | <= 60 ps | port 41.2 ps; switch 103.5 ps | r18, r24 |
+| Static IR drop, top | <= 2.5% per rail | 3.82% VDD, 3.55% VSS | r25 |
+| Clock slew at TT | <= 60 ps | port 41.2 ps; switch 103.5 ps; tile 242.8 ps | r18, r24, r25 |
 | Mutants caught (all / control) | >= 26 of 30 / >= 14 of 20 | tile 26 / 18, port 28 / 20, switch 27 / 19 (90% / 95%) | CI bench, r18, r24 |
 | Line and branch coverage | >= 90% | 99.0% / 97.5% | CI bench |
-| Power, workload | - | port 45.0 mW, switch 58.1 mW, tile 246.2 mW | r18, r24, r23 |
-| Fabric skew across the hierarchy | <= 100 ps | 210.4 ps at SS (tile trial over the routed partitions) | r23 |
-| Static IR drop (top + partition) | <= 3% per rail | not run | - |
+| Power, workload | - | port 45.0 mW, switch 58.1 mW, tile 246.1 mW | r18, r24, r25 |
+| Fabric skew across the hierarchy | <= 100 ps | 411.8 ps at SS (tile over the routed partitions) | r25 |
+| Static IR drop (top + partition) | <= 3% per rail | 4.21% VDD, 4.18% VSS (tile + switch) | r18, r24, r25 |
 
 ## Layout of the repository
 
@@ -106,12 +114,12 @@ and, for `make model`, the Debian package `rumur`.
 
 `signoff` judges each level on its own. The checks across the levels are the
 project's scripts in `scripts/` (`make checks`), each seen to fail on its bad
-input in `tests/cases/` at every CI run. On routed data: the port's scan
-shift passes (run r18, 8 chains) and the switch's (run r24, 16 chains);
-over the port of run r18, the switch of run r24 and the tile trial of run
-r23, utilization and SLVT share pass, and channels (10.002 um), fabric skew
-(210.4 ps at SS) and flat timing (setup -348.7 ps, hold -95.4 ps) fail.
-None of these are sign-off figures.
+input in `tests/cases/` at every CI run. On the routed levels of runs r18
+(port), r24 (switch) and r25 (tile): scan shift passes at every level (the
+tile's 56 chains through all three levels), utilization, channels (widest
+10.000 um) and SLVT share pass, and flat timing (setup -181.6 ps, hold
+-259.7 ps at SS), fabric skew (411.8 ps at SS) and the IR sum (4.21% VDD,
+4.18% VSS) fail. None of these are sign-off figures.
 
 ## Open items
 
@@ -119,23 +127,23 @@ None of these are sign-off figures.
   channel between the facing register files, left for an ECO route; setup
   -46.4 ps at SS on 236 endpoints; clock slew 103.5 ps at TT on 179 pins;
   slew over 0.32 ns on 79 pins; VSS drop 0.63%.
-- The tile: not yet laid out by make on the final partitions. The trial of
-  run r23 shows what its route after the tree needs: a repair at global
-  route that ends in time (the stock one ran an hour on 1,535 hold
-  endpoints), and clock gates hung near their registers. The widened M8 and
-  M9 straps, the tile's own scan joining and the zero-overflow settings are
-  in the flow but not yet in a routed tile.
-- Checks across the levels on the sign-off folders of runs r18, r24 and the
-  trial r23: utilization and SLVT share pass; the channels between the N and
-  E ports and the switch are 10.002 um against 10 um; the IR sum script
-  takes an `ir` check that is open as not run, so it gave no sum; fabric
-  skew across the hierarchy is 210.4 ps at SS against 100 ps, and flat
-  timing misses setup by 348.7 ps at SS and hold by 95.4 ps at FF (run r23).
-- The tile is laid out with routing views of the partitions that leave out
-  their M6 obstruction, so sign-off's `macros` check fails and `lvs` cannot
-  trace the partitions' cells (run r23).
-- `make signoff` has not been run end to end from a clean checkout, and the
-  checks across the levels have not run on routed data of all three levels.
+- The tile (run r25): its repair after global route moved cells and routed
+  their clock leaves again, which spread the clock to 357.5 ps at SS and
+  left hold at -259.7 ps after routing; holding registers and clock cells
+  in that legalization kept the spread at 167.0 ps and hold at -84.5 ps in
+  a trial (setup -229.0 ps there), not yet in the flow. The detailed router
+  may use M8 (70 nets among the straps), and the grid's M6 to M7 via arrays
+  east of the switch break V6 spacing (1,986 DRC markers). 638 routing
+  markers remain, most in the east column.
+- Checks across the levels (runs r18, r24, r25): fabric skew 411.8 ps at SS
+  against 100 ps, flat timing (setup -181.6 ps, hold -259.7 ps at SS) and
+  the IR sum (4.21% and 4.18% against 3%) fail.
+- `make signoff` has not been run end to end from a clean checkout; each
+  level's make targets and sign-off have (runs r18, r24, r25).
+- An ECO route of the switch's 33 markers was tried in a copy (the nets at
+  and near the markers rerouted): the detailed router stopped twice with
+  DRT-1231 on a scan-enable pin that was not touched, after about 22
+  minutes each on 3 threads. No ECO stage is in the flow yet.
 - `ctl_crc_error` of the port also carries heads that arrive while the link
   is neither ACKED nor UP (Integration Notes, section 1.1), to avoid a new
   partition pin.
