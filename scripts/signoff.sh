@@ -6,6 +6,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 export NUM_CORES="${NUM_CORES:-8}"
+PORT_CORES="${PORT_CORES:-4}"
 log=build/checks/logs
 mkdir -p "$log"
 
@@ -64,22 +65,41 @@ collect_signoff() {
 # ----------------------------------------------------------------------------
 # Layout of every level, to GDS and views, and the partitions' sign-off
 # ----------------------------------------------------------------------------
-# The tile is laid out over the partitions' final views, so it waits for
-# them. The partitions' sign-off runs meanwhile; the tile's waits for
-# theirs, since its levels check reads their verdicts.
-rm -f "$log"/signoff-*.result
+# The port (PORT_CORES threads) is laid out and signed off in the
+# background while the switch (NUM_CORES threads) is laid out. The tile is
+# laid out over the partitions' final views, so it waits for both; the
+# switch's sign-off runs meanwhile. The tile's sign-off waits for the
+# partitions', since its levels check reads their verdicts.
+build_level() {
+    local level=$1 started=$SECONDS result=PASS
+    make --no-print-directory "final-$level" "views-$level" > "$log/build-$level.log" 2>&1 || result=FAIL
+    printf '%s %-22s %-4s  %5d s  %s\n' "$result" "build-$level" $result $((SECONDS - started)) \
+        "$(tail -n 1 "$log/build-$level.log")" > "$log/build-$level.result"
+    [ $result = PASS ]
+}
+
+collect_build() {
+    local level=$1 line
+    line=$(cat "$log/build-$level.result" 2>/dev/null) || line="FAIL build-$level FAIL no result"
+    summary+=("${line#* }")
+    [ "${line%% *}" = PASS ] && return 0
+    failed="$failed build-$level"
+    return 1
+}
+
+rm -f "$log"/signoff-*.result "$log"/build-*.result
 build_ok=1
-for level in router_port router_switch; do
-    step "build-$level" make --no-print-directory "final-$level" "views-$level" || build_ok=0
-done
+( NUM_CORES=$PORT_CORES build_level router_port && signoff_level router_port ) &
+port_job=$!
+build_level router_switch
+wait $port_job
+collect_build router_port || build_ok=0
+collect_build router_switch || build_ok=0
 if [ $build_ok -eq 1 ]; then
-    partition_jobs=()
-    for level in router_port router_switch; do
-        signoff_level $level &
-        partition_jobs+=($!)
-    done
+    signoff_level router_switch &
+    switch_job=$!
     step build-router_tile make --no-print-directory final-router_tile || build_ok=0
-    wait "${partition_jobs[@]}"
+    wait $switch_job
     collect_signoff router_port
     collect_signoff router_switch
 fi

@@ -106,7 +106,7 @@ and, for `make model`, the Debian package `rumur`.
 | `make study-router_tile` | Top-level global route study of the base pin plan (`study-router_tile-eco` for the ECO plan) |
 | `make checks` | Checks across the levels on the sign-off outputs: scan shift, flat timing, skew, utilization, channels, SLVT share, IR sum |
 | `make check-bad-cases` | Each of those checks on its bad input, where it must fail |
-| `make signoff` | Full rebuild and sign-off of every level (`scripts/signoff.sh`), then the checks across the levels |
+| `make signoff` | Full rebuild and sign-off of every level (`scripts/signoff.sh`), then the checks across the levels; the port builds on `PORT_CORES` threads (4) beside the switch, and the switch and tile on `NUM_CORES` (8) |
 
 `build/` is the work folder and is not committed.
 
