@@ -46,7 +46,7 @@ late_tcl     = $(addprefix $(PROJECT)/flow/common/,abstract.tcl layout_dump.tcl 
                $(wildcard $(PROJECT)/flow/*/global_route_done.tcl) \
                $(wildcard $(PARTITIONS:%=$(PROJECT)/flow/%/clock_tree_done.tcl)) \
                $(addprefix $(PROJECT)/flow/router_tile/,clock_tree.tcl clock_tree_done.tcl fences.tcl \
-                 final_report.tcl partition_obstruction.tcl)
+                 final_report.tcl partition_obstruction.tcl detail_route.tcl)
 rtl_of       = $(patsubst $$(PROJECT)/%,%,$(shell test -f $(FLOW_DIR)/$(1)/config.mk && sed -n 's/.*\($$(PROJECT)\/rtl\/[A-Za-z0-9_]*\.v\).*/\1/p' $(FLOW_DIR)/$(1)/config.mk))
 synth_in     = $(call rtl_of,$(1)) flow/$(1)/config.mk flow/common/platform.mk
 layout_in    = constraints/$(1).sdc flow/$(1)/layout.mk flow/common/layout.mk \

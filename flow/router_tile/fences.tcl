@@ -58,12 +58,13 @@ proc join_fences {pattern {known {}}} {
     return $joined
 }
 
-# The instances' names, for join_fences to pass over those that were there
-# before a repair
+# The instances' names with their masters, for join_fences to pass over
+# those that were there before a repair, and for the legalization after
+# global route to hold those that kept their master
 proc instance_names {} {
     set names [dict create]
     foreach inst [$::tile_block getInsts] {
-        dict set names [$inst getName] 1
+        dict set names [$inst getName] [[$inst getMaster] getName]
     }
     return $names
 }

@@ -13,6 +13,15 @@
 # whose loads lie in one fence join it before each legalization
 # (fences.tcl).
 #
+# Legalization holds the clock tree's cells, the clock gates and the scan
+# flip-flops in place where the repair left them unchanged. In run r25 it
+# moved them freely: the clock leaves were routed again, the spread of
+# clock arrivals at SS grew from 64.9 ps after the tree to 357.5 ps, and
+# hold went from -84.2 ps to -299.9 ps. Held in place (trial of run r27),
+# the spread was 167.0 ps and hold -84.5 ps, for setup of -229.0 ps
+# against -108.7 ps. Holding every unchanged cell left the new buffers no
+# room (DPL-0017).
+#
 # Hold is not repaired here. Neither -max_iterations nor -max_passes nor
 # -max_buffer_percent bounded repair_timing -hold on run r23's tree-stage
 # database (each trial ran past its bound), and the misses come from the
@@ -25,7 +34,22 @@ source [file join [file dirname [info script]] fences.tcl]
 
 proc tile_legalize {known} {
     join_fences {.} $known
+    set locked {}
+    foreach inst [$::tile_block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $known $name] && [dict get $known $name] eq $master
+            && [$inst getPlacementStatus] eq "PLACED"
+            && ([string match SDF* $master] || [string match ICG* $master] || [string match clk* $name])} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     detailed_placement -max_displacement $::env(TILE_PLACE_REACH)
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    utl::info FLW 961 "[llength $locked] clock cells and scan flip-flops held in place in legalization."
 }
 
 proc tile_slack_report {title} {

@@ -89,8 +89,9 @@ export POST_GLOBAL_ROUTE_TCL        = $(TILE_DIR)/global_route_done.tcl
 export TILE_GRT_SETUP_ITERATIONS    = 800
 
 # The detailed router and the final database see the partitions' own M6
-# obstruction again, copied from their abstracts
-export PRE_DETAIL_ROUTE_TCL         = $(TILE_DIR)/partition_obstruction.tcl
+# obstruction again, copied from their abstracts, and the detailed router's
+# top layer is M7 (detail_route.tcl)
+export PRE_DETAIL_ROUTE_TCL         = $(TILE_DIR)/detail_route.tcl
 
 export PRE_FINAL_REPORT_TCL = $(TILE_DIR)/final_report.tcl
 export ADDITIONAL_GDS       = $(PROJECT)/build/router_port/out/final.gds \

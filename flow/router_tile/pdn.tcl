@@ -52,8 +52,14 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 # Its supply pins are M4 bars across the macro, picked up by M5 pairs that
 # rise to the M8 straps. No M7 strap crosses it, since it stands in the
 # 5 um along the east edge that the M7 straps leave to the pins.
+#
+# Under a 2 um M8 strap the default stack from M5 set its V6 cuts 34 nm
+# apart in 30 rows, on an M6 pad 1.95 um tall: 1,986 V6.S.1-2-3 and 27
+# M6.W.2 markers (at most 640 nm) in the sampled windows of run r25. At a
+# cut pitch of 80 nm (45 nm spacing) and at most six rows, each stack is
+# 0.45 um tall, with six cuts on every via layer.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
     -cells fakeram7_256x32 -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 6

@@ -20,7 +20,7 @@ TILE_LATE_IN = constraints/router_tile.sdc flow/router_tile/layout.mk flow/commo
                flow/common/stage_report.tcl flow/router_tile/final_report.tcl \
                flow/router_tile/clock_tree.tcl flow/router_tile/clock_tree_done.tcl \
                flow/router_tile/fences.tcl flow/router_tile/global_route_done.tcl \
-               flow/router_tile/partition_obstruction.tcl
+               flow/router_tile/partition_obstruction.tcl flow/router_tile/detail_route.tcl
 
 .PHONY: views-router_tile cts-router_tile grt-router_tile route-router_tile final-router_tile \
         study-router_tile study-router_tile-eco pins-router_tile timing-router_tile \
