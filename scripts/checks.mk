@@ -8,6 +8,7 @@ SIGNOFF_OUT ?= build/signoff
 CHECKS_OUT  ?= build/checks
 CHECK_JOBS  ?= 2
 PYTHON      ?= python3
+FLOW_HOME   ?= /opt/orfs/flow
 DB_STAGE    ?= final
 
 CHECK_PARTITIONS := router_port router_switch
@@ -20,9 +21,10 @@ CHANNEL_LIMIT    := 10
 IR_LIMIT         := 3
 
 .PHONY: checks check-scan check-flat check-skew check-utilization check-channels \
-        check-slvt check-ir check-bad-cases $(addprefix check-scan-,$(CHECK_LEVELS))
+        check-slvt check-ir check-nested-pins check-bad-cases $(addprefix check-scan-,$(CHECK_LEVELS))
 
-checks: check-scan check-flat check-skew check-utilization check-channels check-slvt check-ir
+checks: check-scan check-flat check-skew check-utilization check-channels check-slvt check-ir \
+        check-nested-pins
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -97,6 +99,20 @@ check-slvt:
 check-ir:
 	$(PYTHON) scripts/ir_sum.py --top router_tile=$(SIGNOFF_OUT)/router_tile \
 	  $(foreach level,$(CHECK_PARTITIONS),--partition $(level)=$(SIGNOFF_OUT)/$(level)) --limit $(IR_LIMIT)
+
+# ----------------------------------------------------------------------------
+# Tile DRC markers on the memories inside the partitions
+# ----------------------------------------------------------------------------
+# Stands in for M4.W.3 at the tile, whose sign-off run draws no pins for the
+# memories inside the partitions (nested_pins.py)
+NESTED_DEF  = build/$(1)/results/asap7/$(1)/base/6_final.def
+MEMORY_LEFS = $(foreach macro,fakeregfile_64x64 fakeram7_256x32,--memory-lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+check-nested-pins:
+	$(PYTHON) scripts/nested_pins.py --violations $(SIGNOFF_OUT)/router_tile/drc/violations.txt \
+	  --rule M4.W.3 --layer M4 --top $(call NESTED_DEF,router_tile) \
+	  $(foreach level,$(CHECK_PARTITIONS),--partition $(level)=$(call NESTED_DEF,$(level)),build/$(level)/out/$(level).lef) \
+	  $(MEMORY_LEFS)
 
 # ----------------------------------------------------------------------------
 # Each check on its bad input

@@ -93,6 +93,19 @@ expect_failure ir_sum_error "ir_sum: FAIL \(router_tile: ir item 'drop/VDD' is '
     python3 scripts/ir_sum.py --top router_tile=$cases/ir_sum_error/router_tile \
     --partition router_port=$cases/ir_sum_bad/router_port
 
+# ----------------------------------------------------------------------------
+# Tile DRC markers on the memories inside the partitions
+# ----------------------------------------------------------------------------
+nested="--rule M4.W.3 --layer M4 --top $cases/nested_pins_bad/top.def \
+    --partition tiny_part=$cases/nested_pins_bad/part.def,$cases/nested_pins_bad/part.lef \
+    --memory-lef $cases/nested_pins_bad/mem.lef"
+
+expect_failure nested_pins "^nested_pins: FAIL \(1 of 2 M4.W.3 markers lie on no M4 supply pin" \
+    python3 scripts/nested_pins.py --violations $cases/nested_pins_bad/violations.txt $nested
+
+expect_failure nested_pins_missing "nested_pins: FAIL \(violations file .*/no_such_violations.txt is missing\)" \
+    python3 scripts/nested_pins.py --violations $cases/no_such_violations.txt $nested
+
 if [ -n "$failed" ]; then
     echo "run_bad_cases: FAIL (passed or failed for another reason:$failed)"
     exit 1

@@ -104,7 +104,7 @@ and, for `make model`, the Debian package `rumur`.
 | `make model` | Murphi protocol models (outside CI) |
 | `make place-router_port` | Synthesis, floorplan and placement of a level (likewise `cts-`, `grt-`, `route-`, `final-`, and `views-` for the partitions) |
 | `make study-router_tile` | Top-level global route study of the base pin plan (`study-router_tile-eco` for the ECO plan) |
-| `make checks` | Checks across the levels on the sign-off outputs: scan shift, flat timing, skew, utilization, channels, SLVT share, IR sum |
+| `make checks` | Checks across the levels on the sign-off outputs: scan shift, flat timing, skew, utilization, channels, SLVT share, IR sum, and the tile's M4.W.3 markers on the partitions' memories |
 | `make check-bad-cases` | Each of those checks on its bad input, where it must fail |
 | `make signoff` | Full rebuild and sign-off of every level (`scripts/signoff.sh`), then the checks across the levels; the port builds on `PORT_CORES` threads (4) beside the switch, and the switch and tile on `NUM_CORES` (8) |
 
@@ -120,6 +120,15 @@ tile's 56 chains through all three levels), utilization, channels (widest
 10.000 um) and SLVT share pass, and flat timing (setup -181.6 ps, hold
 -259.7 ps at SS), fabric skew (411.8 ps at SS) and the IR sum (4.21% VDD,
 4.18% VSS) fail. None of these are sign-off figures.
+
+One check stands in for a sign-off rule where the command cannot serve the
+design: at the tile, `signoff` draws no pins for the 30 memories inside the
+partitions, so the partitions' supply vias on their M4 pin bars break
+M4.W.3 there (732 markers in run r25) while the same GDS passes each
+partition's run. That item stands in `signoff/pending` as a `tool:` row, and
+`scripts/nested_pins.py` (`make check-nested-pins`) checks that every such
+marker lies on a supply pin of a memory inside a partition; it passes on
+run r25's markers.
 
 ## Open items
 
