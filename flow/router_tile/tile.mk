@@ -11,7 +11,11 @@ SWITCH_VIEWS ?= $(PROJECT)/build/router_switch/out/router_switch
 TILE_LIBS     = $(PORT_VIEWS)_slow.lib $(SWITCH_VIEWS)_slow.lib
 TILE_OR       = openroad -no_init -exit -threads $(NUM_CORES)
 TILE_ORFS     = $(call orfs,router_tile,$(LAYOUT_DONT_USE)) SKIP_REPORT_METRICS=1
-TILE_CHECK    = $(call check,router_tile,$(1),$(2))
+# The generic check is written for expansion inside eval; called directly,
+# its thread count would reach the stage hash as a number (and the command
+# as an empty positional parameter), so that a change of NUM_CORES ran the
+# tile's stages again. Here the count is left to the shell.
+TILE_CHECK    = $(subst \$$$$NUM_CORES,\$$NUM_CORES,$(call check,router_tile,$(1),$(2)))
 
 # Settings and hooks of the stages after placement
 TILE_LATE_IN = constraints/router_tile.sdc flow/router_tile/layout.mk flow/common/clock.mk \
