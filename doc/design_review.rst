@@ -44,7 +44,7 @@ R5    Route select reached the switch at edge 4, so the head     serious   Route
 R6    A 10 um macro halo gives each port more halo and macro     serious   Halo of about 2 um with room for hold buffers on       Partition placement (runs r04, r05);
       area than its outline                                                the pin side                                           CI floorplan check
 R7    5% of the period per side for skew left 91 ps per          serious   65 ps left per side, 130 ps per crossing               ``make check-flat`` and ``check-skew``;
-      crossing against 127 ps of skew and OCV                                                                                     fail on runs r18, r24, r25 (pending)
+      crossing against 127 ps of skew and OCV                                                                                     fail on runs r18, r24, r27 (pending)
 R8    The top's IR drop at 2 W/mm2 with 57 um bump spacing       serious   2.5% top and 0.5% per partition; bumps 40 um apart     ``signoff`` ir per level, summed by
       exceeds a 2.0% share                                                 per rail, modelled as their pads                       ``make check-ir``; fails, 4.21% (pending)
 R9    The CRC did not cover ``valid`` or the credits: one flip   serious   CRC over the whole word with a seed that fails          ``crc_errors``; message model

@@ -86,4 +86,11 @@ r25   router_tile    global rte  -108.7    -2.49     -299.9     0               
 r25   router_tile    detail rte                                           638                    9 rounds (0 to 8)
 r25   router_tile    final       -112.6    -4.61     -259.7     0         638     1,916 (73.0%)  GDS, own merge
 r26   router_switch  detail rte                                                                  ECO trial, DRT-1231
+r27   router_tile    clock tree  -2.6      -0.004    +21.3                        1,856 (72.9%)  as r25
+r27   router_tile    global rte  -96.3     -1.04     -106.7     0                 1,904 (73.0%)  clock cells held
+r27   router_tile    detail rte                                           541                    9 rounds (0 to 8)
+r27   router_tile    final       -89.0     -2.54     -67.9      0         541     1,904 (73.0%)  M7 top, SRAM stacks
+r28   router_port    final       +14.7     0.00      +10.9      0         0       1,749 (62.4%)  clean clone, PASS
+r28   router_switch  global rte  -17.7     -0.03     +14.6      0                 5,086 (54.3%)  clean clone, as r24
+r29   router_switch  detail rte                                                                  ECO trial, stopped
 ====  =============  ==========  ========  ========  =========  ========  ======  =============  ====================

@@ -17,10 +17,11 @@
 # flip-flops in place where the repair left them unchanged. In run r25 it
 # moved them freely: the clock leaves were routed again, the spread of
 # clock arrivals at SS grew from 64.9 ps after the tree to 357.5 ps, and
-# hold went from -84.2 ps to -299.9 ps. Held in place (trial of run r27),
-# the spread was 167.0 ps and hold -84.5 ps, for setup of -229.0 ps
-# against -108.7 ps. Holding every unchanged cell left the new buffers no
-# room (DPL-0017).
+# hold went from -84.2 ps to -299.9 ps. Held in place (the variant of run
+# r25), the spread was 167.0 ps and hold -84.5 ps, for setup of -229.0 ps
+# against -108.7 ps; in run r27, with this hook, the spread was 203.2 ps,
+# hold -106.7 ps and setup -96.3 ps. Holding every unchanged cell left the
+# new buffers no room (DPL-0017).
 #
 # Hold is not repaired here. Neither -max_iterations nor -max_passes nor
 # -max_buffer_percent bounded repair_timing -hold on run r23's tree-stage
