@@ -12,43 +12,48 @@ levels: `router_port` (placed four times), `router_switch` and the top,
 
 ![Routed port partition, signed off (run r18)](doc/images/router_port.png)
 
-![Tile built by make to GDS over the final partitions (run r25)](doc/images/router_tile.png)
+![Tile built by make to GDS over the final partitions (run r27)](doc/images/router_tile.png)
 
 **Status: the port partition is signed off; the switch and the tile are
 not.** `router_port` passes its whole `signoff run` in both modes (run r18,
-SIGNOFF PASS) on the committed plan. `router_switch` was taken by make to
-GDS and views on that plan and its whole `signoff run` is OPEN (run r24):
-20 checks pass, among them port skew (29.9 ps), and routing (33 markers),
-LVS shorts, DRC, setup (-46.4 ps at SS), clock slew, slew and VSS drop stand
-in `signoff/pending`. `router_tile` was built by its own make targets on the
-final views of both partitions, and its whole `signoff run` in both modes
-(run r25) says FAIL only for a pending row with nothing left under it
-(`macros`, which passes again alone with the row removed), so it stands
-OPEN: 20 checks pass, among them macros and power, and LVS traces through
-the partitions; routing (638 markers), LVS shorts, DRC,
-setup (-112.6 ps at SS), hold (-259.7 ps), clock skew and slew, slew,
-top-level drop and the switch's level stand in `signoff/pending`. RTL
-freeze is declared with the outlines of the specification, section 9 (port 85.05 x 66.69 um, switch 163.80 x 77.22 um, tile 210.114 x
-245.7 um); the one change since, the tile's own joining of the partitions'
-scan chains, came from the tile's equivalence report of run r15.
+SIGNOFF PASS), and passed again, with the same figures, when `make signoff`
+rebuilt it from a clean clone (run r28). `router_switch` was taken by make
+to GDS and views on the committed plan and its whole `signoff run` is OPEN
+(run r24): 20 checks pass, among them port skew (29.9 ps), and routing (33
+markers), LVS shorts, DRC, setup (-46.4 ps at SS), clock slew, slew and VSS
+drop stand in `signoff/pending`; the clean rebuild of run r28 repeated its
+stages' figures to the decimal. `router_tile` was laid out again by its
+make targets on the final views of both partitions (run r27), with the
+clock cells held during the repair after global route, the SRAM's supply
+stacks at the deck's cut spacing and the detailed router kept to M7. Its
+whole `signoff run` in both modes is OPEN: 21 checks pass, and routing (541
+markers), LVS shorts (49), DRC, setup (-89.0 ps at SS), hold (-67.9 ps at
+SS, -75.5 ps at FF), port skew (71.6 ps), clock and signal slew, top-level
+drop and the switch's level stand in `signoff/pending`. One DRC rule there,
+M4.W.3, is a `tool:` row (see Own checks). RTL freeze is declared with the
+outlines of the specification, section 9 (port 85.05 x 66.69 um, switch
+163.80 x 77.22 um, tile 210.114 x 245.7 um); the one change since, the
+tile's own joining of the partitions' scan chains, came from the tile's
+equivalence report of run r15.
 
 The tile's global route has no overflow in either pin plan when placed (run
-r14) and in the base plan after its clock tree and repair (runs r22, r23
-and r25, 50 rounds of rip-up), so review item R2 is met. After that route
-the tile's clock spreads: 175.6 ps at SS without repair (run r23) and
-357.5 ps after the repair of run r25, whose legalization moved cells and
-whose incremental route took their clock leaves again without the first
-route's rounds (setup -108.7 ps, hold -299.9 ps at the route's parasitics).
+r14) and in the base plan after its clock tree and repair (runs r22, r23,
+r25 and r27, 50 rounds of rip-up), so review item R2 is met. After that
+route the tile's clock still spreads, from 64.9 ps after the tree to
+203.2 ps at SS in run r27 with no clock cell moved (357.5 ps in run r25,
+whose legalization moved them): the clock nets' routes are longer than the
+tree builder's estimate for some leaves.
 
 ## Targets and results
 
 The table compares the specification's targets with the figures measured so
 far. Each figure names the run that made it (see `runs/`). Runs r18, r24
-and r25 are the port, the switch and the tile as built by make; run r25
-used the tile flow of commit "Tile tree hook joins the second repair's
-buffers to the supplies". Runs r19 to r23 come from the commits that carry
-their records or from trials in a copy of the project, and run r15 from the
-plan before run r14.
+and r27 are the port, the switch and the tile as built by make; run r27
+used the tile flow of commit "Tile stage hashes no longer hold the thread
+count", and run r28 rebuilt the port and the switch from a clean clone.
+Runs r19 to r23 come from the commits that carry their records or from
+trials in a copy of the project, and run r15 from the plan before run
+r14.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -57,20 +62,20 @@ plan before run r14.
 | Port partition cells (planned 21,000) | <= 63,000 (1.5 x lock) | 9,008 at synthesis, 13,099 routed | r18 |
 | Switch partition cells (planned 22,000) | <= 66,000 (1.5 x lock) | 32,477 at synthesis, 40,355 routed | r24 |
 | Placed WNS at SS, func | >= -45 ps (trial) | port -1.0 ps, switch -11.8 ps (ideal clocks), tile -14.7 ps (base) and -13.4 ps (ECO) | r13, r19, r14 |
-| Setup WNS at SS, sign-off | >= 0 | port +14.7 ps; switch -46.4 ps; tile -112.6 ps | r18, r24, r25 |
-| Hold WNS, sign-off | >= 0 | port +10.9 ps at FF; switch +7.9 ps at FF; tile -259.7 ps at SS, -257.7 ps at FF | r18, r24, r25 |
-| Port skew at SS | <= 45.5 ps | port 39.4 ps; switch 29.9 ps; tile 49.3 ps | r18, r24, r25 |
+| Setup WNS at SS, sign-off | >= 0 | port +14.7 ps; switch -46.4 ps; tile -89.0 ps | r18, r24, r27 |
+| Hold WNS, sign-off | >= 0 | port +10.9 ps at FF; switch +7.9 ps at FF; tile -67.9 ps at SS, -75.5 ps at FF | r18, r24, r27 |
+| Port skew at SS | <= 45.5 ps | port 39.4 ps; switch 29.9 ps; tile 71.6 ps | r18, r24, r27 |
 | Utilization, port / switch | 56% / 48% | 62.4% / 54.8% with macros, routed | r18, r24 |
-| SLVT share | <= 32% of cells | port 19.2%, switch 13.0%, tile 14.5% | r18, r24, r25 |
-| Top global route, base / ECO pin plan | no overflow (R2) | 0 / 0 placed; 0 / not run after the tree and repair | r14, r22, r23, r25 |
-| Detailed routing | no open or short | port clean; switch 33 markers after 20 rounds; tile 638 after 9 | r18, r24, r25 |
-| DRC (kit deck) | clean | port clean; switch 2 markers; tile 2,812 markers in 15 rules | r18, r24, r25 |
+| SLVT share | <= 32% of cells | port 19.2%, switch 13.0%, tile 12.1% | r18, r24, r27 |
+| Top global route, base / ECO pin plan | no overflow (R2) | 0 / 0 placed; 0 / not run after the tree and repair | r14, r22, r23, r25, r27 |
+| Detailed routing | no open or short | port clean; switch 33 markers after 20 rounds; tile 541 after 9 | r18, r24, r27 |
+| DRC (kit deck) | clean | port clean; switch 2 markers; tile 854 markers in 13 rules, 765 of them M4.W.3 on the partitions' memories (`tool:` row) | r18, r24, r27 |
 | Static IR drop, partition | <= 0.5% per rail | port 0.28% VDD, 0.27% VSS; switch VSS 0.63%, VDD passes | r18, r24 |
-| Static IR drop, top | <= 2.5% per rail | 3.82% VDD, 3.55% VSS | r25 |
-| Clock slew at TT | <= 60 ps | port 41.2 ps; switch 103.5 ps; tile 242.8 ps | r18, r24, r25 |
+| Static IR drop, top | <= 2.5% per rail | 3.82% VDD, 3.55% VSS | r25, r27 |
+| Clock slew at TT | <= 60 ps | port 41.2 ps; switch 103.5 ps; tile 219.1 ps | r18, r24, r27 |
 | Mutants caught (all / control) | >= 26 of 30 / >= 14 of 20 | tile 26 / 18, port 28 / 20, switch 27 / 19 (90% / 95%) | CI bench, r18, r24 |
 | Line and branch coverage | >= 90% | 99.0% / 97.5% | CI bench |
-| Power, workload | - | port 45.0 mW, switch 58.1 mW, tile 246.1 mW | r18, r24, r25 |
+| Power, workload | - | port 45.0 mW, switch 58.1 mW, tile 246.0 mW | r18, r24, r27 |
 | Fabric skew across the hierarchy | <= 100 ps | 411.8 ps at SS (tile over the routed partitions) | r25 |
 | Static IR drop (top + partition) | <= 3% per rail | 4.21% VDD, 4.18% VSS (tile + switch) | r18, r24, r25 |
 
@@ -115,44 +120,50 @@ and, for `make model`, the Debian package `rumur`.
 `signoff` judges each level on its own. The checks across the levels are the
 project's scripts in `scripts/` (`make checks`), each seen to fail on its bad
 input in `tests/cases/` at every CI run. On the routed levels of runs r18
-(port), r24 (switch) and r25 (tile): scan shift passes at every level (the
+(port), r24 (switch) and r27 (tile): scan shift passes at every level (the
 tile's 56 chains through all three levels), utilization, channels (widest
-10.000 um) and SLVT share pass, and flat timing (setup -181.6 ps, hold
--259.7 ps at SS), fabric skew (411.8 ps at SS) and the IR sum (4.21% VDD,
-4.18% VSS) fail. None of these are sign-off figures.
+10.000 um) and SLVT share (tile 12.1%) pass, and flat timing (setup
+-116.2 ps at SS, hold -67.9 ps at SS and -75.5 ps at FF, shift hold
+-52.0 ps at FF), fabric skew (247.8 ps at SS) and the IR sum (4.21% VDD, 4.18%
+VSS) fail. None of these are sign-off figures.
 
 One check stands in for a sign-off rule where the command cannot serve the
 design: at the tile, `signoff` draws no pins for the 30 memories inside the
 partitions, so the partitions' supply vias on their M4 pin bars break
-M4.W.3 there (732 markers in run r25) while the same GDS passes each
-partition's run. That item stands in `signoff/pending` as a `tool:` row, and
-`scripts/nested_pins.py` (`make check-nested-pins`) checks that every such
-marker lies on a supply pin of a memory inside a partition; it passes on
-run r25's markers.
+M4.W.3 there (765 markers in run r27, 732 in run r25) while the same GDS
+passes each partition's run. That item stands in `signoff/pending` as a
+`tool:` row, and `scripts/nested_pins.py` (`make check-nested-pins`) checks
+that every such marker lies on a supply pin of a memory inside a
+partition; it passes on the markers of runs r25 and r27.
 
 ## Open items
 
 - The switch (run r24): 33 routing markers at the `pw` pin group and in the
-  channel between the facing register files, left for an ECO route; setup
-  -46.4 ps at SS on 236 endpoints; clock slew 103.5 ps at TT on 179 pins;
-  slew over 0.32 ns on 79 pins; VSS drop 0.63%.
-- The tile (run r25): its repair after global route moved cells and routed
-  their clock leaves again, which spread the clock to 357.5 ps at SS and
-  left hold at -259.7 ps after routing; holding registers and clock cells
-  in that legalization kept the spread at 167.0 ps and hold at -84.5 ps in
-  a trial (setup -229.0 ps there), not yet in the flow. The detailed router
-  may use M8 (70 nets among the straps), and the grid's M6 to M7 via arrays
-  east of the switch break V6 spacing (1,986 DRC markers). 638 routing
-  markers remain, most in the east column.
-- Checks across the levels (runs r18, r24, r25): fabric skew 411.8 ps at SS
-  against 100 ps, flat timing (setup -181.6 ps, hold -259.7 ps at SS) and
-  the IR sum (4.21% and 4.18% against 3%) fail.
-- `make signoff` has not been run end to end from a clean checkout; each
-  level's make targets and sign-off have (runs r18, r24, r25).
-- An ECO route of the switch's 33 markers was tried in a copy (the nets at
-  and near the markers rerouted): the detailed router stopped twice with
-  DRT-1231 on a scan-enable pin that was not touched, after about 22
-  minutes each on 3 threads. No ECO stage is in the flow yet.
+  channel between the facing register files; setup -46.4 ps at SS on 236
+  endpoints; clock slew 103.5 ps at TT on 179 pins behind the local input's
+  clock gates; slew over 0.32 ns on 79 pins; VSS drop 0.63%. An ECO round on
+  its routed database (run r29, in a copy) split those gates' leaves, left
+  setup at -38.2 ps by sizing and repaired hold, but did not reach a routed
+  database: the detailed router stops with DRT-1231 on a cell that the ECO
+  does not touch unless that cell's nets are routed again too, and the
+  round split into two sessions started from 775,401 markers for a cause not
+  found. No ECO stage is in the flow.
+- The tile (run r27): the clock spreads from 64.9 ps after the tree to
+  175.1 ps at SS after routing with no clock cell moved, and the tile's flow
+  repairs no hold after its tree: hold -67.9 ps at SS and -75.5 ps at FF
+  (262 endpoints), port skew 71.6 ps. Setup -89.0 ps at SS, 541 routing
+  markers (most at the west column's turn and around the engine) with 49
+  shorted groups in LVS, 89 DRC markers at them, clock slew 219.1 ps at TT,
+  top-level drop 3.82% and 3.55%.
+- Checks across the levels (runs r18, r24, r27): fabric skew 247.8 ps at SS
+  against 100 ps, flat timing (setup -116.2 ps, hold -75.5 ps) and the IR
+  sum (4.21% and 4.18% against 3%) fail.
+- `make signoff` from a clean clone (run r28) rebuilt the port, which
+  passed its whole sign-off again with the same figures, and the switch
+  through detailed routing with run r24's figures; the session ended
+  before the switch's sign-off, the tile and the checks across the levels.
+  Rerunning `make signoff` in that clone at the current commit goes on
+  from its last finished stage, since the partitions' inputs are unchanged.
 - `ctl_crc_error` of the port also carries heads that arrive while the link
   is neither ACKED nor UP (Integration Notes, section 1.1), to avoid a new
   partition pin.
