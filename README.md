@@ -22,7 +22,7 @@ to GDS and views on the committed plan and its whole `signoff run` is OPEN
 (run r24): 20 checks pass, among them port skew (29.9 ps), and routing (33
 markers), LVS shorts, DRC, setup (-46.4 ps at SS), clock slew, slew and VSS
 drop stand in `signoff/pending`; the clean rebuild of run r28 repeated its
-stages' figures to the decimal. `router_tile` was laid out again by its
+stages' and its sign-off's figures to the decimal. `router_tile` was laid out again by its
 make targets on the final views of both partitions (run r27), with the
 clock cells held during the repair after global route, the SRAM's supply
 stacks at the deck's cut spacing and the detailed router kept to M7. Its
@@ -158,12 +158,13 @@ partition; it passes on the markers of runs r25 and r27.
 - Checks across the levels (runs r18, r24, r27): fabric skew 247.8 ps at SS
   against 100 ps, flat timing (setup -116.2 ps, hold -75.5 ps) and the IR
   sum (4.21% and 4.18% against 3%) fail.
-- `make signoff` from a clean clone (run r28) rebuilt the port, which
-  passed its whole sign-off again with the same figures, and the switch
-  through detailed routing with run r24's figures; the session ended
-  before the switch's sign-off, the tile and the checks across the levels.
-  Rerunning `make signoff` in that clone at the current commit goes on
-  from its last finished stage, since the partitions' inputs are unchanged.
+- `make signoff` from a clean clone (run r28) rebuilt and signed off both
+  partitions with the figures of runs r18 and r24 to the decimal (port
+  PASS, switch OPEN), but the session ended during the tile's layout, so
+  the tile's sign-off and the checks across the levels of that rebuild are
+  still to run. Rerunning `make signoff` in that clone at the current
+  commit goes on from its last finished stage, since the partitions'
+  inputs are unchanged.
 - `ctl_crc_error` of the port also carries heads that arrive while the link
   is neither ACKED nor UP (Integration Notes, section 1.1), to avoid a new
   partition pin.
