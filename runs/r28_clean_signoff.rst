@@ -58,10 +58,62 @@ markers and 2 DRC markers; 19 checks passed (run r24: 20, with lock).
 3. Tile
 =======
 
-The tile's layout started at 14:38 UTC, with the tile flow of the cloned
-commit (before the changes of run r27), and reached its clock tree stage
-(the same balance figures as runs r25 and r27) before this record was
-written. The session's end stops it, so the tile's sign-off and the checks
-across the levels are not part of this run. Pulled to a later commit, the
-clone goes on from there: the partitions' stage inputs are unchanged, so
-``make signoff`` lays out only the tile again and signs every level off.
+The tile's layout started at 14:38 UTC with the tile flow of the cloned
+commit and reached its clock tree stage before that session ended, which
+stopped it. In the next session the clone was pulled to commit "Run r28:
+make signoff from a clean clone rebuilt and signed off both partitions"
+(the tile flow of run r27) and ``make signoff`` was started again in it at
+15:48 UTC, with the same environment. The partitions' stage inputs were
+unchanged, so their layout stages said "inputs unchanged" (0 s), and their
+sign-off ran again: port SIGNOFF PASS (27 checks, 6 min 23 s), switch
+SIGNOFF OPEN with run r24's misses (19 checks, 22 min 25 s).
+
+The tile was laid out from its floorplan on 8 threads in 2 h 19 min
+(8,315 s). Every stage gave the figures of run r27, which ran on 4 and 6
+threads:
+
+============  ========  =========  ========  =========  ===============
+Stage         SS setup  SS hold    FF setup  FF hold    SS spread over
+              WNS (ps)  WNS (ps)   WNS (ps)  WNS (ps)   1,339 regs (ps)
+============  ========  =========  ========  =========  ===============
+Global route  -96.3     -106.7     +56.2     -99.8      203.2
+Final         -89.0     -67.9      +68.6     -75.5      175.1
+============  ========  =========  ========  =========  ===============
+
+The detailed router took 1 h 05 min (peak 16.4 GB) and ended its nine
+rounds at 541 markers, as in run r27. 13,715 cells, 1,904 um2, 73.0%.
+
+Its whole ``signoff run`` (19 min 5 s) said SIGNOFF OPEN with run r27's
+misses and figures: 20 checks passed (run r27: 21, with lock), setup
+-89.0 ps, hold -67.9 ps at SS and -75.5 ps at FF, 539 routing markers,
+854 DRC markers, drop 3.82% on VDD, 245.99 mW.
+
+4. Checks across the levels
+===========================
+
+``scripts/signoff.sh`` then ran every check across the levels on the
+clone's sign-off folders:
+
+=================  ======  ================================================
+Check              Result  Figures
+=================  ======  ================================================
+scan shift         PASS    port 8 chains, switch 16, tile 56 (longest 331)
+flat timing        FAIL    setup -116.2 ps at SS, hold -67.9 ps at SS and
+                           -75.5 ps at FF, shift hold -52.0 ps at FF
+skew               FAIL    247.8 ps at SS, 211.8 ps at FF, 226.0 ps at TT
+utilization        PASS    switch 54.8% (port as run r18)
+channels           PASS    16 channels, widest 10.000 um
+SLVT share         PASS    tile 12.1%
+IR sum             FAIL    VDD 4.21%, VSS 4.18%
+nested pins        PASS    765 M4.W.3 markers, each on a memory's pin
+=================  ======  ================================================
+
+5. Outcome
+==========
+
+``make signoff`` rebuilt every level from a clean checkout to GDS and
+views, signed each off in both modes and ran the checks across the levels,
+and ended with "signoff.sh: FAIL (check-flat check-skew check-ir; pending:
+signoff-router_switch signoff-router_tile)". Every figure equals those of
+runs r18, r24 and r27, made in the project's own build folder: the flow
+rebuilds the same layouts from committed files at another thread count.

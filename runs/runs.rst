@@ -93,5 +93,6 @@ r27   router_tile    final       -89.0     -2.54     -67.9      0         541   
 r28   router_port    final       +14.7     0.00      +10.9      0         0       1,749 (62.4%)  clean clone, PASS
 r28   router_switch  global rte  -17.7     -0.03     +14.6      0                 5,086 (54.3%)  clean clone, as r24
 r28   router_switch  final       -53.0     -8.17     +7.9       0         33      5,086 (54.3%)  clean clone, as r24
+r28   router_tile    final       -89.0     -2.54     -67.9      0         541     1,904 (73.0%)  clean clone, as r27
 r29   router_switch  detail rte                                                                  ECO trial, stopped
 ====  =============  ==========  ========  ========  =========  ========  ======  =============  ====================

@@ -17,7 +17,7 @@ levels: `router_port` (placed four times), `router_switch` and the top,
 **Status: the port partition is signed off; the switch and the tile are
 not.** `router_port` passes its whole `signoff run` in both modes (run r18,
 SIGNOFF PASS), and passed again, with the same figures, when `make signoff`
-rebuilt it from a clean clone (run r28). `router_switch` was taken by make
+rebuilt every level from a clean clone (run r28). `router_switch` was taken by make
 to GDS and views on the committed plan and its whole `signoff run` is OPEN
 (run r24): 20 checks pass, among them port skew (29.9 ps), and routing (33
 markers), LVS shorts, DRC, setup (-46.4 ps at SS), clock slew, slew and VSS
@@ -29,12 +29,18 @@ stacks at the deck's cut spacing and the detailed router kept to M7. Its
 whole `signoff run` in both modes is OPEN: 21 checks pass, and routing (541
 markers), LVS shorts (49), DRC, setup (-89.0 ps at SS), hold (-67.9 ps at
 SS, -75.5 ps at FF), port skew (71.6 ps), clock and signal slew, top-level
-drop and the switch's level stand in `signoff/pending`. One DRC rule there,
+drop and the switch's level stand in `signoff/pending`; the clean rebuild
+of run r28 repeated its figures too. One DRC rule there,
 M4.W.3, is a `tool:` row (see Own checks). RTL freeze is declared with the
 outlines of the specification, section 9 (port 85.05 x 66.69 um, switch
 163.80 x 77.22 um, tile 210.114 x 245.7 um); the one change since, the
 tile's own joining of the partitions' scan chains, came from the tile's
 equivalence report of run r15.
+
+`make signoff` rebuilds every level from a clean checkout: in run r28 it
+laid out the three levels to GDS and views in a fresh clone, signed each
+off in both modes and ran the checks across the levels, with the figures
+of runs r18, r24 and r27.
 
 The tile's global route has no overflow in either pin plan when placed (run
 r14) and in the base plan after its clock tree and repair (runs r22, r23,
@@ -50,7 +56,8 @@ The table compares the specification's targets with the figures measured so
 far. Each figure names the run that made it (see `runs/`). Runs r18, r24
 and r27 are the port, the switch and the tile as built by make; run r27
 used the tile flow of commit "Tile stage hashes no longer hold the thread
-count", and run r28 rebuilt the port and the switch from a clean clone.
+count", and run r28 rebuilt all three from a clean clone with the same
+figures.
 Runs r19 to r23 come from the commits that carry their records or from
 trials in a copy of the project, and run r15 from the plan before run
 r14.
@@ -158,13 +165,6 @@ partition; it passes on the markers of runs r25 and r27.
 - Checks across the levels (runs r18, r24, r27): fabric skew 247.8 ps at SS
   against 100 ps, flat timing (setup -116.2 ps, hold -75.5 ps) and the IR
   sum (4.21% and 4.18% against 3%) fail.
-- `make signoff` from a clean clone (run r28) rebuilt and signed off both
-  partitions with the figures of runs r18 and r24 to the decimal (port
-  PASS, switch OPEN), but the session ended during the tile's layout, so
-  the tile's sign-off and the checks across the levels of that rebuild are
-  still to run. Rerunning `make signoff` in that clone at the current
-  commit goes on from its last finished stage, since the partitions'
-  inputs are unchanged.
 - `ctl_crc_error` of the port also carries heads that arrive while the link
   is neither ACKED nor UP (Integration Notes, section 1.1), to avoid a new
   partition pin.
