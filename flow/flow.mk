@@ -41,7 +41,8 @@ stage   = cd $(PROJECT) && $(FLOW_DIR)/common/run_stage.sh
 # Scripts of the later stages are left out of the layout inputs, so that a
 # change to them restarts the flow at their own stage.
 late_tcl     = $(addprefix $(PROJECT)/flow/common/,abstract.tcl layout_dump.tcl clock_tree.tcl \
-                 clock_tree_done.tcl global_route_done.tcl detail_route.tcl final_report.tcl stage_report.tcl) \
+                 clock_tree_done.tcl global_route_done.tcl detail_route.tcl eco.tcl final_report.tcl \
+                 stage_report.tcl) \
                $(wildcard $(PROJECT)/flow/*/global_route.tcl) \
                $(wildcard $(PROJECT)/flow/*/global_route_done.tcl) \
                $(wildcard $(PARTITIONS:%=$(PROJECT)/flow/%/clock_tree_done.tcl)) \

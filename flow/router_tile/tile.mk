@@ -26,7 +26,7 @@ TILE_LATE_IN = constraints/router_tile.sdc flow/router_tile/layout.mk flow/commo
                flow/router_tile/fences.tcl flow/router_tile/global_route_done.tcl \
                flow/router_tile/partition_obstruction.tcl flow/router_tile/detail_route.tcl
 
-.PHONY: views-router_tile cts-router_tile grt-router_tile route-router_tile final-router_tile \
+.PHONY: views-router_tile cts-router_tile grt-router_tile route-router_tile eco-router_tile final-router_tile \
         study-router_tile study-router_tile-eco pins-router_tile timing-router_tile \
         sources-router_tile image-router_tile-place
 
@@ -80,6 +80,46 @@ route-router_tile: grt-router_tile
 TILE_KIT_GDS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TILE_OBJECTS = build/router_tile/objects/asap7/router_tile/base
 TILE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# One repair round on the routed tile (eco.tcl), which writes the final
+# stage's first database (6_1_fill.odb) in place of the flow's fill step.
+# It is a trial stage: final-router_tile still goes on from the routing
+# stage and writes 6_1_fill.odb anew, until a round has been carried to
+# sign-off (run r30).
+# Run r27 left hold at -75.5 ps at FF on 262 endpoints, clock slew up to
+# 233 ps at SS at a balance buffer's two far registers and 83 to 165 ps at
+# SS behind the link FIFOs' entry gates, 76 pins over 0.32 ns of slew and
+# setup at -89.0 ps. Clock nets are mended over 50 ps at SS, which leaves
+# margin for the 60 ps limit at TT; repair keeps 5 ps of setup and 3 ps of
+# hold margin. At 10 ps of hold margin, 1,245 endpoints missed and repair
+# stopped at its cap of 3,354 buffers (RSZ-0060) with -1.7 ps left (trial of
+# run r30); the cap is raised to 30% of the instances. The detailed router
+# routes the whole tile again in 12 rounds (the routing stage's 9 left 541
+# markers in run r27, still falling at the last).
+#
+# The output ports' hold misses (644 at FF in run r27) come from the
+# partitions' clock-to-output at FF against the ports' budget, and are left
+# to the partitions' own output budgets: with them, repair added 2,857
+# buffers, the global route overflowed, and the detailed router's first
+# round left 30,650 markers and its second still 22,258 at 70%, against
+# 7,821 and 3,070 after those rounds in the routing stage (trial of run
+# r30).
+#
+# The global route sees the partitions through the routing views that the
+# placement and the routing stage's global route used (ECO_ROUTING_VIEWS).
+TILE_ECO = LEVEL=router_tile ECO_CLOCK_SLEW=50 ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L \
+           ECO_SETUP_ITERATIONS=800 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=3 ECO_HOLD_BUFFER_PERCENT=30 ECO_HOLD_OUTPUTS=0 \
+           ECO_ROUTE_ITERATIONS=12 ECO_ROUTE_ATTEMPTS=4 ECO_PLACE_REACH='60 45' \
+           ECO_ROUTING_VIEWS='router_port $(PROJECT)/build/router_tile/views/router_port.lef $(PORT_VIEWS)_slow.lib \
+                              router_switch $(PROJECT)/build/router_tile/views/router_switch.lef \
+                              $(SWITCH_VIEWS)_slow.lib' \
+           ECO_LOG=$(PROJECT)/build/router_tile/logs/asap7/router_tile/base/5_4_eco.log
+
+eco-router_tile: route-router_tile
+	$(stage) $(TILE_STAMPS)/eco.hash $(TILE_STAMPS)/route.hash $(TILE_LATE_IN) flow/common/eco.tcl -- \
+	  "rm -f $(TILE_RESULTS)/base/6_1_fill.odb && \
+	   $(TILE_ECO) $(TILE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	   test -f $(TILE_RESULTS)/base/6_1_fill.odb"
 
 final-router_tile: route-router_tile
 	$(stage) $(TILE_STAMPS)/final.hash $(TILE_STAMPS)/route.hash $(TILE_LATE_IN) \

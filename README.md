@@ -115,6 +115,7 @@ and, for `make model`, the Debian package `rumur`.
 | `make xcheck` | Four-state reset simulation in Icarus |
 | `make model` | Murphi protocol models (outside CI) |
 | `make place-router_port` | Synthesis, floorplan and placement of a level (likewise `cts-`, `grt-`, `route-`, `final-`, and `views-` for the partitions) |
+| `make eco-router_tile` | Trial ECO round on the routed tile (clock nets, slew, setup, hold, routed again); not yet used by `final-router_tile` |
 | `make study-router_tile` | Top-level global route study of the base pin plan (`study-router_tile-eco` for the ECO plan) |
 | `make checks` | Checks across the levels on the sign-off outputs: scan shift, flat timing, skew, utilization, channels, SLVT share, IR sum, and the tile's M4.W.3 markers on the partitions' memories |
 | `make check-bad-cases` | Each of those checks on its bad input, where it must fail |
@@ -141,7 +142,8 @@ M4.W.3 there (765 markers in run r27, 732 in run r25) while the same GDS
 passes each partition's run. That item stands in `signoff/pending` as a
 `tool:` row, and `scripts/nested_pins.py` (`make check-nested-pins`) checks
 that every such marker lies on a supply pin of a memory inside a
-partition; it passes on the markers of runs r25 and r27.
+partition; it passes on the markers of runs r25, r27 and r28. Run r30
+tried the command again on run r27's GDS and met the same 765 markers.
 
 ## Open items
 
@@ -153,8 +155,19 @@ partition; it passes on the markers of runs r25 and r27.
   setup at -38.2 ps by sizing and repaired hold, but did not reach a routed
   database: the detailed router stops with DRT-1231 on a cell that the ECO
   does not touch unless that cell's nets are routed again too, and the
-  round split into two sessions started from 775,401 markers for a cause not
-  found. No ECO stage is in the flow.
+  round split into two sessions started from 775,401 markers. Run r30
+  found the cause on the tile: the detailed router lays every net along its
+  guides again, also over the wires that it keeps, so the ECO round of
+  `flow/common/eco.tcl` routes every signal net again in detail.
+- The tile's ECO round (`make eco-router_tile`, run r30) is a trial
+  stage: `final-router_tile` does not use it yet. It mends the clock nets
+  over 50 ps of slew at SS, repairs slew, setup (-89.0 ps to -55.3 ps) and
+  hold at the registers (578 buffers), drops the fences for legalization,
+  and routes again with the partitions' routing views. Its trials showed
+  that the tile's 644 output-port hold misses at FF come from the
+  partitions' clock-to-output against the ports' budget: repaired at the
+  tile they took 2,857 buffers and the route did not converge, so they are
+  left to the partitions' output budgets.
 - The tile (run r27): the clock spreads from 64.9 ps after the tree to
   175.1 ps at SS after routing with no clock cell moved, and the tile's flow
   repairs no hold after its tree: hold -67.9 ps at SS and -75.5 ps at FF
