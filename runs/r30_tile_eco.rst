@@ -61,6 +61,15 @@ Trial   Setting                                         Outcome
         threads                                         min, GRT-0115: congestion left); first
                                                         round 24,185 markers (17 min 15 s,
                                                         17.7 GB); stopped
+7       as 6, with the partitions on copies of their    the same edit figures; the
+        routing views while the global router starts    incremental route ran 34 min and
+        (a renamed copy of their slow Liberty view      again ended with congestion
+        too: the timer stops on a swap to a master      (GRT-0115); stopped in the first
+        without one)                                    detailed round
+8       as 7, with the changed nets' incremental        global route 10 min 19 s, no
+        route replaced by a whole global route with     overflow on any layer; first
+        the routing stage's arguments, on the           detailed round 8,011 markers
+        routing views                                   (12 min 32 s, 17.1 GB)
 ======  ==============================================  ======================================
 
 What they showed:
@@ -85,27 +94,46 @@ What they showed:
   in a session of its own. The ECO therefore routes every signal net again.
 - In trials 4 to 6 the global router saw the partitions with their own M6
   obstruction, which the tile's placement and routing stage replace by
-  routing views (a blockage of each outline on M6 stands in): it then
-  takes about half of M7 over them, and each incremental route ended with
-  congestion. The next trial starts the global router on the routing views.
+  routing views (a blockage of each outline on M6 stands in), and each
+  incremental route ended with congestion. Starting it on the routing views
+  (trial 7) did not change that: in a session of its own, the incremental
+  route took 20 to 34 min for 3,600 to 6,643 changed nets and never ended
+  clean. A whole global route with the routing stage's arguments on the
+  routing views (trial 8) ended with no overflow in 10 min, and the
+  detailed router's first round then came to 8,011 markers, near the
+  routing stage's 7,821.
 
-3. Trial 7: the committed round
+3. Trial 8: the committed round
 ===============================
 
 The committed settings (``flow/router_tile/tile.mk``): clock nets over
 50 ps at SS, setup margin 5 ps in at most 800 iterations, hold margin 3 ps
-at registers and blocks only, buffers up to 30% of the instances, fences
-dropped for legalization, the partitions on copies of their routing views
-(with a renamed copy of their slow Liberty view, so that the timer accepts
-the swap) while the global router starts, every signal net routed again in
-detail in at most 12 rounds, 12 threads. Its edit steps gave the figures
-of trial 6 (setup -55.3 ps; hold +3.0 ps at the registers, -52.1 ps with
-the output ports; 578 hold buffers; 3,600 nets routed again globally), and
-a test session showed the swap to the views and back leaving setup and
-hold as they were. Its global route had run for 26 min without an end when
-this record was written, and the round had not reached its detailed
-route. ``final-router_tile`` therefore still goes on from the routing
-stage.
+at registers and blocks only, hold buffers up to 30% of the instances,
+fences dropped for legalization, every signal net's wires destroyed, a
+whole global route with the tile's arguments (50 rounds of rip-up) with
+the partitions on copies of their routing views, then a detailed route of
+at most 12 rounds with their own obstruction, 12 threads.
+
+=============================  ==========  ==============================
+Step                           Setup (ps)  Hold (ps)
+=============================  ==========  ==============================
+routed tile of run r27         -89.0       -75.5
+clock nets (27 buffers)        -89.0       -75.5
+repair_design (23 buffers)     -88.5       -75.5
+setup repair                   -55.3       -75.5
+hold repair (578 buffers)      -55.3       +3.0 at registers and blocks,
+                                           -52.1 with the output ports
+=============================  ==========  ==============================
+
+The edit steps time the new nets without wires (EST-0027), so these
+figures are the repair's own. Legalization moved 2,255 new, resized or
+shifted cells; 2,346 registers, clock gates and clock buffers stayed. The
+global route (19,595 nets) ended with no overflow, and the detailed
+router's first round left 8,011 markers in 12 min 32 s. The run was in
+its second round when the session's time for landing came, and the stop
+ends it: the round has not reached its final database, GDS or sign-off, and
+``final-router_tile`` still goes on from the routing stage. The tile's
+figures in ``signoff/pending`` stay those of run r27.
 
 4. The ``tool:`` row tried again
 ================================

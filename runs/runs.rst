@@ -96,5 +96,7 @@ r28   router_switch  final       -53.0     -8.17     +7.9       0         33    
 r28   router_tile    final       -89.0     -2.54     -67.9      0         541     1,904 (73.0%)  clean clone, as r27
 r29   router_switch  detail rte                                                                  ECO trial, stopped
 r30   router_tile    eco edit    -55.3               +3.0                                        578 hold buffers, trial
-r30   router_tile    detail rte                                           24,185                 round 0, stopped
+r30   router_tile    detail rte                                           24,185                 trial 6, round 0
+r30   router_tile    global rte                                 0                                trial 8, routing views
+r30   router_tile    detail rte                                           8,011                  trial 8, round 0
 ====  =============  ==========  ========  ========  =========  ========  ======  =============  ====================

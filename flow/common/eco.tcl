@@ -16,18 +16,21 @@
 #      ECO_HOLD_OUTPUTS);
 #   3. drops the fences and legalizes, with unchanged registers, clock
 #      gates and clock buffers held in place;
-#   4. routes every net at a new, moved or resized cell (a change of
-#      threshold voltage alone keeps the footprint) and every net at a
-#      marker of the routing stage again globally, then every signal net
-#      in detail, puts the filler cells back and writes 6_1_fill.odb and
-#      6_1_fill.sdc, from which the final stage goes on.
+#   4. destroys every signal net's wires and routes the level again, globally
+#      with its own arguments (GLOBAL_ROUTE_ARGS, its blocks on their
+#      routing views) and in detail, puts the filler cells back and writes
+#      6_1_fill.odb and 6_1_fill.sdc, from which the final stage goes on.
 #
 # The detailed router lays every net along its guides again, also where it
 # keeps a net's wires: with only the changed nets' wires destroyed it stood
-# at 281,413 markers at 30% of its first round on the tile (trial of run
-# r30), and at 775,401 on the switch (run r29). Every signal net's wires
-# are therefore destroyed before it, and it routes the whole level from the
-# guides, as the routing stage does.
+# at 281,413 markers at 30% of its first round on the tile (trial 4 of run
+# r30), and at 775,401 on the switch (run r29). An incremental global
+# route in this session, of the changed nets only, took 20 to 34 minutes
+# on the tile and ended with congestion each time (trials 4 to 7 of run
+# r30), after which the detailed router's first round left 24,185 to
+# 30,650 markers, against 7,821 in the routing stage. The round therefore
+# routes the whole level again from its own global route, as the routing
+# stages do.
 #
 # The detailed router can stop with DRT-1231 on a pin without an access
 # point (runs r26 and r29 on the switch, with the untouched nets' wires
@@ -90,79 +93,6 @@ if {[llength $fillers] == 0} {
 }
 remove_fillers
 
-# The global router's layers and adjustments are the level's
-if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
-    source $::env(FASTROUTE_TCL)
-} else {
-    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-        $::env(ROUTING_LAYER_ADJUSTMENT)
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-}
-if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
-    source $::env(PRE_GLOBAL_ROUTE_TCL)
-}
-
-# A level whose global route saw its blocks through routing views
-# (ECO_ROUTING_VIEWS: master, LEF and Liberty triples) gets the same view
-# here: the global router takes its resources when it starts, so the blocks
-# stand on a copy of each view's macro while it starts, and on their own
-# masters again after. With the partitions' own M6 obstruction the tile's
-# global route lost about half of M7 over them, finished with congestion,
-# and the detailed router's first round left 24,185 markers (trial of run
-# r30). Each copy gets a copy of the block's Liberty view too, since the
-# timer compares the two masters' arcs at each swap.
-proc renamed_copy {file pattern replacement target} {
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    regsub -all -line $pattern $text $replacement text
-    set channel [open $target w]
-    puts -nonewline $channel $text
-    close $channel
-}
-
-# A Liberty copy: its library and its one cell renamed
-proc renamed_liberty {file master copy target} {
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    set count [regsub -line {^library\s*\(\s*\S+\s*\)} $text "library ($copy)" text]
-    incr count [regsub -all -line "cell\\s*\\(\\s*\"$master\"\\s*\\)" $text "cell (\"$copy\")" text]
-    if {$count != 2} {
-        error "eco: $file does not hold one library with one cell $master"
-    }
-    set channel [open $target w]
-    puts -nonewline $channel $text
-    close $channel
-}
-
-set view_swaps {}
-if {[env_var_exists_and_non_empty ECO_ROUTING_VIEWS]} {
-    foreach {master lef lib} $::env(ECO_ROUTING_VIEWS) {
-        set copy ${master}_eco_view
-        renamed_liberty $lib $master $copy $results/$copy.lib
-        foreach corner $::env(CORNERS) {
-            read_liberty -corner $corner $results/$copy.lib
-        }
-        renamed_copy $lef "^(MACRO|END)\\s+$master\\s*$" "\\1 $copy" $results/$copy.lef
-        read_lef -library $results/$copy.lef
-        set view [[ord::get_db] findMaster $copy]
-        if {$view eq "NULL"} {
-            error "eco: no macro $copy in $results/$copy.lef"
-        }
-        foreach inst [$block getInsts] {
-            if {[[$inst getMaster] getName] eq $master} {
-                $inst swapMaster $view
-                lappend view_swaps $inst [[ord::get_db] findMaster $master]
-            }
-        }
-    }
-}
-global_route -start_incremental
-foreach {inst master} $view_swaps {
-    $inst swapMaster $master
-}
-utl::info FLW 981 "[expr {[llength $view_swaps] / 2}] blocks stood on their routing views while the global router started."
 
 # ----------------------------------------------------------------------------
 # 1. Clock nets with slow sinks
@@ -404,7 +334,6 @@ proc destroy_wires {names} {
     }
 }
 
-set reroute [dict create]
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -416,33 +345,7 @@ foreach inst [$block getInsts] {
         }
     }
     incr changed
-    foreach net [signal_nets $inst] {
-        dict set reroute $net 1
-    }
 }
-set markers 0
-set report $reports/5_route_drc.rpt
-if {![file exists $report]} {
-    error "eco: no marker report $report"
-}
-set channel [open $report]
-while {[gets $channel line] >= 0} {
-    if {[regexp {srcs:(.*)} $line -> sources]} {
-        incr markers
-        foreach source $sources {
-            if {[regexp {^net:(.*)$} $source -> name] && [$block findNet $name] ne "NULL"
-                && [[$block findNet $name] getSigType] ni {POWER GROUND}} {
-                dict set reroute $name 1
-            }
-        }
-    }
-}
-close $channel
-utl::info FLW 974 "[dict size $reroute] nets to route again, at $changed new, moved or resized cells\
-    and $markers markers of the routing stage."
-
-destroy_wires [dict keys $reroute]
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
 set signal {}
 foreach net [$block getNets] {
@@ -451,7 +354,86 @@ foreach net [$block getNets] {
     }
 }
 destroy_wires $signal
-utl::info FLW 980 "wires of [llength $signal] signal nets destroyed for the detailed route."
+utl::info FLW 974 "$changed new, moved or resized cells; wires of [llength $signal] signal nets destroyed."
+
+# The global router's layers and adjustments are the level's
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+    source $::env(FASTROUTE_TCL)
+} else {
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        $::env(ROUTING_LAYER_ADJUSTMENT)
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
+
+# A level whose global route saw its blocks through routing views
+# (ECO_ROUTING_VIEWS: master, LEF and Liberty triples) gets the same views
+# here: the blocks stand on a copy of each view's macro during the global
+# route, and on their own masters again before the detailed route, which
+# sees their whole obstruction. With their own obstruction the tile's
+# global router would take about half of M7 over the partitions
+# (partition_obstruction.tcl). Each copy gets a copy of the block's
+# Liberty view too, since the timer compares the two masters' arcs at each
+# swap and stops on a master that has none.
+proc renamed_copy {file pattern replacement target} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    regsub -all -line $pattern $text $replacement text
+    set channel [open $target w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+# A Liberty copy: its library and its one cell renamed
+proc renamed_liberty {file master copy target} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set count [regsub -line {^library\s*\(\s*\S+\s*\)} $text "library ($copy)" text]
+    incr count [regsub -all -line "cell\\s*\\(\\s*\"$master\"\\s*\\)" $text "cell (\"$copy\")" text]
+    if {$count != 2} {
+        error "eco: $file does not hold one library with one cell $master"
+    }
+    set channel [open $target w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+set view_swaps {}
+if {[env_var_exists_and_non_empty ECO_ROUTING_VIEWS]} {
+    foreach {master lef lib} $::env(ECO_ROUTING_VIEWS) {
+        set copy ${master}_eco_view
+        renamed_liberty $lib $master $copy $results/$copy.lib
+        foreach corner $::env(CORNERS) {
+            read_liberty -corner $corner $results/$copy.lib
+        }
+        renamed_copy $lef "^(MACRO|END)\\s+$master\\s*$" "\\1 $copy" $results/$copy.lef
+        read_lef -library $results/$copy.lef
+        set view [[ord::get_db] findMaster $copy]
+        if {$view eq "NULL"} {
+            error "eco: no macro $copy in $results/$copy.lef"
+        }
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] eq $master} {
+                $inst swapMaster $view
+                lappend view_swaps $inst [[ord::get_db] findMaster $master]
+            }
+        }
+    }
+}
+set grt_args {}
+append_env_var grt_args dbProcessNode -db_process_node 1
+append_env_var grt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var grt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+pin_access {*}$grt_args
+global_route -congestion_report_file $reports/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+foreach {inst master} $view_swaps {
+    $inst swapMaster $master
+}
+utl::info FLW 981 "[expr {[llength $view_swaps] / 2}] blocks stood on their routing views during the global route."
 
 # The detailed router's settings are the routing stage's
 if {[env_var_exists_and_non_empty PRE_DETAIL_ROUTE_TCL]} {

@@ -158,16 +158,20 @@ tried the command again on run r27's GDS and met the same 765 markers.
   round split into two sessions started from 775,401 markers. Run r30
   found the cause on the tile: the detailed router lays every net along its
   guides again, also over the wires that it keeps, so the ECO round of
-  `flow/common/eco.tcl` routes every signal net again in detail.
+  `flow/common/eco.tcl` routes every signal net again, globally and in
+  detail.
 - The tile's ECO round (`make eco-router_tile`, run r30) is a trial
   stage: `final-router_tile` does not use it yet. It mends the clock nets
   over 50 ps of slew at SS, repairs slew, setup (-89.0 ps to -55.3 ps) and
   hold at the registers (578 buffers), drops the fences for legalization,
-  and routes again with the partitions' routing views. Its trials showed
-  that the tile's 644 output-port hold misses at FF come from the
-  partitions' clock-to-output against the ports' budget: repaired at the
-  tile they took 2,857 buffers and the route did not converge, so they are
-  left to the partitions' output budgets.
+  and routes the whole tile again: globally with no overflow on the
+  partitions' routing views, and in detail from 8,011 markers after the
+  first round (the routing stage: 7,821); the session ended before its
+  last round, GDS and sign-off. Its trials showed that the tile's 644
+  output-port hold misses at FF come from the partitions' clock-to-output
+  against the ports' budget: repaired at the tile they took 2,857 buffers
+  and the route did not converge, so they are left to the partitions'
+  output budgets.
 - The tile (run r27): the clock spreads from 64.9 ps after the tree to
   175.1 ps at SS after routing with no clock cell moved, and the tile's flow
   repairs no hold after its tree: hold -67.9 ps at SS and -75.5 ps at FF
