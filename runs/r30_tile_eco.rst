@@ -69,7 +69,8 @@ Trial   Setting                                         Outcome
 8       as 7, with the changed nets' incremental        global route 10 min 19 s, no
         route replaced by a whole global route with     overflow on any layer; first
         the routing stage's arguments, on the           detailed round 8,011 markers
-        routing views                                   (12 min 32 s, 17.1 GB)
+        routing views                                   (12 min 32 s, 17.1 GB), second
+                                                        2,765 (12 min 51 s, 18.2 GB)
 ======  ==============================================  ======================================
 
 What they showed:
@@ -100,8 +101,8 @@ What they showed:
   route took 20 to 34 min for 3,600 to 6,643 changed nets and never ended
   clean. A whole global route with the routing stage's arguments on the
   routing views (trial 8) ended with no overflow in 10 min, and the
-  detailed router's first round then came to 8,011 markers, near the
-  routing stage's 7,821.
+  detailed router's first two rounds then came to 8,011 and 2,765
+  markers, against the routing stage's 7,821 and 3,070.
 
 3. Trial 8: the committed round
 ===============================
@@ -129,9 +130,11 @@ The edit steps time the new nets without wires (EST-0027), so these
 figures are the repair's own. Legalization moved 2,255 new, resized or
 shifted cells; 2,346 registers, clock gates and clock buffers stayed. The
 global route (19,595 nets) ended with no overflow, and the detailed
-router's first round left 8,011 markers in 12 min 32 s. The run was in
-its second round when the session's time for landing came, and the stop
-ends it: the round has not reached its final database, GDS or sign-off, and
+router's rounds left 8,011 markers (12 min 32 s) and 2,765 (12 min 51 s),
+against 7,821 and 3,070 after those rounds in the routing stage of run
+r27. The run was in its third round when the session's time for landing
+came, and the stop ends it: the round has not reached its final database,
+GDS or sign-off, and
 ``final-router_tile`` still goes on from the routing stage. The tile's
 figures in ``signoff/pending`` stay those of run r27.
 

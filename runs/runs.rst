@@ -99,4 +99,5 @@ r30   router_tile    eco edit    -55.3               +3.0                       
 r30   router_tile    detail rte                                           24,185                 trial 6, round 0
 r30   router_tile    global rte                                 0                                trial 8, routing views
 r30   router_tile    detail rte                                           8,011                  trial 8, round 0
+r30   router_tile    detail rte                                           2,765                  trial 8, round 1
 ====  =============  ==========  ========  ========  =========  ========  ======  =============  ====================

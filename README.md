@@ -165,9 +165,9 @@ tried the command again on run r27's GDS and met the same 765 markers.
   over 50 ps of slew at SS, repairs slew, setup (-89.0 ps to -55.3 ps) and
   hold at the registers (578 buffers), drops the fences for legalization,
   and routes the whole tile again: globally with no overflow on the
-  partitions' routing views, and in detail from 8,011 markers after the
-  first round (the routing stage: 7,821); the session ended before its
-  last round, GDS and sign-off. Its trials showed that the tile's 644
+  partitions' routing views, and in detail with 8,011 and 2,765 markers
+  after its first two rounds (the routing stage: 7,821 and 3,070); the
+  session ended before its last round, GDS and sign-off. Its trials showed that the tile's 644
   output-port hold misses at FF come from the partitions' clock-to-output
   against the ports' budget: repaired at the tile they took 2,857 buffers
   and the route did not converge, so they are left to the partitions'
