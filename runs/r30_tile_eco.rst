@@ -146,3 +146,88 @@ signoff 1.6d (the version of runs r25 and r27) gave the same 765 M4.W.3
 markers on the memories inside the partitions, beside the 89 markers in 12
 other rules at the routing markers. The row stays a ``tool:`` row, and
 ``make check-nested-pins`` passed on the markers of run r28 (765 of 765).
+
+5. Round 1: trial 8 routed to the end and signed off
+====================================================
+
+``make eco-router_tile`` ran trial 8's round again in the project (12
+threads), with up to 21 detailed rounds (0 to 20); ``final-router_tile``
+now goes on from its database. The edit figures were trial 8's to the
+decimal (27 clock buffers, 578 hold buffers, setup -55.3 ps, hold
++3.0 ps at registers and blocks). The detailed router took 1 h 45 min
+(peak 20.6 GB) and left, round by round, 8,011, 2,765, 2,287, 1,167, 829,
+525, 415, 409, 349, 304, 190, 116, 114, 107, 106, 95, 86, 136, 103, 67
+and 22 markers. The final stage took 6 min and its checks passed.
+
+``signoff run signoff/router_tile.toml`` on it, against run r27:
+
+=========================  =====================  =====================
+Item                       Run r27                Round 1
+=========================  =====================  =====================
+routing markers            541                    22 (west column's
+                                                  turn, local pins at
+                                                  the S edge)
+nets above M7              none                   74 on M8
+LVS shorted groups         49                     7
+setup at SS                -89.0 ps (67 ends)     -258.6 ps (199 ends)
+setup at TT                +94.5 ps               -56.5 ps (3 ends)
+hold at SS / FF            -67.9 / -75.5 ps       -44.0 / -84.9 ps
+                           (262 ends at FF)       (96 ends at FF)
+output hold at FF          644 ends, -48.8 ps     1 end, -8.5 ps
+                                                  (scan_out[26])
+port skew at SS            71.6 ps                65.3 ps
+clock slew at TT           219.1 ps, 82 pins      181.8 ps, 8 pins
+slew over 0.32 ns at SS    76 pins, 0.533 ns      93 pins, 1.055 ns
+load over limit            1 pin                  4 pins (72.1 fF)
+DRC M4.W.3 (tool: row)     765                    797
+other DRC markers          89 in 12 rules         15 in 5 rules
+IR drop VDD / VSS          3.82% / 3.55%          3.82% / 3.55%
+=========================  =====================  =====================
+
+Routing, LVS, hold at FF's count, the output ports and clock slew gained;
+setup, the worst hold and slew lost. The worst setup path
+(``ctl_tbl_addr[1]`` to ``u_port_w``) and the worst hold path
+(``ctl_peer_ready[1]`` to ``ctl_tbl_wdata[129]``) both run through
+``eco_clkbuf_1``, the new buffer of one half of the split table-write
+leaf ``clknet_3_7_0_table_write_clk``: four registers 72 um apart in y,
+and 108 ps of cell and 37 ps of wire delay at SS added to their clock
+once routed. The edit had timed the new clock nets without wires
+(EST-0027) and saw setup -55.3 ps. The 74 nets on M8: the detailed
+router in the ECO session did not take the layer range that the tile's
+hook sets before it (the routing stage's own session does).
+
+The output ports gained without being repaired. The ports' budget counts
+from the tile registers' mean clock arrival (section 6), and that mean at
+FF fell from 382.1 ps in run r27's final report to 342.1 ps in round 1's,
+with every clock net routed again from the round's whole global route;
+which part of the fall each clock route brought was not read.
+
+6. Output-port hold at FF
+=========================
+
+A timing session on run r27's sign-off database (its netlist, SPEF and
+effective SDC at FF and SS, OpenROAD on 2 threads) read where the 644
+output misses come from. At FF, ``w_out_flit[176]`` leaves ``u_port_w``
+at 313.4 ps (the tile's chain to the partition's clock pin 184.6 ps, the
+partition's clock-to-output 128.8 ps) and reaches the port at 329.9 ps,
+while its budget counts from the tile registers' mean arrival, 358.0 ps
+at the reference register, plus 8 ps of uncertainty: -28.1 ps. At SS the
+same port's worst bit meets hold by +34.6 ps (chain 318.8 ps,
+clock-to-output 242.5 ps, mean 533.7 ps). The chains are balanced at SS
+(the tree hook builds them from the slow views); from SS to FF the
+chain and the partition's clock-to-output shrink to 0.58 and 0.53 of
+their SS delay, the tile's wire-heavy register tree only to 0.67, so at
+FF the partitions launch early against the tile's mean. That session
+counted 564 output ports below zero at FF: ``w_out_flit`` 259,
+``e_out_flit`` 239, ``s_out_flit`` 12, ``scan_out`` 14, the two
+links' CRC (16 each), credit (2 each), valid and VC bits (1 each).
+Shorter clock routes at the tile (round 1) shrink that difference; the
+partitions' own output budgets at FF would remove it.
+
+7. Round 2: clock nets left as they are, the router's layers given
+==================================================================
+
+Round 2 leaves the clock nets (``ECO_CLOCK_SLEW=0``) and gives the
+detailed router the level's layer range in its arguments
+(``-bottom_routing_layer``, ``-top_routing_layer``). It was started at
+00:10 in this session; its figures follow below once it has run.

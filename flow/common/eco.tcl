@@ -6,11 +6,12 @@
 # reads the routed database with its filler cells (5_route.odb), times it at
 # the flow's own extraction at the slow and fast corners, and in one round:
 #   1. gives each clock net whose slowest sink slew at SS exceeds
-#      ECO_CLOCK_SLEW new drive: a net of four or more sinks gets a buffer
-#      for each half of its sinks (split along their longer spread), at the
-#      half's centroid; a smaller net gets its driver sized up to
-#      ECO_CLOCK_BUFFER where that is stronger, or else a buffer half way to
-#      its sinks;
+#      ECO_CLOCK_SLEW (0: none) new drive: a net of four or more sinks gets
+#      a buffer for each half of its sinks (split along their longer
+#      spread), at the half's centroid; a smaller net gets its driver sized
+#      up to ECO_CLOCK_BUFFER where that is stronger, or else a buffer half
+#      way to its sinks. Each new buffer is a level more in its sinks'
+#      clock paths, which the repairs of step 2 time without its wires;
 #   2. repairs slew and load, then setup in at most ECO_SETUP_ITERATIONS
 #      iterations, then hold at both corners (at output ports only with
 #      ECO_HOLD_OUTPUTS);
@@ -161,7 +162,12 @@ proc clock_buffer {block master x y source loads} {
     incr ::eco_buffers
 }
 
-set slow_nets [slow_clock_nets $::env(ECO_CLOCK_SLEW)]
+# ECO_CLOCK_SLEW 0 leaves the clock nets as they are
+if {$::env(ECO_CLOCK_SLEW) > 0} {
+    set slow_nets [slow_clock_nets $::env(ECO_CLOCK_SLEW)]
+} else {
+    set slow_nets [dict create]
+}
 set split 0
 set sized 0
 set repeated 0
@@ -250,8 +256,10 @@ if {!$::env(ECO_HOLD_OUTPUTS)} {
     unset_path_exceptions -hold -to [all_outputs]
 }
 eco_figures "repair_timing -hold"
-set left [dict size [slow_clock_nets $::env(ECO_CLOCK_SLEW)]]
-utl::info FLW 976 "$left clock nets over $::env(ECO_CLOCK_SLEW) ps at SS after the repairs."
+if {$::env(ECO_CLOCK_SLEW) > 0} {
+    set left [dict size [slow_clock_nets $::env(ECO_CLOCK_SLEW)]]
+    utl::info FLW 976 "$left clock nets over $::env(ECO_CLOCK_SLEW) ps at SS after the repairs."
+}
 
 # ----------------------------------------------------------------------------
 # 3. Legalization
@@ -440,7 +448,12 @@ if {[env_var_exists_and_non_empty PRE_DETAIL_ROUTE_TCL]} {
     source $::env(PRE_DETAIL_ROUTE_TCL)
 }
 
-set route_args {}
+# The detailed router gets the level's layer range in its arguments: in
+# this session, after the global route on a wider range, the range that
+# PRE_DETAIL_ROUTE_TCL set did not reach it, and the first routed round of
+# run r30 put 74 nets on M8 on the tile.
+set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER)]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1

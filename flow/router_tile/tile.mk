@@ -82,20 +82,23 @@ TILE_OBJECTS = build/router_tile/objects/asap7/router_tile/base
 TILE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # One repair round on the routed tile (eco.tcl), which writes the final
-# stage's first database (6_1_fill.odb) in place of the flow's fill step.
-# It is a trial stage: final-router_tile still goes on from the routing
-# stage and writes 6_1_fill.odb anew, until a round has been carried to
-# sign-off (run r30).
+# stage's first database (6_1_fill.odb) and its SDC in place of the flow's
+# fill step; the final stage goes on from it (run r30).
 # Run r27 left hold at -75.5 ps at FF on 262 endpoints, clock slew up to
 # 233 ps at SS at a balance buffer's two far registers and 83 to 165 ps at
 # SS behind the link FIFOs' entry gates, 76 pins over 0.32 ns of slew and
-# setup at -89.0 ps. Clock nets are mended over 50 ps at SS, which leaves
-# margin for the 60 ps limit at TT; repair keeps 5 ps of setup and 3 ps of
-# hold margin. At 10 ps of hold margin, 1,245 endpoints missed and repair
+# setup at -89.0 ps. The round leaves the clock nets as they are
+# (ECO_CLOCK_SLEW=0): at 50 ps, the first routed round of run r30 split 16
+# clock nets, and the new buffer of a split table-write leaf
+# (eco_clkbuf_1, four registers 72 um apart) put 108 ps of cell and 37 ps
+# of wire delay at SS into its registers' clock once routed, which set both
+# the worst setup (-258.6 ps at SS) and hold (-84.9 ps at FF) of that
+# round. Repair keeps 5 ps of setup and 3 ps of hold margin. At 10 ps of hold margin, 1,245 endpoints missed and repair
 # stopped at its cap of 3,354 buffers (RSZ-0060) with -1.7 ps left (trial of
 # run r30); the cap is raised to 30% of the instances. The detailed router
-# routes the whole tile again in 12 rounds (the routing stage's 9 left 541
-# markers in run r27, still falling at the last).
+# routes the whole tile again in up to 21 rounds (the routing stage's 9
+# left 541 markers in run r27, still falling at the last); it stops early
+# when no marker is left.
 #
 # The output ports' hold misses (644 at FF in run r27) come from the
 # partitions' clock-to-output at FF against the ports' budget, and are left
@@ -107,9 +110,9 @@ TILE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 #
 # The global route sees the partitions through the routing views that the
 # placement and the routing stage's global route used (ECO_ROUTING_VIEWS).
-TILE_ECO = LEVEL=router_tile ECO_CLOCK_SLEW=50 ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L \
+TILE_ECO = LEVEL=router_tile ECO_CLOCK_SLEW=0 ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L \
            ECO_SETUP_ITERATIONS=800 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=3 ECO_HOLD_BUFFER_PERCENT=30 ECO_HOLD_OUTPUTS=0 \
-           ECO_ROUTE_ITERATIONS=12 ECO_ROUTE_ATTEMPTS=4 ECO_PLACE_REACH='60 45' \
+           ECO_ROUTE_ITERATIONS=20 ECO_ROUTE_ATTEMPTS=4 ECO_PLACE_REACH='60 45' \
            ECO_ROUTING_VIEWS='router_port $(PROJECT)/build/router_tile/views/router_port.lef $(PORT_VIEWS)_slow.lib \
                               router_switch $(PROJECT)/build/router_tile/views/router_switch.lef \
                               $(SWITCH_VIEWS)_slow.lib' \
@@ -121,10 +124,10 @@ eco-router_tile: route-router_tile
 	   $(TILE_ECO) $(TILE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	   test -f $(TILE_RESULTS)/base/6_1_fill.odb"
 
-final-router_tile: route-router_tile
-	$(stage) $(TILE_STAMPS)/final.hash $(TILE_STAMPS)/route.hash $(TILE_LATE_IN) \
+final-router_tile: eco-router_tile
+	$(stage) $(TILE_STAMPS)/final.hash $(TILE_STAMPS)/eco.hash $(TILE_LATE_IN) \
 	  flow/router_tile/merge_gds.py build/router_port/out/final.gds build/router_switch/out/final.gds -- \
-	  "$(TILE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-klayout_tech do-klayout && \
+	  "$(TILE_ORFS) do-6_final.sdc do-6_report do-klayout_tech do-klayout && \
 	   (cd $(TILE_RESULTS)/base && $(TILE_PYTHON) $(PROJECT)/flow/router_tile/merge_gds.py \
 	     $(PROJECT)/$(TILE_OBJECTS)/klayout.lyt '' 6_final.def router_tile 6_final.gds 'fake.*' \
 	     --kit $(TILE_KIT_GDS) \
