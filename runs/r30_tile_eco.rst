@@ -192,9 +192,27 @@ setup, the worst hold and slew lost. The worst setup path
 leaf ``clknet_3_7_0_table_write_clk``: four registers 72 um apart in y,
 and 108 ps of cell and 37 ps of wire delay at SS added to their clock
 once routed. The edit had timed the new clock nets without wires
-(EST-0027) and saw setup -55.3 ps. The 74 nets on M8: the detailed
-router in the ECO session did not take the layer range that the tile's
-hook sets before it (the routing stage's own session does).
+(EST-0027) and saw setup -55.3 ps. The 74 nets on M8 have no global
+route guide above M7 (four of them read in the database): the detailed
+router left their guides at the congested spots (the engine, the west
+column's turn) and went up to M8, although the tile's hook had set the
+range to M7 before it; the routing stage's 9 rounds left none.
+
+Slew, load and part of setup lost to a few nets that the round's global
+route took far round: the tile's total wire length grew only from
+453,719 um (routing stage of run r27) to 459,184 um, but net ``_00382_``
+(into ``wire3843/A``, the worst slew, 1.055 ns at SS), whose five pins lie
+within x 176 to 190 um and y 83 to 116 um, had 66.7 um of global route
+guides in run r27 and 352.8 um in round 1, reaching down to y 8.6 um;
+its extracted load went from 10.6 fF and 1.69 kohm to 68.8 fF and
+5.68 kohm. ``_06244_`` (99.8 to 320.3 um), ``_00549_`` (67.3 to
+278.2 um) and the ``ctl_tbl_addr[1]`` net to the ports (276.5 to
+452.6 um) took the same way south. None of these cells had moved. Their
+pins lie at the engine and the table registers: of the 578 new hold
+buffers, 278 stand in the square x 180 to 200 um, y 80 to 120 um
+(counted by location in both databases, on 20 um bins). That the detours
+come from the congestion that they made there was not read from the
+round's congestion map.
 
 The output ports gained without being repaired. The ports' budget counts
 from the tile registers' mean clock arrival (section 6), and that mean at
@@ -221,13 +239,42 @@ FF the partitions launch early against the tile's mean. That session
 counted 564 output ports below zero at FF: ``w_out_flit`` 259,
 ``e_out_flit`` 239, ``s_out_flit`` 12, ``scan_out`` 14, the two
 links' CRC (16 each), credit (2 each), valid and VC bits (1 each).
-Shorter clock routes at the tile (round 1) shrink that difference; the
-partitions' own output budgets at FF would remove it.
+In round 1 (section 5), whose mean arrival at FF was 40 ps earlier, one
+output port missed. The partitions' own output budgets at FF would take
+the dependence away.
 
-7. Round 2: clock nets left as they are, the router's layers given
-==================================================================
+7. Round 2: clock nets left as they are
+=======================================
 
-Round 2 leaves the clock nets (``ECO_CLOCK_SLEW=0``) and gives the
-detailed router the level's layer range in its arguments
-(``-bottom_routing_layer``, ``-top_routing_layer``). It was started at
-00:10 in this session; its figures follow below once it has run.
+Round 2 left the clock nets (``ECO_CLOCK_SLEW=0``) and gave the detailed
+router the tile's layer range in its own arguments. Its edit steps read
+setup -55.3 ps and hold -52.1 ps (output ports included) after the hold
+repair, as in round 1, with 2,046 new, moved or resized cells (2,255 in
+round 1, with its clock buffers). The detailed router then stopped at once:
+``-bottom_routing_layer`` is deprecated in this OpenROAD (DRT-0509), so
+the round wrote no database. The argument is gone again; the router takes
+its layers from the range that the tile's hook sets, as in round 1. The
+round has not been run again (about 2 h 15 min with its final stage and
+sign-off), so ``final-router_tile`` goes on from the routing stage again,
+and the tile's sign-off figures stay run r27's.
+The final stage was run again from the routing stage, so that the work
+folder holds run r27's layout.
+
+8. What the next round needs
+============================
+
+- Clock nets: a split must not add a level to the clock of its sinks.
+  Cloning the leaf's driver (the same input, each copy driving half of the
+  sinks) keeps the latency, where a buffer below the driver added 145 ps
+  at SS in round 1.
+- Hold: 278 of the 578 hold buffers went in at the engine and the table
+  registers, and four nets there were routed up to five times their
+  length (section 5). The worst hold paths of run r27 are engine scan
+  paths between the engine's gated branches (``tx_clk`` and
+  ``entry_clk``, 140 ps apart at FF), which the branches' balance would
+  mend with no buffer.
+- Top layer: the detailed router in the ECO session left nets on M8 off
+  their guides (round 1). A routing blockage on M8 during the detailed
+  route, taken out before the database is written, would keep them off.
+- A second repair after the route, timed on the routed wires, for what
+  the route changed.

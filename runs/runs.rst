@@ -100,6 +100,7 @@ r30   router_tile    detail rte                                           24,185
 r30   router_tile    global rte                                 0                                trial 8, routing views
 r30   router_tile    detail rte                                           8,011                  trial 8, round 0
 r30   router_tile    detail rte                                           2,765                  trial 8, round 1
-r30   router_tile    detail rte                                           22                     round 1, 21 rounds
-r30   router_tile    final       -258.6    -11.61    -44.0      0         22      1,956 (73.1%)  round 1, clocks split
+r30   router_tile    detail rte                                           22                     ECO round 1, 21 rounds
+r30   router_tile    final       -258.6    -11.61    -44.0      0         22      1,956 (73.1%)  ECO round 1
+r30   router_tile    eco edit    -55.3               -52.1                                       ECO round 2, DRT-0509
 ====  =============  ==========  ========  ========  =========  ========  ======  =============  ====================

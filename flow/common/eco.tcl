@@ -448,12 +448,12 @@ if {[env_var_exists_and_non_empty PRE_DETAIL_ROUTE_TCL]} {
     source $::env(PRE_DETAIL_ROUTE_TCL)
 }
 
-# The detailed router gets the level's layer range in its arguments: in
-# this session, after the global route on a wider range, the range that
-# PRE_DETAIL_ROUTE_TCL set did not reach it, and the first routed round of
-# run r30 put 74 nets on M8 on the tile.
-set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+# The detailed router takes its layers from the range that
+# PRE_DETAIL_ROUTE_TCL sets (its own -top_routing_layer stops with
+# DRT-0509 as deprecated). In the first routed round of run r30 it still
+# left 74 nets with wires on M8, off their guides (none above M7), at the
+# congested spots; the routing stage's own session left none.
+set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1

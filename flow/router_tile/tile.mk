@@ -83,7 +83,10 @@ TILE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # One repair round on the routed tile (eco.tcl), which writes the final
 # stage's first database (6_1_fill.odb) and its SDC in place of the flow's
-# fill step; the final stage goes on from it (run r30).
+# fill step. It is a trial stage: final-router_tile goes on from the
+# routing stage and writes 6_1_fill.odb anew. The round's first routed
+# result (run r30, round 1) gained routing and shorts but lost setup,
+# slew and the top layer, so the final stage does not take it yet.
 # Run r27 left hold at -75.5 ps at FF on 262 endpoints, clock slew up to
 # 233 ps at SS at a balance buffer's two far registers and 83 to 165 ps at
 # SS behind the link FIFOs' entry gates, 76 pins over 0.32 ns of slew and
@@ -93,9 +96,10 @@ TILE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # (eco_clkbuf_1, four registers 72 um apart) put 108 ps of cell and 37 ps
 # of wire delay at SS into its registers' clock once routed, which set both
 # the worst setup (-258.6 ps at SS) and hold (-84.9 ps at FF) of that
-# round. Repair keeps 5 ps of setup and 3 ps of hold margin. At 10 ps of hold margin, 1,245 endpoints missed and repair
-# stopped at its cap of 3,354 buffers (RSZ-0060) with -1.7 ps left (trial of
-# run r30); the cap is raised to 30% of the instances. The detailed router
+# round. Repair keeps 5 ps of setup and 3 ps of hold margin. At 10 ps of
+# hold margin, 1,245 endpoints missed and repair stopped at its cap of
+# 3,354 buffers (RSZ-0060) with -1.7 ps left (trial of run r30); the cap
+# is raised to 30% of the instances. The detailed router
 # routes the whole tile again in up to 21 rounds (the routing stage's 9
 # left 541 markers in run r27, still falling at the last); it stops early
 # when no marker is left.
@@ -106,7 +110,8 @@ TILE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # buffers, the global route overflowed, and the detailed router's first
 # round left 30,650 markers and its second still 22,258 at 70%, against
 # 7,821 and 3,070 after those rounds in the routing stage (trial of run
-# r30).
+# r30). In the round's first routed result, with every clock net routed
+# again, one output port missed hold at FF (-8.5 ps).
 #
 # The global route sees the partitions through the routing views that the
 # placement and the routing stage's global route used (ECO_ROUTING_VIEWS).
@@ -124,10 +129,10 @@ eco-router_tile: route-router_tile
 	   $(TILE_ECO) $(TILE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	   test -f $(TILE_RESULTS)/base/6_1_fill.odb"
 
-final-router_tile: eco-router_tile
-	$(stage) $(TILE_STAMPS)/final.hash $(TILE_STAMPS)/eco.hash $(TILE_LATE_IN) \
+final-router_tile: route-router_tile
+	$(stage) $(TILE_STAMPS)/final.hash $(TILE_STAMPS)/route.hash $(TILE_LATE_IN) \
 	  flow/router_tile/merge_gds.py build/router_port/out/final.gds build/router_switch/out/final.gds -- \
-	  "$(TILE_ORFS) do-6_final.sdc do-6_report do-klayout_tech do-klayout && \
+	  "$(TILE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-klayout_tech do-klayout && \
 	   (cd $(TILE_RESULTS)/base && $(TILE_PYTHON) $(PROJECT)/flow/router_tile/merge_gds.py \
 	     $(PROJECT)/$(TILE_OBJECTS)/klayout.lyt '' 6_final.def router_tile 6_final.gds 'fake.*' \
 	     --kit $(TILE_KIT_GDS) \

@@ -115,7 +115,7 @@ and, for `make model`, the Debian package `rumur`.
 | `make xcheck` | Four-state reset simulation in Icarus |
 | `make model` | Murphi protocol models (outside CI) |
 | `make place-router_port` | Synthesis, floorplan and placement of a level (likewise `cts-`, `grt-`, `route-`, `final-`, and `views-` for the partitions) |
-| `make eco-router_tile` | Trial ECO round on the routed tile (clock nets, slew, setup, hold, routed again); not yet used by `final-router_tile` |
+| `make eco-router_tile` | Trial ECO round on the routed tile (slew, setup, hold at registers, routed again); not yet used by `final-router_tile` |
 | `make study-router_tile` | Top-level global route study of the base pin plan (`study-router_tile-eco` for the ECO plan) |
 | `make checks` | Checks across the levels on the sign-off outputs: scan shift, flat timing, skew, utilization, channels, SLVT share, IR sum, and the tile's M4.W.3 markers on the partitions' memories |
 | `make check-bad-cases` | Each of those checks on its bad input, where it must fail |
@@ -161,17 +161,20 @@ tried the command again on run r27's GDS and met the same 765 markers.
   `flow/common/eco.tcl` routes every signal net again, globally and in
   detail.
 - The tile's ECO round (`make eco-router_tile`, run r30) is a trial
-  stage: `final-router_tile` does not use it yet. It mends the clock nets
-  over 50 ps of slew at SS, repairs slew, setup (-89.0 ps to -55.3 ps) and
-  hold at the registers (578 buffers), drops the fences for legalization,
-  and routes the whole tile again: globally with no overflow on the
-  partitions' routing views, and in detail with 8,011 and 2,765 markers
-  after its first two rounds (the routing stage: 7,821 and 3,070); the
-  session ended before its last round, GDS and sign-off. Its trials showed that the tile's 644
-  output-port hold misses at FF come from the partitions' clock-to-output
-  against the ports' budget: repaired at the tile they took 2,857 buffers
-  and the route did not converge, so they are left to the partitions'
-  output budgets.
+  stage: `final-router_tile` does not use it yet. It repairs slew, setup
+  (-89.0 ps to -55.3 ps before routing) and hold at the registers (578
+  buffers), drops the fences for legalization and routes the whole tile
+  again from a whole global route on the partitions' routing views. Its
+  first routed round, with 16 clock nets split, was signed off in run
+  r30: 22 routing markers (541 in run r27), 7 LVS shorts (49), one output
+  port missing hold at FF (644), clock slew 181.8 ps at TT on 8 pins (219.1
+  ps on 82); but setup -258.6 ps at SS and hold -84.9 ps at FF, both
+  through a clock buffer that the split added below a table-write leaf,
+  93 pins over the slew limit (76), 74 nets on M8, and four nets near the
+  engine, where 278 of the new hold buffers stand, routed up to five
+  times their length. The stage now leaves the clock nets as they are;
+  its second round stopped at the detailed router on a deprecated
+  argument and has not been run again.
 - The tile (run r27): the clock spreads from 64.9 ps after the tree to
   175.1 ps at SS after routing with no clock cell moved, and the tile's flow
   repairs no hold after its tree: hold -67.9 ps at SS and -75.5 ps at FF
