@@ -184,6 +184,12 @@ other DRC markers          89 in 12 rules         15 in 5 rules
 IR drop VDD / VSS          3.82% / 3.55%          3.82% / 3.55%
 =========================  =====================  =====================
 
+The M4.W.3 markers of the ``tool:`` row came to 797 on this GDS (the
+deck samples 110 of the die's 550 windows); ``scripts/nested_pins.py``,
+run on them with the tile's DEF of run r27 (the partitions stand where
+they stood), put each on an M4 supply pin of one of the 30 memories
+inside the partitions.
+
 Routing, LVS, hold at FF's count, the output ports and clock slew gained;
 setup, the worst hold and slew lost. The worst setup path
 (``ctl_tbl_addr[1]`` to ``u_port_w``) and the worst hold path
@@ -260,21 +266,38 @@ and the tile's sign-off figures stay run r27's.
 The final stage was run again from the routing stage, so that the work
 folder holds run r27's layout.
 
-8. What the next round needs
+8. Trial 9: copies of the leaf drivers, a blockage on M8
+========================================================
+
+In a copy of the project (12 threads), the round ran up to the detailed
+route with two changes, and stopped there: a slow leaf's far half moved
+to a copy of its driver (the same master, its inputs on the driver's
+nets, at the half's centroid) in place of a buffer below the driver for
+each half, and a routing blockage on M8 over the die, put in before the
+detailed route and taken out before the database is written (the tile's
+only pins on M8 are its supply pins). The 13 leaves that round 1 split
+got 13 copies (ICGs among them, for the link FIFOs' entry gates), two
+drivers were sized up and the SRAM's clock buffered half way as before;
+setup -55.3 ps and hold -52.1 ps after the repairs (new clock nets timed
+without wires), 2,298 new, moved or resized cells; the global route ended
+with no overflow in 9 min (496,001 um). The blockage was made and removed
+(6 obstructions, then 5). The committed stage has both changes; its
+own text was run the same way, up to the detailed route, with the same
+figures (global route 11 min 52 s). No detailed route, final stage or
+sign-off has been run with them.
+
+9. What the next round needs
 ============================
 
-- Clock nets: a split must not add a level to the clock of its sinks.
-  Cloning the leaf's driver (the same input, each copy driving half of the
-  sinks) keeps the latency, where a buffer below the driver added 145 ps
-  at SS in round 1.
+- Clock nets: the copies of trial 9 (section 8) through the detailed
+  route and sign-off.
 - Hold: 278 of the 578 hold buffers went in at the engine and the table
   registers, and four nets there were routed up to five times their
   length (section 5). The worst hold paths of run r27 are engine scan
   paths between the engine's gated branches (``tx_clk`` and
   ``entry_clk``, 140 ps apart at FF), which the branches' balance would
   mend with no buffer.
-- Top layer: the detailed router in the ECO session left nets on M8 off
-  their guides (round 1). A routing blockage on M8 during the detailed
-  route, taken out before the database is written, would keep them off.
+- Top layer: whether the blockage of trial 9 keeps the detailed router
+  off M8 without new markers.
 - A second repair after the route, timed on the routed wires, for what
   the route changed.

@@ -6,12 +6,15 @@
 # reads the routed database with its filler cells (5_route.odb), times it at
 # the flow's own extraction at the slow and fast corners, and in one round:
 #   1. gives each clock net whose slowest sink slew at SS exceeds
-#      ECO_CLOCK_SLEW (0: none) new drive: a net of four or more sinks gets
-#      a buffer for each half of its sinks (split along their longer
-#      spread), at the half's centroid; a smaller net gets its driver sized
-#      up to ECO_CLOCK_BUFFER where that is stronger, or else a buffer half
-#      way to its sinks. Each new buffer is a level more in its sinks'
-#      clock paths, which the repairs of step 2 time without its wires;
+#      ECO_CLOCK_SLEW (0: none) new drive: a net of four or more sinks is
+#      split along its sinks' longer spread, and the half farther from the
+#      driver gets a copy of the driver (its inputs on the same nets) at
+#      its centroid, so that no sink's clock gets a level more; a smaller
+#      net gets its driver sized up to ECO_CLOCK_BUFFER where that is
+#      stronger, or else a buffer half way to its sinks. A buffer below the
+#      driver for each half (run r30, round 1) added 145 ps at SS to one
+#      leaf's clock once routed. The repairs of step 2 time the new clock
+#      nets without wires;
 #   2. repairs slew and load, then setup in at most ECO_SETUP_ITERATIONS
 #      iterations, then hold at both corners (at output ports only with
 #      ECO_HOLD_OUTPUTS);
@@ -19,7 +22,8 @@
 #      gates and clock buffers held in place;
 #   4. destroys every signal net's wires and routes the level again, globally
 #      with its own arguments (GLOBAL_ROUTE_ARGS, its blocks on their
-#      routing views) and in detail, puts the filler cells back and writes
+#      routing views) and in detail under a routing blockage on the layer
+#      above its range, puts the filler cells back and writes
 #      6_1_fill.odb and 6_1_fill.sdc, from which the final stage goes on.
 #
 # The detailed router lays every net along its guides again, also where it
@@ -168,6 +172,31 @@ if {$::env(ECO_CLOCK_SLEW) > 0} {
 } else {
     set slow_nets [dict create]
 }
+
+# A copy of a leaf's driver, its inputs on the driver's nets, drives the
+# given loads from their centroid: the loads keep their clock's depth.
+set ::eco_clones 0
+proc clone_driver {block driver loads} {
+    set inst  [$driver getInst]
+    set name  eco_clkclone_$::eco_clones
+    set clone [odb::dbInst_create $block [$inst getMaster] $name]
+    lassign [centroid $loads] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isOutputSignal] || [$net getSigType] in {POWER GROUND}} continue
+        [$clone findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+    set out [odb::dbNet_create $block eco_clknet_clone_$::eco_clones]
+    $out setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $out
+    }
+    [$clone findITerm [[$driver getMTerm] getName]] connect $out
+    incr ::eco_clones
+}
 set split 0
 set sized 0
 set repeated 0
@@ -204,15 +233,20 @@ dict for {name worst} $slow_nets {
         }
         set keyed [lsort -integer -index 0 $keyed]
         set half  [expr {[llength $keyed] / 2}]
-        foreach group [list [lrange $keyed 0 [expr {$half - 1}]] [lrange $keyed $half end]] {
-            set iterms {}
-            foreach pair $group {
-                lappend iterms [lindex $pair 1]
-            }
-            clock_buffer $block $buffer_master {*}[centroid $iterms] $net $iterms
+        # The half farther from the driver goes to its copy
+        set near  [lrange $keyed 0 [expr {$half - 1}]]
+        set far   [lrange $keyed $half end]
+        set place [lindex [[$driver getInst] getLocation] $axis]
+        if {abs([lindex $near 0 0] - $place) > abs([lindex $far end 0] - $place)} {
+            set far $near
         }
+        set iterms {}
+        foreach pair $far {
+            lappend iterms [lindex $pair 1]
+        }
+        clone_driver $block $driver $iterms
         incr split
-        set action "split over two buffers"
+        set action "half moved to a copy of its driver"
     } else {
         set inst  [$driver getInst]
         set drive [[$inst getMaster] getName]
@@ -233,7 +267,7 @@ dict for {name worst} $slow_nets {
 }
 global_connect
 utl::info FLW 973 "[dict size $slow_nets] clock nets over $::env(ECO_CLOCK_SLEW) ps at SS: $split split,\
-    $sized drivers sized up, $repeated buffered; $::eco_buffers buffers added."
+    $sized drivers sized up, $repeated buffered; $::eco_clones driver copies and $::eco_buffers buffers added."
 eco_figures "clock nets"
 
 # ----------------------------------------------------------------------------
@@ -452,7 +486,8 @@ if {[env_var_exists_and_non_empty PRE_DETAIL_ROUTE_TCL]} {
 # PRE_DETAIL_ROUTE_TCL sets (its own -top_routing_layer stops with
 # DRT-0509 as deprecated). In the first routed round of run r30 it still
 # left 74 nets with wires on M8, off their guides (none above M7), at the
-# congested spots; the routing stage's own session left none.
+# congested spots; the routing stage's own session left none. Hence the
+# blockage below.
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -461,6 +496,19 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+
+# A routing blockage over the die on the layer above the level's range
+# keeps the detailed router off it; it is taken out before the database
+# is written. The tile's pins on that layer (M8) are its supply pins only.
+set above_blockage ""
+set top_layer [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]
+set above [[ord::get_db_tech] findRoutingLayer [expr {[$top_layer getRoutingLevel] + 1}]]
+if {$above ne "NULL"} {
+    set die [$block getDieArea]
+    set above_blockage [odb::dbObstruction_create $block $above \
+        [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    utl::info FLW 982 "routing blockage on [$above getName] over the die for the detailed route."
+}
 
 set seen [dict create]
 for {set attempt 1} {1} {incr attempt} {
@@ -491,6 +539,9 @@ for {set attempt 1} {1} {incr attempt} {
     global_route -end_incremental
 }
 
+if {$above_blockage ne ""} {
+    odb::dbObstruction_destroy $above_blockage
+}
 filler_placement $fillers
 global_connect
 check_placement

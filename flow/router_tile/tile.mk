@@ -90,13 +90,15 @@ TILE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # Run r27 left hold at -75.5 ps at FF on 262 endpoints, clock slew up to
 # 233 ps at SS at a balance buffer's two far registers and 83 to 165 ps at
 # SS behind the link FIFOs' entry gates, 76 pins over 0.32 ns of slew and
-# setup at -89.0 ps. The round leaves the clock nets as they are
-# (ECO_CLOCK_SLEW=0): at 50 ps, the first routed round of run r30 split 16
-# clock nets, and the new buffer of a split table-write leaf
+# setup at -89.0 ps. Clock nets over 50 ps at SS are mended, which leaves
+# margin for the 60 ps limit at TT: a leaf's far half goes to a copy of
+# its driver. In the first routed round of run r30 each half got a buffer
+# below the driver instead, and the one of a table-write leaf
 # (eco_clkbuf_1, four registers 72 um apart) put 108 ps of cell and 37 ps
 # of wire delay at SS into its registers' clock once routed, which set both
 # the worst setup (-258.6 ps at SS) and hold (-84.9 ps at FF) of that
-# round. Repair keeps 5 ps of setup and 3 ps of hold margin. At 10 ps of
+# round. The copies have been taken through the global route (no
+# overflow), not yet through the detailed route (run r30, trial 9). Repair keeps 5 ps of setup and 3 ps of hold margin. At 10 ps of
 # hold margin, 1,245 endpoints missed and repair stopped at its cap of
 # 3,354 buffers (RSZ-0060) with -1.7 ps left (trial of run r30); the cap
 # is raised to 30% of the instances. The detailed router
@@ -115,7 +117,7 @@ TILE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 #
 # The global route sees the partitions through the routing views that the
 # placement and the routing stage's global route used (ECO_ROUTING_VIEWS).
-TILE_ECO = LEVEL=router_tile ECO_CLOCK_SLEW=0 ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L \
+TILE_ECO = LEVEL=router_tile ECO_CLOCK_SLEW=50 ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L \
            ECO_SETUP_ITERATIONS=800 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=3 ECO_HOLD_BUFFER_PERCENT=30 ECO_HOLD_OUTPUTS=0 \
            ECO_ROUTE_ITERATIONS=20 ECO_ROUTE_ATTEMPTS=4 ECO_PLACE_REACH='60 45' \
            ECO_ROUTING_VIEWS='router_port $(PROJECT)/build/router_tile/views/router_port.lef $(PORT_VIEWS)_slow.lib \

@@ -142,8 +142,9 @@ M4.W.3 there (765 markers in run r27, 732 in run r25) while the same GDS
 passes each partition's run. That item stands in `signoff/pending` as a
 `tool:` row, and `scripts/nested_pins.py` (`make check-nested-pins`) checks
 that every such marker lies on a supply pin of a memory inside a
-partition; it passes on the markers of runs r25, r27 and r28. Run r30
-tried the command again on run r27's GDS and met the same 765 markers.
+partition; it passes on the markers of runs r25, r27 and r28, and on the
+797 of run r30's first ECO round. Run r30 tried the command again on run
+r27's GDS and met the same 765 markers.
 
 ## Open items
 
@@ -172,9 +173,12 @@ tried the command again on run r27's GDS and met the same 765 markers.
   through a clock buffer that the split added below a table-write leaf,
   93 pins over the slew limit (76), 74 nets on M8, and four nets near the
   engine, where 278 of the new hold buffers stand, routed up to five
-  times their length. The stage now leaves the clock nets as they are;
-  its second round stopped at the detailed router on a deprecated
-  argument and has not been run again.
+  times their length. Its second round, with the clock nets left
+  as they were, stopped at the detailed router on a deprecated argument.
+  The stage now moves a slow leaf's far half to a copy of its driver, so
+  that no clock gets a level more, and keeps the detailed router off M8
+  with a blockage; that version has been run up to the detailed route
+  (no overflow), not yet routed in detail or signed off.
 - The tile (run r27): the clock spreads from 64.9 ps after the tree to
   175.1 ps at SS after routing with no clock cell moved, and the tile's flow
   repairs no hold after its tree: hold -67.9 ps at SS and -75.5 ps at FF
