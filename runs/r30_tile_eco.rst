@@ -283,8 +283,12 @@ without wires), 2,298 new, moved or resized cells; the global route ended
 with no overflow in 9 min (496,001 um). The blockage was made and removed
 (6 obstructions, then 5). The committed stage has both changes; its
 own text was run the same way, up to the detailed route, with the same
-figures (global route 11 min 52 s). No detailed route, final stage or
-sign-off has been run with them.
+figures (global route 11 min 52 s). That copy then went on into the
+detailed route under the blockage (12 threads, peak 17.2 GB): its first
+three rounds left 8,019, 2,864 and 2,605 markers (round 1: 8,011, 2,765
+and 2,287), round 0 taking 16 min. It was ended in its fourth round by
+the stop of the session, so no routed database, final stage or sign-off
+has been run with the two changes.
 
 9. What the next round needs
 ============================

@@ -177,8 +177,10 @@ r27's GDS and met the same 765 markers.
   as they were, stopped at the detailed router on a deprecated argument.
   The stage now moves a slow leaf's far half to a copy of its driver, so
   that no clock gets a level more, and keeps the detailed router off M8
-  with a blockage; that version has been run up to the detailed route
-  (no overflow), not yet routed in detail or signed off.
+  with a blockage; that version has been run through the global route
+  (no overflow) and three detailed rounds (8,019, 2,864 and 2,605
+  markers, against 8,011, 2,765 and 2,287 in the first round), not yet
+  to a routed database or sign-off.
 - The tile (run r27): the clock spreads from 64.9 ps after the tree to
   175.1 ps at SS after routing with no clock cell moved, and the tile's flow
   repairs no hold after its tree: hold -67.9 ps at SS and -75.5 ps at FF
