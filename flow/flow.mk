@@ -22,6 +22,23 @@ LEVELS := router_port router_switch router_tile
 SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_*
 
+# A level whose flow/LEVEL/late.mk sets HOLD_DELAY_CELLS = 1 has the kit's
+# delay cells (HB1xp67 to HB4xp67) free from the clock tree step on, so that
+# hold repair takes one delay cell where it took up to four BUFx2. The other
+# xp cells stay barred, as the platform has them.
+XP_BARRED := $(addsuffix _ASAP7*,A2O1A1Ixp33 A2O1A1O1Ixp25 AOI211xp5 AOI21xp33 AOI21xp5 \
+               AOI221xp5 AOI222xp33 AOI22xp33 AOI22xp5 AOI311xp33 AOI31xp33 AOI31xp67 \
+               AOI321xp33 AOI322xp5 AOI32xp33 AOI331xp33 AOI332xp33 AOI333xp33 AOI33xp33 \
+               HAxp5 INVxp33 INVxp67 MAJIxp5 NAND2xp33 NAND2xp5 NAND2xp67 NAND3xp33 \
+               NAND4xp25 NAND4xp75 NAND5xp2 NOR2xp33 NOR2xp67 NOR3xp33 NOR4xp25 NOR4xp75 \
+               NOR5xp2 O2A1O1Ixp33 O2A1O1Ixp5 OAI211xp5 OAI21xp33 OAI21xp5 OAI221xp5 \
+               OAI222xp33 OAI22xp33 OAI22xp5 OAI311xp33 OAI31xp33 OAI31xp67 OAI321xp33 \
+               OAI322xp33 OAI32xp33 OAI331xp33 OAI332xp33 OAI333xp33 OAI33xp33 XNOR2xp5 \
+               XOR2xp5)
+LATE_DONT_USE_DELAY := *x1p*_ASAP7* $(XP_BARRED) SDFL* ICG* DFFHQx4_*
+late_settings  = $(wildcard flow/$(1)/late.mk)
+late_dont_use  = $(if $(shell grep -s '^HOLD_DELAY_CELLS *= *1' $(FLOW_DIR)/$(1)/late.mk),$(LATE_DONT_USE_DELAY),$(LAYOUT_DONT_USE))
+
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
        WORK_HOME=$(PROJECT)/build/$(1) \
@@ -54,7 +71,7 @@ layout_in    = constraints/$(1).sdc flow/$(1)/layout.mk flow/common/layout.mk \
                $(filter-out $(late_tcl),$(wildcard $(PROJECT)/flow/common/*.tcl $(PROJECT)/flow/$(1)/*.tcl))
 cts_in       = constraints/$(1).sdc flow/common/clock.mk \
                flow/common/clock_tree.tcl flow/common/clock_balance.tcl flow/common/clock_tree_done.tcl \
-               flow/common/stage_report.tcl$(if \
+               flow/common/stage_report.tcl $(call late_settings,$(1))$(if \
                $(call level_hook,$(1),clock_tree_done), $(call level_hook,$(1),clock_tree_done))
 grt_in       = flow/common/route.mk flow/common/global_route_done.tcl flow/common/stage_report.tcl$(if \
                $(call level_hook,$(1),global_route), $(call level_hook,$(1),global_route))
@@ -122,7 +139,7 @@ endef
 # reads them from build/LEVEL/out. abstract-LEVEL stands for them there.
 PARTITIONS  := router_port router_switch
 image_stage  = final
-late_orfs    = $(call orfs,$(1),$(LAYOUT_DONT_USE)) SKIP_REPORT_METRICS=1
+late_orfs    = $(call orfs,$(1),$(call late_dont_use,$(1))) SKIP_REPORT_METRICS=1
 
 # Hooks of a single step go on that step's command line, so that a change
 # to them restarts the flow at that step and not at the settings' first
