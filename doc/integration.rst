@@ -98,3 +98,33 @@ Flits that it sends while ``local_out_up`` is low are ignored.
 Each sideband pair of two neighbouring tiles runs on the same ``sb_clk``; the
 2.5 ns budgets assume that the clocks of neighbouring tiles come from one
 source with less than 0.5 ns of skew.
+
+3. Hand-off views
+=================
+
+Each level of each revision is handed off from its final routed database by
+make, into ``build/handoff/REVISION/LEVEL``. The targets are listed below.
+
+==============================  ================================================
+Target                          Writes
+==============================  ================================================
+``handoff-LEVEL``               Views of one level in the base revision
+``handoff-eco-LEVEL``           Views of one level in the ECO revision
+``handoff``, ``handoff-eco``    Views of every level in one revision
+``handoff-pin-order``           The tile pin orders of both revisions
+==============================  ================================================
+
+A folder holds the GDS, the LEF abstract, timing models at SS, TT and FF, the
+netlist, a SPEF per corner and the SDC of the func and shift modes, with a
+README that describes them. The three SPEF files hold one extraction, since
+the ASAP7 platform has one set of extraction rules for all corners. Each SDC is
+written back by the timer after reading, with its mode fixed and each port
+delay's reference register named. It therefore reads without the project's
+environment and without the sign-off's Tcl, which picks that register from the
+routed clock tree.
+
+Make checks each folder before it counts as built. Every file must be present
+with its sections, the FF clock-to-output must lie below the SS one on every
+output, and each SDC must read back in OpenSTA with neither an error nor a
+warning. The pin orders are written into the document Kemmerer-RTR Tile Pin
+Orders.

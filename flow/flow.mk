@@ -59,7 +59,7 @@ stage   = cd $(PROJECT) && $(FLOW_DIR)/common/run_stage.sh
 # change to them restarts the flow at their own stage.
 late_tcl     = $(addprefix $(PROJECT)/flow/common/,abstract.tcl layout_dump.tcl clock_tree.tcl \
                  clock_balance.tcl clock_tree_done.tcl global_route_done.tcl detail_route.tcl eco.tcl final_report.tcl \
-                 stage_report.tcl) \
+                 stage_report.tcl handoff.tcl handoff_views.tcl) \
                $(wildcard $(PROJECT)/flow/*/global_route.tcl) \
                $(wildcard $(PROJECT)/flow/*/global_route_done.tcl) \
                $(wildcard $(PARTITIONS:%=$(PROJECT)/flow/%/clock_tree_done.tcl)) \

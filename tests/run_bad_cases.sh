@@ -119,6 +119,24 @@ expect_failure eco_changes_missing "eco_changes eco_changes_bad: FAIL \(database
     env LEVEL=eco_changes_bad LIMIT=10 LEFS="$eco_lefs" START=$cases/eco_changes_bad/start.def \
     FINAL=$cases/no_such_final.odb openroad -no_init -exit -threads 1 scripts/eco_changes.tcl
 
+# ----------------------------------------------------------------------------
+# Hand-off folder
+# ----------------------------------------------------------------------------
+expect_failure handoff_sections "^FAIL  .*/router_port.lef: no OBS" \
+    python3 scripts/handoff_check.py --level router_port --dir $cases/handoff_bad --no-read-back
+
+expect_failure handoff_files "^FAIL  .*/router_port_fast.lib: missing" \
+    python3 scripts/handoff_check.py --level router_port --dir $cases/handoff_bad --no-read-back
+
+expect_failure handoff_mode "^FAIL  .*/router_port_func.sdc: test_mode is not 0, as func has it" \
+    python3 scripts/handoff_check.py --level router_port --dir $cases/handoff_bad --no-read-back
+
+expect_failure handoff_read_back "^FAIL  router_port_shift.sdc: netlist not read" \
+    python3 scripts/handoff_check.py --level router_port --dir $cases/handoff_bad
+
+expect_failure handoff_missing "handoff_check: FAIL \(folder .*/no_such_handoff is missing\)" \
+    python3 scripts/handoff_check.py --level router_port --dir $cases/no_such_handoff
+
 if [ -n "$failed" ]; then
     echo "run_bad_cases: FAIL (passed or failed for another reason:$failed)"
     exit 1

@@ -1,0 +1,6 @@
+create_clock -name fabric_clk -period 10000 [get_ports fabric_clk]
+set_input_delay 4000 -clock fabric_clk [get_ports ctl_link_up]
+set_output_delay 4000 -clock fabric_clk [get_ports ctl_poisoned]
+set_load 5 [get_ports ctl_poisoned]
+set_case_analysis 1 [get_ports {scan_en}]
+set_case_analysis 1 [get_ports {test_mode}]

@@ -133,6 +133,8 @@ and, for `make model`, the Debian package `rumur`.
 | `make checks` | Checks across the levels on the sign-off outputs: scan shift, flat timing, skew, utilization, channels, SLVT share, IR sum, and the tile's M4.W.3 markers on the partitions' memories |
 | `make check-bad-cases` | Each of those checks on its bad input, where it must fail |
 | `make eco-final` | ECO revision on the base's final databases: the local port moved to the east half of the south edge, its 554 nets and the S link nets in their way routed again with every other wire held, the partitions unchanged; outputs in `build/LEVEL/eco` |
+| `make handoff` | Hand-off views of every level from its final database: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode; outputs in `build/handoff/base/LEVEL` (`handoff-eco` for the ECO revision, `handoff-LEVEL` and `handoff-eco-LEVEL` for one level) |
+| `make handoff-pin-order` | The tile pin orders of both revisions from their final databases, into `doc/pin_order.rst` |
 | `make check-eco-changes` | Instances that the ECO added, resized or moved, at most 3% of each partition's and 10% of the tile's |
 | `make signoff` | Full rebuild and sign-off of every level (`scripts/signoff.sh`), then the checks across the levels, then the ECO revision built and signed off (`signoff/*_eco.toml`) with its change count; the port builds on `PORT_CORES` threads (4) beside the switch, and the switch and tile on `NUM_CORES` (8) |
 
