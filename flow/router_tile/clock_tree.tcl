@@ -53,8 +53,17 @@ proc fence_at {x y} {
 }
 
 # A clock buffer that stands in a fence joins it, or the legalizer would
-# push it to the fence's edge.
+# push it to the fence's edge. One that moves leaves its old fence first.
 proc join_fence_at {inst x y} {
+    set old [$inst getRegion]
+    if {$old ne "NULL"} {
+        $old removeInst $inst
+        foreach group [$::tile_block getGroups] {
+            if {[$group getName] eq [$old getName]} {
+                $group removeInst $inst
+            }
+        }
+    }
     set fence [fence_at $x $y]
     if {$fence eq "NULL"} return
     $fence addInst $inst
@@ -196,19 +205,25 @@ dict for {side tap} $taps {
     dict set tap_nets $side $source
 }
 
-# Trunk buffers evenly along each trunk from a split
+# Trunk buffers evenly along each trunk from a split. The split's range
+# crosses the west link's and the registers' fences, and a buffer left out
+# of the fence it stands in was pushed out by the legalizer: 5.4 um for the
+# split, which set the north ports 5.8 ps behind the others.
 proc place_trunk {split_y} {
     set split [list $::trunk_x $split_y]
     dict for {side tap} $::fabric_taps {
         set length [path_length $split $tap]
         for {set i 0} {$i < $::trunk_segments} {incr i} {
-            set name clkbuf_fabric_${side}_[expr {$i == $::trunk_segments - 1 ? "tap" : $i}]
-            place_at [$::tile_block findInst $name] {*}[along_path $split $tap [expr {$length * $i / $::trunk_segments}]]
+            set inst [$::tile_block findInst clkbuf_fabric_${side}_[expr {$i == $::trunk_segments - 1 ? "tap" : $i}]]
+            set point [along_path $split $tap [expr {$length * $i / $::trunk_segments}]]
+            place_at $inst {*}$point
+            join_fence_at $inst {*}$point
         }
     }
     foreach inst [$::tile_block getInsts] {
         if {[string match clkbuf_fabric_feed_* [$inst getName]]} {
             place_at $inst {*}$split
+            join_fence_at $inst {*}$split
         }
     }
     set ::split_y $split_y
@@ -252,10 +267,21 @@ set ::switch_path $nearest_length
 set ::branch_length $branch_length
 
 # The path to the switch pin runs along the channel first, then along the
-# switch's edge, so the buffer's place is counted from the pin.
+# switch's edge, so the buffer's place is counted from the pin. A pin nearer
+# its tap than a port branch gets its branch as a detour straight away from
+# the switch, across the channel and into the central region, so that the
+# wire from the tap and the wire to the pin both grow with the distance.
+# Along the channel the detour would run towards the trunk that feeds the
+# tap, and the buffer's input would gain what its output lost.
 proc place_switch_branch {distance} {
     set inst [$::tile_block findInst clkbuf_fabric_$::switch_name]
-    place_at $inst {*}[along_path $::switch_at [dict get $::fabric_taps $::switch_side] $distance]
+    lassign $::switch_at pin_x pin_y
+    lassign [dict get $::fabric_taps $::switch_side] tap_x tap_y
+    set end [list $tap_x $tap_y]
+    if {$::switch_path < $::branch_length} {
+        set end [list $pin_x [expr {$tap_y < $pin_y ? $pin_y - 2 * $::branch_length : $pin_y + 2 * $::branch_length}]]
+    }
+    place_at $inst {*}[along_path $::switch_at $end $distance]
     set ::switch_distance $distance
 }
 

@@ -50,8 +50,13 @@ proc update_arrivals {} {
     sta::worst_slack_cmd max
 }
 
-# Mid-point of a view's clock insertion, from its clock tree arcs
-proc view_insertion_ps {master} {
+# Insertion of a partition, clock pin to its registers' mean late arrival.
+# Both partitions are built to CLOCK_INSERTION, which is taken here. The
+# midpoint of a view's two clock tree arcs is no mean: the port r32 view
+# reads 200.5 to 237.2 ps (midpoint 218.9) for a mean of 234.2 ps, and the
+# top then aimed 15 ps early. The arcs still show whether the view has its
+# tree.
+proc partition_insertion_ps {master} {
     foreach file $::env(SLOW_LIB_FILES) {
         if {[file tail $file] ne "${master}_slow.lib"} continue
         set channel [open $file]
@@ -59,18 +64,14 @@ proc view_insertion_ps {master} {
         close $channel
         set start [string first "pin(\"$::tile_clock\")" $text]
         set block [string range $text $start [string first "pin(" $text [expr {$start + 10}]]]
-        set times {}
-        foreach kind {min_clock_tree_path max_clock_tree_path} {
-            regexp "$kind;\\s*cell_rise\\(scalar\\)\\s*\\x7b\\s*values\\(\"(\[0-9.\]+)\"" $block -> time
-            lappend times $time
-        }
+        regexp "min_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*\\x7b\\s*values\\(\"(\[0-9.\]+)\"" $block -> time
         # A view written with ideal clocks (a partition without its tree)
         # reads 0 for the shortest branch, and the taps would then follow
         # its data arcs (run r20)
-        if {[lindex $times 0] <= 0.0} {
-            error "$master: the clock tree arcs of $file read [join $times { to }] ps, a view with ideal clocks"
+        if {$time <= 0.0} {
+            error "$master: the shortest clock tree arc of $file reads $time ps, a view with ideal clocks"
         }
-        return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+        return $::env(CLOCK_INSERTION)
     }
     error "no slow view of $master in SLOW_LIB_FILES"
 }
@@ -233,9 +234,9 @@ proc partition_target {} {
     foreach pin $::partition_pins {
         set master [[[$pin getInst] getMaster] getName]
         set time [arrival_ps $pin]
-        set insertion [view_insertion_ps $master]
+        set insertion [partition_insertion_ps $master]
         lappend values [expr {$time + $insertion}]
-        utl::info FLW 954 [format "%s: clock pin at %.1f ps, view insertion %.1f ps, registers at %.1f ps." \
+        utl::info FLW 954 [format "%s: clock pin at %.1f ps, insertion %.1f ps, registers at %.1f ps." \
             [[$pin getInst] getName] $time $insertion [expr {$time + $insertion}]]
     }
     set target [tcl::mathfunc::max {*}$values]
@@ -268,13 +269,14 @@ report_groups "tree as built"
 # ----------------------------------------------------------------------------
 # Trunk trim
 # ----------------------------------------------------------------------------
-# The switch's branch buffer is tried at six places on its path, and for
-# each the split is moved until the other tap's ports stand in the middle
-# of the switch's tap's range. The place with the least spread over the
-# five pins is kept. A pin on the switch's east edge lies 116 um from the
-# nearer tap and loads it with 22 fF, so that no place there matches the
-# ports' branches exactly. The buffer stays within a port branch of its
-# tap: placed 19 um from the pin, its input saw 138 ps of slew at TT.
+# The switch's branch buffer is placed on its path, and the split is then
+# moved until the other tap's ports stand in the middle of the switch's
+# tap's range. A pin far from its tap (116 um on the switch's east edge)
+# gets the buffer at the best of six places within a port branch of the
+# tap: placed 19 um from the pin, its input saw 138 ps of slew at TT. A pin
+# nearer than a port branch (14.5 um on the south edge) has its buffer on
+# the detour (clock_tree.tcl), moved until the pin lags its tap's ports by
+# nothing: at the tap, the pin was 15.6 ps early.
 proc pin_spread {} {
     set times [lmap pin $::partition_pins {arrival_ps $pin}]
     expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}
@@ -305,23 +307,52 @@ proc trim_split {} {
     }
 }
 
-set start_split $::split_y
-set best ""
-set steps 6
-set nearest [expr {max(0, $::switch_path - $::branch_length)}]
-for {set i 0} {$i < $steps} {incr i} {
-    place_trunk $start_split
-    place_switch_branch [expr {$nearest + ($::switch_path - $nearest) * $i / ($steps - 1)}]
-    trim_split
+proc switch_lag {} {
     update_arrivals
-    set spread [pin_spread]
-    if {$best eq "" || $spread < $best_spread} {
-        set best [list $::switch_distance $::split_y]
-        set best_spread $spread
-    }
+    expr {[arrival_ps $::switch_pin] - [mean [side_arrivals $::switch_side]]}
 }
-place_switch_branch [lindex $best 0]
-place_trunk [lindex $best 1]
+
+if {$::switch_path < $::branch_length} {
+    set low 0
+    set high $::branch_length
+    place_switch_branch $low
+    set low_lag [switch_lag]
+    place_switch_branch $high
+    set high_lag [switch_lag]
+    for {set round 0} {$round < 5 && $high_lag != $low_lag} {incr round} {
+        set distance [expr {int($low - ($high - $low) * $low_lag / ($high_lag - $low_lag))}]
+        set distance [expr {min($::branch_length, max(0, $distance))}]
+        place_switch_branch $distance
+        set lag [switch_lag]
+        if {abs($lag) < 1.0} break
+        if {$lag < 0} {
+            set low $distance
+            set low_lag $lag
+        } else {
+            set high $distance
+            set high_lag $lag
+        }
+    }
+    trim_split
+} else {
+    set start_split $::split_y
+    set best ""
+    set steps 6
+    set nearest [expr {$::switch_path - $::branch_length}]
+    for {set i 0} {$i < $steps} {incr i} {
+        place_trunk $start_split
+        place_switch_branch [expr {$nearest + ($::switch_path - $nearest) * $i / ($steps - 1)}]
+        trim_split
+        update_arrivals
+        set spread [pin_spread]
+        if {$best eq "" || $spread < $best_spread} {
+            set best [list $::switch_distance $::split_y]
+            set best_spread $spread
+        }
+    }
+    place_switch_branch [lindex $best 0]
+    place_trunk [lindex $best 1]
+}
 set switch_buffer [$::tile_block findInst clkbuf_fabric_$::switch_name]
 join_fence_at $switch_buffer {*}[pin_center [$switch_buffer findITerm A]]
 update_arrivals
@@ -501,6 +532,7 @@ proc build_stages {tap count hop} {
     if {($count + 1) * $hop < $total} {
         set hop [expr {$total / ($count + 1)}]
     }
+
     set input [[$::tile_block findInst clkbuf_fabric_regs_$tap] findITerm A]
     set source [$input getNet]
     $input disconnect
