@@ -256,15 +256,26 @@ proc inside {value step origin direction} {
 
 # Fence outlines (um). The side fences leave the first 3.5 um of the west
 # and east edges to the port buffers.
+#
+# The E link's fence leaves the first 8 um beside the switch, 6 um of rows
+# past the switch's halo, to the top's logic on the switch's 131 east pins
+# (y 119 to 131.6). With the fence up to the switch, that logic went to the
+# south channel's east end (78 setting registers, 193 gates and buffers,
+# then 129 clock and hold buffers), 35 to 50 um below the pins. Its nets
+# then rose over the switch on M7 and crossed into the pins through the
+# switch's edge, where no horizontal layer is open: 368 of the 500
+# overflowing edges of the global route after the tree (12 rounds). The
+# fence keeps most of its area by reaching 10 um higher.
 set switch_x    [expr {[$switch_box xMin] / 1000.0}]
 set edge_room   3.5
+set switch_room 8.0
 set west_inner  $edge_room
 set east_inner  [expr {$tile(width) - $edge_room}]
 set boxes [dict create \
     regs       [list $west_inner 141.0 $switch_x $north_y] \
     engine     [list $east_left $south_top [expr {$east_right - $sram_width - $::env(MACRO_ROWS_HALO_X)}] 124.0] \
     north      [list [expr {$region_east - 20.0}] [expr {$north_y + $mouth}] $region_east $north_top] \
-    east_link  [list $east_left 124.2 $east_inner 150.0] \
+    east_link  [list [expr {$east_left + $switch_room}] 124.2 $east_inner 160.0] \
     south_link [list $region_west [expr {$south_y + 0.5}] [expr {$region_west + 20.0}] 36.0] \
     west_link  [list $west_inner 90.0 $switch_x 116.0]]
 dict for {name members} $fences {
@@ -285,3 +296,29 @@ dict for {name members} $fences {
     }
     utl::info FLW 972 [format "Fence %s holds %d cells, %.1f um2." $name $count $area]
 }
+
+# ----------------------------------------------------------------------------
+# Switch settings
+# ----------------------------------------------------------------------------
+# The top's registers on the switch's east pins (ctl_*) stand in a fence of
+# their own beside the pins, without the logic that feeds them, which is
+# the engine's. Left free beside the E link's fence, 72 of the 114 stayed
+# in the south channel's east end, and the global route after the tree
+# still overflowed on 188 edges, 155 of them in the switch's edge (12
+# rounds). The fence starts at the first row past the switch's halo.
+set settings_left [expr {$east_left + $::env(MACRO_ROWS_HALO_X)}]
+set region [odb::dbRegion_create $block switch_settings]
+odb::dbBox_create $region [inside $settings_left 54 0 1] [inside 124.2 270 270 1] \
+    [inside [expr {$settings_left + 3.5}] 54 0 -1] [inside 150.0 270 270 -1]
+set group [odb::dbGroup_create $region switch_settings]
+set count 0
+set area  0
+foreach inst [$block getInsts] {
+    if {![string match ctl_* [$inst getName]] || ![sequential $inst] || [$inst getRegion] ne "NULL"} continue
+    $group addInst $inst
+    $region addInst $inst
+    incr count
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+utl::info FLW 972 [format "Fence switch_settings holds %d cells, %.1f um2." $count $area]

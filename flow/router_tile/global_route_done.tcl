@@ -71,9 +71,15 @@ global_route -end_incremental
 tile_slack_report "after repair_design"
 
 # Setup, bounded
+#
+# The incremental route opens after the repair, as after repair_design and
+# in the stock step, since the repair routes the nets it changes for its own
+# parasitics. Opened before it, the route ended with an edge's usage below
+# zero and stopped the hook (GRT-0229, usage 65534 of 3400 at GCell
+# (338, 7), in the trial of run r32's views).
 set known [instance_names]
-global_route -start_incremental
 repair_timing_helper -setup -max_iterations $::env(TILE_GRT_SETUP_ITERATIONS)
+global_route -start_incremental
 tile_legalize $known
 global_route -end_incremental
 tile_slack_report "after repair_timing"
