@@ -75,7 +75,7 @@ r22   router_tile    clock tree  +0.2      0.00      +15.0                      
 r22   router_tile    global rte  -204.6    -17.85    -43.1      1,801                            15 rounds of rip-up
 r22   router_tile    global rte                                 0                                50 rounds, study script
 r23   router_tile    clock tree  0.0       0.00      +15.0                        1,860 (72.9%)  trial, session 5
-r23   router_tile    global rte  -420.3    -43.59    -96.9      0                                 trial, no repair
+r23   router_tile    global rte  -420.3    -43.59    -96.9      0                                trial, no repair
 r23   router_tile    detail rte                                           814                    4 rounds (trial)
 r23   router_tile    final       -348.7    -37.26    -95.4      0         627     1,860 (73.1%)  GDS, sign-off less drc
 r24   router_switch  clock tree  -20.4     -0.04     +2.9                         5,061 (54.1%)  balance step
@@ -116,4 +116,13 @@ r33   router_tile    clock tree  -11.8     -0.06     +8.0                       
 r34   router_tile    eco route                                            19                     ECO pins, r27 copy
 r35   router_tile    placement   -78.6     -0.24                                                 port buffers, fences
 r35   router_tile    global rte                                 0                                route study, no tree
+r36   router_switch  clock tree  +9.4      0.00      -12.2                        5,087 (54.3%)  HB4xp67 hold cells
+r36   router_switch  global rte  -11.5     -0.02     +8.7       0                 5,150 (54.8%)  77 SI delay cells
+r36   router_switch  detail rte                                           4                      20 rounds, 2 h 12 min
+r36   router_switch  final       -31.7     -0.49     +5.1       0         4       5,150 (54.8%)  SIGNOFF OPEN
+r36   router_port    final       +1.4      0.00      +9.9       0         0       1,811 (62.6%)  as r32, SIGNOFF PASS
+r37   router_tile    placement   -15.2     -0.09     -11.0                                       r32 views, copy
+r37   router_tile    clock tree  -19.4     -0.27     +15.0                                       trunk fixes, 16,639 cells
+r37   router_tile    global rte                                 500                              12 rounds, GRT-0229
+r37   router_tile    global rte  -55.0     -1.75     -58.4      0                                settings fence, copy
 ====  =============  ==========  ========  ========  =========  ========  ======  =============  ====================

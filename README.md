@@ -14,8 +14,8 @@ levels: `router_port` (placed four times), `router_switch` and the top,
 
 ![Tile built by make to GDS over the final partitions (run r27)](doc/images/router_tile.png)
 
-**Status: the port partition is signed off on the committed scripts (run
-r32); the switch and the tile are not.** The
+**Status: the port partition is signed off on the committed scripts (runs
+r32 and r36); the switch and the tile are not.** The
 scripts changed in this round for the clock budget of the specification,
 section 7.1, the 30 ps output hold budget of section 8, and the tile's port
 buffers, fences, grid and clock trunk of sections 9 and 10, and the RTL
@@ -26,17 +26,23 @@ events, with reasons from run r27 and two reviews).
   237 ps at SS (run r32): setup +2.2 ps at SS, hold +9.9 ps at FF, its
   registers' clock spread 28.2 ps (103.7 ps in run r18), port skew 13.6 ps,
   clock slew 39.9 ps, drop 0.28%. Its whole `signoff run` in both modes
-  said SIGNOFF PASS, with its figures recorded (`--record`).
-- `router_switch` was laid out again with a new macro row, an allocator
-  fence, its clock pin on the south edge and the common clock step (run
-  r32). Its detailed routing was stopped in the tenth round at 2,739
-  markers, since it could not end in the time left. Its sign-off figures below are still run r24's, which the
-  committed scripts no longer build.
-- `router_tile` figures are run r27's. Its grid (run r31), clock trunk (run
-  r33), port buffers and fences (run r35) were tried in a copy of the
-  project on the old partition views, and the tile has not been laid out
-  on the committed scripts and the new views. One DRC rule there, M4.W.3,
-  is a `tool:` row (see Own checks).
+  said SIGNOFF PASS, with its figures recorded (`--record`). Run r36 built
+  it again from its global route on the scripts of this round and gave the
+  same layout (0 routing markers, setup +1.4 ps by the flow's report).
+- `router_switch` was laid out again with the kit's delay cells for hold
+  repair and a delay cell at each scan input that repair leaves short (run
+  r36). Its detailed route ended with 4 markers (33 in run r24), and its
+  sign-off is OPEN on routing, LVS (3 shorts at those markers), setup
+  (-31.7 ps at SS in the allocation loop, -10.8 ps at 14 outputs) and the
+  record; clocks, slew, drop and sampled DRC now pass.
+- `router_tile` figures are run r27's. Its grid (run r31), clock trunk (runs
+  r33 and r37), port buffers and fences (run r35) were tried in copies of
+  the project, the last on run r32's partition views (run r37), where the
+  tile went through its clock tree (partition pins 5.8 ps apart, setup
+  -19.4 ps) and, with a fence for the switch's east-pin registers, its
+  global route (no overflow). The tile has not been
+  laid out by make on the committed scripts and the new views. One DRC
+  rule there, M4.W.3, is a `tool:` row (see Own checks).
 
 RTL freeze is declared with the outlines of the specification, section 9
 (port 85.05 x 66.69 um, switch 163.80 x 77.22 um, tile 210.114 x 245.7 um).
@@ -75,25 +81,25 @@ r14.
 | Payload throughput, workload run | >= 1.4 Tb/s | 1.4081 Tb/s | bench `test=workload` |
 | Head latency, empty buffers | <= 7 cycles | 7 cycles | bench `test=latency` |
 | Port partition cells (planned 21,000) | <= 63,000 (1.5 x lock) | 9,008 at synthesis, 13,739 routed | r32 |
-| Switch partition cells (planned 22,000) | <= 66,000 (1.5 x lock) | 32,477 at synthesis, 40,355 routed | r24 |
+| Switch partition cells (planned 22,000) | <= 66,000 (1.5 x lock) | 32,477 at synthesis, 38,908 routed | r36 |
 | Tile cells, four ports, switch and top (estimate 116,000) | - | 106,466 routed (4 x 13,099 + 40,355 + 13,715) | r18, r24, r27 |
 | Placed WNS at SS, func | >= -45 ps (trial) | port -1.0 ps, switch -11.8 ps (ideal clocks), tile -14.7 ps (base) and -13.4 ps (ECO) | r13, r19, r14 |
-| Setup WNS at SS, sign-off | >= 0 | port +2.2 ps; switch -46.4 ps; tile -89.0 ps | r32, r24, r27 |
-| Hold WNS, sign-off | >= 0 | port +9.9 ps at FF; switch +7.9 ps at FF; tile -67.9 ps at SS, -75.5 ps at FF | r32, r24, r27 |
-| Port skew at SS | <= 45.5 ps | port 13.6 ps; switch 29.9 ps; tile 71.6 ps | r32, r24, r27 |
-| Utilization, port / switch | 56% / 48% | 63.5% / 54.8% with macros, routed | r32, r24 |
-| SLVT share | <= 32% of cells | port 18.6%, switch 13.0%, tile 12.1% | r32, r24, r27 |
+| Setup WNS at SS, sign-off | >= 0 | port +2.2 ps; switch -31.7 ps; tile -89.0 ps | r32, r36, r27 |
+| Hold WNS, sign-off | >= 0 | port +9.9 ps at FF; switch +5.3 ps at FF; tile -67.9 ps at SS, -75.5 ps at FF | r32, r36, r27 |
+| Port skew at SS | <= 45.5 ps | port 13.6 ps; switch 22.4 ps; tile 71.6 ps | r32, r36, r27 |
+| Utilization, port / switch | 56% / 48% | 63.5% / 55.4% with macros, routed | r32, r36 |
+| SLVT share | <= 32% of cells | port 18.6%, switch 16.9%, tile 12.1% | r32, r36, r27 |
 | Top global route, base / ECO pin plan | no overflow (R2) | 0 / 0 placed; 0 / not run after the tree and repair | r14, r22, r23, r25, r27 |
-| Detailed routing | no open or short | port clean; switch 33 markers after 20 rounds; tile 541 after 9 | r32, r24, r27 |
-| DRC (kit deck) | clean | port clean; switch 2 markers; tile 854 markers in 13 rules, 765 of them M4.W.3 on the partitions' memories (`tool:` row) | r32, r24, r27 |
-| Static IR drop, partition | <= 0.5% per rail | port 0.28%; switch VSS 0.63%, VDD passes | r32, r24 |
+| Detailed routing | no open or short | port clean; switch 4 markers after 20 rounds; tile 541 after 9 | r32, r36, r27 |
+| DRC (kit deck) | clean | port clean; switch clean in the 36 windows drawn; tile 854 markers in 13 rules, 765 of them M4.W.3 on the partitions' memories (`tool:` row) | r32, r36, r27 |
+| Static IR drop, partition | <= 0.5% per rail | port 0.28%; switch 0.44% VDD, 0.25% VSS | r32, r36 |
 | Static IR drop, top | <= 2.5% per rail | 3.82% VDD, 3.55% VSS; 2.17% and 2.02% on run r27's database with the committed grid | r27, r31 |
-| Clock slew at TT | <= 60 ps | port 39.9 ps; switch 103.5 ps; tile 219.1 ps | r32, r24, r27 |
+| Clock slew at TT | <= 60 ps | port 39.9 ps; switch 56.5 ps; tile 219.1 ps | r32, r36, r27 |
 | Mutants caught (all / control) | >= 26 of 30 / >= 14 of 20 | tile 26 / 20, port 28 / 20, switch 28 / 20 | CI bench, r32 |
 | Line and branch coverage | >= 90% | 99.0% / 97.7% | CI bench |
-| Power, workload | - | port 45.3 mW, switch 58.1 mW, tile 246.0 mW | r32, r24, r27 |
+| Power, workload | - | port 45.3 mW, switch 58.8 mW, tile 246.0 mW | r32, r36, r27 |
 | Fabric skew across the hierarchy | <= 100 ps | 411.8 ps at SS (tile over the routed partitions) | r25 |
-| Partition clock spread at SS (specification, section 7.1) | <= 40 ps | port 28.2 ps routed; switch 48.1 ps after global route | r32 |
+| Partition clock spread at SS (specification, section 7.1) | <= 40 ps | port 28.2 ps routed; switch 44.2 ps routed | r32, r36 |
 | Partition insertion at SS, pin undriven | one target, 237 ps | port 237.8 ps, switch 236.1 ps at the tree stage | r32 |
 | Static IR drop (top + partition) | <= 3% per rail | 4.21% VDD, 4.18% VSS (tile + switch) | r18, r24, r25 |
 
@@ -190,35 +196,24 @@ and an input N that offers output E), and those variants are not kept.
 
 ## Open items
 
-- The switch's rebuild (run r32) routes worse than run r24 in its first
-  rounds (29,509, 13,265, 12,991 and 5,458 markers against 25,512, 9,890,
-  9,279 and 3,152; 2,739 after round 9, when it was stopped), and at
-  round 5 two thirds of its markers
-  lie over the `local_in` pins (x 60 to 74 um, y 0 to 6 um), where 436 hold
-  buffers and 94 input buffers stand, as in run r24. After global route
-  output 0's crossbar registers are clocked 37 ps after the mean, and six
-  `pn_tx_flit` outputs miss setup by up to 20.7 ps at SS against their
-  150 ps; the registers spread over 48.1 ps at SS against the 40 ps of the
-  budget.
-- The tile on the new views: its clock trunk keeps the top's registers
-  within 91.1 ps on the old views (run r33), against 40 ps, with the
-  engine's table-write gate and the entry gates of `g_link[1]` apart; a
-  buffer beside each partition pin (specification, section 7.1) is not yet
-  in the script. Its port buffers and link fences leave setup at -78.6 ps
-  at SS at placement, on the fabric reset into the switch (run r35).
-- The switch (run r24): 33 routing markers at the `pw` pin group and in the
-  channel between the facing register files; setup -46.4 ps at SS on 236
-  endpoints; clock slew 103.5 ps at TT on 179 pins behind the local input's
-  clock gates; slew over 0.32 ns on 79 pins; VSS drop 0.63%. An ECO round on
-  its routed database (run r29, in a copy) split those gates' leaves, left
-  setup at -38.2 ps by sizing and repaired hold, but did not reach a routed
-  database: the detailed router stops with DRT-1231 on a cell that the ECO
-  does not touch unless that cell's nets are routed again too, and the
-  round split into two sessions started from 775,401 markers. Run r30
-  found the cause on the tile: the detailed router lays every net along its
-  guides again, also over the wires that it keeps, so the ECO round of
-  `flow/common/eco.tcl` routes every signal net again, globally and in
-  detail.
+- The switch (run r36): 4 routing markers after 20 rounds, 3 of them on
+  M4 where the allocator's wires pass the supply via pads of an M5 strap
+  (x 87.3 to 87.5 um, y 34.3 to 35.4 um) and one at the `ps` pins, which
+  take every M3 track; 3 LVS shorts at them; setup -31.7 ps at SS on 31
+  endpoints of the allocation loop (an INVx1 there drives 18.5 fF with
+  203 ps of slew) and -10.8 ps at 14 `pn_tx_flit` outputs of output 0's
+  crossbar registers; its registers spread over 44.2 ps at SS against the
+  40 ps of the budget. No repair round was run on the routed switch.
+- The tile on the new views (run r37, on run r32's views in a copy): with
+  room and a fence for the switch's east-pin registers its global route
+  ends with no overflow, but the stage's repair and legalization leave
+  setup at -55.0 ps at SS and hold at -58.4 ps at FF, and the top's
+  registers spread over 114.0 ps at SS (42.0 ps after the tree). Clock
+  slew reached 84.9 ps at TT at a south leaf at the tree stage.
+- The ECO round of `flow/common/eco.tcl` (run r29 on the switch, run r30
+  on the tile) routes every signal net again, globally and in detail,
+  since the detailed router lays every net along its guides again, also
+  over the wires that it keeps.
 - The tile's ECO round (`make eco-router_tile`, run r30) is a trial
   stage: `final-router_tile` does not use it yet. It repairs slew, setup
   (-89.0 ps to -55.3 ps before routing) and hold at the registers (578
