@@ -125,4 +125,5 @@ r37   router_tile    placement   -15.2     -0.09     -11.0                      
 r37   router_tile    clock tree  -19.4     -0.27     +15.0                                       trunk fixes, 16,639 cells
 r37   router_tile    global rte                                 500                              12 rounds, GRT-0229
 r37   router_tile    global rte  -55.0     -1.75     -58.4      0                                settings fence, copy
+r38   router_tile    clock tree  -54.2     -0.79     +15.1                        2,250 (73.6%)  make, r36 views
 ====  =============  ==========  ========  ========  =========  ========  ======  =============  ====================

@@ -40,8 +40,10 @@ events, with reasons from run r27 and two reviews).
   the project, the last on run r32's partition views (run r37), where the
   tile went through its clock tree (partition pins 5.8 ps apart, setup
   -19.4 ps) and, with a fence for the switch's east-pin registers, its
-  global route (no overflow). The tile has not been
-  laid out by make on the committed scripts and the new views. One DRC
+  global route (no overflow). On the committed scripts and run r36's
+  views, make took the tile to its clock tree (run r38: partition pins
+  within 0.2 ps, registers spread over 39.9 ps at SS, setup -54.2 ps at
+  SS, hold +15.1 ps at FF); it was not routed. One DRC
   rule there, M4.W.3, is a `tool:` row (see Own checks).
 
 RTL freeze is declared with the outlines of the specification, section 9
@@ -173,7 +175,7 @@ passes each partition's run. That item stands in `signoff/pending` as a
 that every such marker lies on a supply pin of a memory inside a
 partition; it passes on the markers of runs r25, r27 and r28, and on the
 797 of run r30's first ECO round. Run r30 tried the command again on run
-r27's GDS and met the same 765 markers.
+r27's GDS and met the same 765 markers, and so did run r38.
 
 Four of the tile's 30 drawn mutants survive the bench, and `make formal`
 proves what it can of them. The request synchronizer of the heartbeat
