@@ -32,6 +32,10 @@ set_timing_derate -late  -net_delay  1.05
 set typical_only [get_lib_cells {*/fakeregfile_64x64 */fakeram7_256x32}]
 set_timing_derate -early -cell_delay 0.90 $typical_only
 set_timing_derate -late  -cell_delay 1.10 $typical_only
+# Checks scale by their own derate, and a larger hold time is the
+# pessimistic one, so hold takes 1.10 as well
+set_timing_derate -early -cell_check 1.10 $typical_only
+set_timing_derate -late  -cell_check 1.10 $typical_only
 
 # ----------------------------------------------------------------------------
 # Test mode

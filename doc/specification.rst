@@ -87,9 +87,14 @@ Wrapper             Macro                      Size (um)   Use                  
 ``sync_bit``        two flip-flops             cells       one-bit synchronizer
 ==================  =========================  ==========  ============================  =====
 
-Both macros have a typical timing view only, so their timing carries a 10%
-derate: the buffer macro's read data arrives 240 ps after its clock, and its
-inputs need 55 ps of setup and of hold. The shipped behavioural model of the
+Both macros have a typical timing view only. Their delays and their setup
+and hold checks carry a derate of 10%, early and late, which is the sign-off
+rule for a cell with a typical view only. The buffer macro's read data then
+arrives 240 ps after its clock, and its inputs need 55 ps of setup and of
+hold. The derate is not a corner model. The kit's SRAM-threshold cells
+(DFFHQNx1 and BUFx2) are 1.57 to 1.70 times slower at SS than at TT in
+clock-to-output, delay, setup and hold, and 0.65 to 0.87 times as slow at
+FF, so every timing figure of a path through a macro is an estimate. The shipped behavioural model of the
 register file has the wrong ports, so the project's own models of both macros,
 written from the LEF pins, are used in simulation.
 

@@ -29,6 +29,18 @@ proc output_setup {port} {
     return $worst
 }
 
+# Port buffers keep their drive. Their pins sit in the pin rows, where run
+# r41's two routing markers fell after 628 cells were sized.
+proc port_buffer {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc output_worst {} {
     set worst 1e9
     foreach path [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 1 \
@@ -52,7 +64,7 @@ foreach path [find_timing_paths -path_delay max -to [all_outputs] -group_path_co
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        if {$inst ne "NULL" && ![fixed_cell $inst]} {
+        if {$inst ne "NULL" && ![fixed_cell $inst] && ![port_buffer $inst]} {
             lappend cells $inst
         }
     }
