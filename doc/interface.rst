@@ -95,7 +95,8 @@ Port                     Dir   Width  Function
 
 The local port connects the network interface (NI) of the compute tile. It
 carries the same word as a mesh link without the CRC, and adds one link-up
-signal in each direction.
+signal in each direction. While ``local_out_valid`` is low, ``local_out_vc``
+and ``local_out_flit`` carry no meaning.
 
 =======================  ====  =======  ========================================
 Port                     Dir   Width    Function
@@ -210,7 +211,9 @@ input's pointer to the next output after the one chosen. Each input has its own
 pointer, cleared to N by reset. A packet is discarded, and counted in
 ``DISCARDS``, if its hop distance is 255, if no allowed output is live, if its
 epoch's table is not valid, or if its output is declared down while the packet
-waits in the tile before its head has left. A flit from a mesh input never
+waits in the tile before its head has left. The NI sends heads only for
+destinations below the ``DEST_COUNT`` of the epoch that they are stamped with.
+A flit from a mesh input never
 leaves on the link it came from (no U-turn), because the tables never allow
 it. A packet from the NI addressed to the tile's own node is routed back to
 the NI on ``local_out``, as the table rule of the Kemmerer-RTR Mesh Router
@@ -265,6 +268,9 @@ The tile sends ``HEARTBEAT`` on each sideband whenever ``HB_PERIOD`` cycles of
 counts a miss for every ``HB_PERIOD`` cycles, counted only while
 ``D_sb_in_ready`` is high, in which no message arrives. ``HB_MISS_LIMIT``
 consecutive misses declare the link down.
+A period starts at each message received and at each miss. Misses are counted
+in every link state, so misses before ``CMD.bringup`` count towards
+``HB_MISS_LIMIT``.
 
 3.2 Training
 ------------
@@ -278,6 +284,9 @@ returns no credit. In UP it does everything. ``STATUS`` reports ACKED as TRAIN.
   receives ``TRAIN_REQ``. Errors in ACKED are ignored. On an error it sends ``TRAIN_REQ`` with its fresh
   bit.
 * TRAIN to ACKED: the tile receives ``TRAIN_REQ`` and replies ``TRAIN_ACK``.
+  A ``TRAIN_REQ`` received while UP is answered with ``TRAIN_ACK`` (ACKED) a
+  few cycles later, once the open packets are closed. A ``TRAIN_REQ`` received
+  in ACKED is answered with ``TRAIN_ACK`` again.
 * TRAIN or ACKED to UP: the tile receives ``TRAIN_ACK`` and replies
   ``TRAIN_DONE``.
 * ACKED to UP: the tile receives ``TRAIN_DONE``.
@@ -285,10 +294,14 @@ returns no credit. In UP it does everything. ``STATUS`` reports ACKED as TRAIN.
   ``TRAIN_TIMEOUT`` fabric cycles of the state's start, or a ``TRAIN_ACK`` or
   ``TRAIN_REQ`` with the fresh bit set on a link that was UP before the retrain,
   or the ``RETRAIN_LIMIT``-th retrain within ``RETRAIN_WINDOW`` fabric cycles.
+  The window opens at a retrain outside any window and lasts
+  ``RETRAIN_WINDOW`` fabric cycles.
 * Any state to DOWN: ``HB_MISS_LIMIT`` missed heartbeats.
 * DOWN to TRAIN: software writes the link's bit in ``CMD.bringup``; the tile
   then sends ``TRAIN_REQ``, once. A DOWN link replies to ``TRAIN_REQ`` (and goes
   to ACKED) only while such a bring-up is pending.
+  A bring-up stays pending until the link is UP, also after a time-out in
+  TRAIN or ACKED.
 
 Because a tile in TRAIN sends failing words, a retrain of an UP link usually
 makes both ends send ``TRAIN_REQ``. Both then reply ``TRAIN_ACK`` and go to
@@ -306,6 +319,11 @@ A recomputation starts in the engine's IDLE state when a link goes DOWN, when
 one comes UP from DOWN, when a ``FAULT`` for the next epoch arrives, or when
 software writes ``CMD.release``. The engine raises ``IRQ_STATUS.recompute`` and
 waits in WAIT for ``CMD.release``; a release written in IDLE passes WAIT at once.
+A ``CMD.release`` written in FLOOD, ROUNDS, WRITE or CHANGEOVER is ignored. A
+``FAULT`` for the next epoch and a ``CMD.release`` that reach the engine in
+IDLE or WAIT within a cycle or two of each other may start the recomputation
+as either, so the neighbour that sent the ``FAULT`` may or may not receive
+``FAULT``.
 The engine exchanges messages with every live neighbour, which is one whose
 link is not DOWN. A link in TRAIN or ACKED keeps its sideband, so it takes
 part. After the release the engine sends ``FAULT`` with the new epoch number to
@@ -390,7 +408,9 @@ the old turn matrix lets feed that output has delivered its marker for the VC,
 and, on a mesh output, the neighbour has sent ``TABLES_READY`` for the new
 epoch. The local output has no ``TABLES_READY`` condition, and a DOWN output
 takes the new parity at once. An input has delivered its marker when the
-received ``mark`` bit equals the new parity, or when its link is DOWN. The
+received ``mark`` bit equals the new parity, or when its link is DOWN. For a
+link that is not UP, the received ``mark`` bit is that of the last CRC-good
+word taken while the link was ACKED or UP, and 0 after a fabric reset. The
 local input delivers its marker two cycles after the injection epoch switches,
 so that the route of the last head stamped with the old epoch is queued first.
 The old epoch retires when every output has sent and every input has
@@ -423,11 +443,13 @@ Offset  Name                  Type  Fields
                                     0 DOWN, 1 TRAIN, 2 UP)
 0x30    ``IRQ_STATUS``        W1C   0 recompute, 1 discard, 2 protocol error
 0x34    ``IRQ_ENABLE``        RW    2:0 enables for ``IRQ_STATUS``
-0x40    ``CRC_ERRORS``        RC    4 fields of 8 bits, N in 7:0, saturating
-0x44    ``RETRAINS``          RC    4 fields of 8 bits, N in 7:0, saturating
+0x40    ``CRC_ERRORS``        RC    4 fields of 8 bits, N in 7:0, errors of words received
+                                    while UP, saturating
+0x44    ``RETRAINS``          RC    4 fields of 8 bits, N in 7:0, every retrain of an UP
+                                    link, the one that takes it DOWN included, saturating
 0x48    ``POISONED``          RC    15:0 poisoned tails made, saturating
 0x4C    ``DISCARDS``          RC    15:0 packets discarded, saturating
-0x50    ``PROTOCOL_ERRORS``   RC    15:0 unexpected sideband messages
+0x50    ``PROTOCOL_ERRORS``   RC    15:0 unexpected sideband messages, saturating
 ======  ====================  ====  =========================================================
 
 RC registers clear on a write of any value. When an event and a clear meet in
@@ -437,7 +459,8 @@ on one ``IRQ_STATUS`` bit the bit stays set. ``irq`` is high while any bit of
 
 The engine states in ``STATUS`` are 0 IDLE, 1 WAIT (interrupt raised, waiting
 for ``CMD.release``), 2 FLOOD, 3 ROUNDS, 4 WRITE, 5 CHANGEOVER. The epoch
-number increases by one with each recomputation and wraps at 256. The turn
+number increases by one with each recomputation and wraps at 256. It changes
+with the injection epoch parity, when the engine leaves WRITE. The turn
 matrix of the slot that is being written must be programmed before
 ``CMD.release``. A write to ``TURN0`` or ``TURN1`` while its slot is valid and
 not being replaced takes effect at the next recomputation that uses the slot.
@@ -468,8 +491,13 @@ Reset              Effect
                    sidebands stop sending and hold ``ready`` low until the fabric
                    reset has ended, so neighbours see missed heartbeats.
 ``sb_rst_n``       Clears the sideband units and the sideband side of every crossing.
-                   The fabric side sees every link DOWN, with the effects of section
-                   4.3, and the engine abandons a recomputation in progress.
+                   The fabric side takes every link DOWN, with the effects of
+                   section 4.3, at the third ``fabric_clk`` edge after the second
+                   ``sb_clk`` edge that follows the fall of ``sb_rst_n``, and takes
+                   no link word sampled after the fourth. A recomputation in FLOOD,
+                   ROUNDS or WRITE is abandoned with the current epoch and tables
+                   kept, and the engine waits in WAIT to build the same epoch
+                   number again. A changeover in progress completes.
 =================  =================================================================
 
 No port accepts a transfer while the logic behind it is in reset: ``hreadyout``

@@ -443,8 +443,7 @@ second M3 track (85.1 to 105.0 and 105.2 to 125.0 um), so that neither
 revision moves the switch's pins. In the base revision the ``local_out`` wires
 jog about 20 um west to their tile pins, and after the ECO the ``local_in``
 wires jog about 20 um east. The ECO moves the local port's 554 buffers with
-their pins, within its budget of changed instances. The pin orders of both revisions are
-recorded with the top's route study (run r11).
+their pins, within its budget of changed instances.
 
 The top's own logic is placed in fences: the AHB-Lite registers in the west
 region beside the AHB-Lite pins, each link's manager beside that link's

@@ -204,7 +204,7 @@ proves that the engine never computes a table entry that allows this, and
 the bench fails any flit that leaves on the link it came in on. A table
 word that the engine has not written since power-up can still allow it,
 and a head reads such a word when its destination is at or above
-`DEST_COUNT` (see Open items). The last survivor, the fabric-side reset of
+`DEST_COUNT` (Tile Interface, section 2.5). The last survivor, the fabric-side reset of
 the settings request, delays the programmed heartbeat settings by two to
 three `sb_clk` cycles after a sideband reset, which no bound in the
 specification covers. Each proof was seen to fail once on a broken
@@ -279,6 +279,3 @@ and an input N that offers output E), and those variants are not kept.
 - Specification: the cycle in which a change of the live mask or table valid
   bit takes effect at route select is not stated; the mesh ports apply it one
   cycle later than the local input.
-- Specification: the route of a head whose destination is at or above
-  `DEST_COUNT` is not stated. It reads a table word that the engine did not
-  write in this epoch, which after power-up holds whatever the memory held.
