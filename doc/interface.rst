@@ -198,7 +198,9 @@ Flits of one packet leave in order on one output. Packets that enter on the
 same input and VC and take the same output leave in their order of arrival.
 The order between packets from different inputs, or from different VCs, that
 meet at one output is free. Round-robin arbitration ensures that no requester
-waits for more than four grants to others of the same output.
+waits for more than four grants to others of the same output. A requester is an
+input. Each input offers one of its VCs at a time, the first requesting VC in
+its own round-robin order, which moves only when the input is granted.
 
 2.5 Routing
 -----------
@@ -285,8 +287,8 @@ returns no credit. In UP it does everything. ``STATUS`` reports ACKED as TRAIN.
   bit.
 * TRAIN to ACKED: the tile receives ``TRAIN_REQ`` and replies ``TRAIN_ACK``.
   A ``TRAIN_REQ`` received while UP is answered with ``TRAIN_ACK`` (ACKED) a
-  few cycles later, once the open packets are closed. A ``TRAIN_REQ`` received
-  in ACKED is answered with ``TRAIN_ACK`` again.
+  few cycles later. A ``TRAIN_REQ`` received in ACKED is answered with
+  ``TRAIN_ACK`` again.
 * TRAIN or ACKED to UP: the tile receives ``TRAIN_ACK`` and replies
   ``TRAIN_DONE``.
 * ACKED to UP: the tile receives ``TRAIN_DONE``.
