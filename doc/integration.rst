@@ -53,7 +53,8 @@ Pin                         Dir   Width  Timing  Function
 ``ctl_tbl_addr``            in    8      reg     Destination
 ``ctl_tbl_wdata``           in    32     reg     Entry
 ``ctl_crc_error``           out   1      reg     CRC error on a word received while ACKED or
-                                                 UP, otherwise a head in a word with a good CRC
+                                                 UP, otherwise, and after an error in UP, a head
+                                                 in a word with a good CRC
 ``ctl_poisoned``            out   1      reg     A poisoned tail was written
 ==========================  ====  =====  ======  ================================================
 

@@ -368,8 +368,9 @@ counted once in ``DISCARDS``. When the link is DOWN, packets waiting for it
 whose heads have not left are discarded as they reach the head of their queue,
 and counted in ``DISCARDS``.
 
-While a mesh link is neither UP nor ACKED, the input ignores the words it
-receives. Every head flit in such a word with a good CRC is counted in
+A mesh input ignores the words it receives while the link is neither UP nor
+ACKED, and from a word with a CRC error received while UP until the link has
+retrained. Every head flit in an ignored word with a good CRC is counted in
 ``DISCARDS``, because a neighbour that still holds the link UP may have sent
 it.
 

@@ -192,8 +192,10 @@ below the VC depth of 32 (or 21), so one VC sustains one flit per cycle.
 Each mesh link has a link manager in the top, in the states DOWN, TRAIN, ACKED and UP
 of the interface document. Its port reports on ``ctl_crc_error`` each CRC error
 of a word received while the link is ACKED or UP. While the link is neither,
-the same pin reports each head in a word with a good CRC, and the top, which
-keeps the link state that the port saw, counts it in ``DISCARDS``. Retraining,
+and after a CRC error in UP until the port sees the link leave UP, the port
+takes no word and the same pin reports each head in a word with a good CRC.
+The top keeps a copy of the link state and of the error that the port saw,
+and counts such a head in ``DISCARDS``. Retraining,
 heartbeats and the limits that declare a link DOWN are as the interface
 document gives them. The fresh bit in the training messages makes
 a tile that has been reset since the link came up look like a failed link to

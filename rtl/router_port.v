@@ -114,6 +114,7 @@ module router_port #(
     wire [15:0] rx_syndrome;
     wire        crc_ok;
     wire        word_good;
+    reg         crc_failed;
 
     // The received CRC is run through the generator behind the word, which
     // leaves 0 for a good word. Each syndrome bit is then one XOR tree, with no
@@ -126,9 +127,21 @@ module router_port #(
     );
 
     assign crc_ok    = ~|rx_syndrome;
-    assign word_good = link_up & crc_ok;
+    assign word_good = link_up & ~crc_failed & crc_ok;
 
-    // While the link is not up, ctl_crc_error reports a head in a good word
+    // A CRC error while UP closes the input until the link has left UP, since
+    // the neighbour sends the rest of its packet at full rate and the top
+    // sees the error only some cycles later. Errors in ACKED are not held,
+    // because a neighbour still in TRAIN sends failing words.
+    always @(posedge fabric_clk) begin
+        if (!fabric_rst_n) begin
+            crc_failed <= 1'b0;
+        end else begin
+            crc_failed <= link_up & ~credit_hold & (crc_failed | ~crc_ok);
+        end
+    end
+
+    // While the input is closed, ctl_crc_error reports a head in a good word
     // instead, which the top counts as a discard.
     always @(posedge fabric_clk) begin
         if (!fabric_rst_n) begin
@@ -136,7 +149,7 @@ module router_port #(
             sw_credit     <= {NUM_VCS{1'b0}};
             sw_mark       <= {NUM_VCS{1'b0}};
         end else begin
-            ctl_crc_error <= link_up ? ~crc_ok : (crc_ok & rx_valid & rx_flit[256]);
+            ctl_crc_error <= (link_up & ~crc_failed) ? ~crc_ok : (crc_ok & rx_valid & rx_flit[256]);
             sw_credit     <= word_good ? rx_credit : {NUM_VCS{1'b0}};
             if (word_good) begin
                 sw_mark <= rx_flit[268 +: NUM_VCS];

@@ -586,26 +586,42 @@ module router_tile #(
     end
 
     // A port reports a CRC error while it sees its link ACKED or UP, and a
-    // head in a good word while it does not. It sees ctl_link_up one edge
-    // late and its report arrives here two edges after that, so the same
-    // three edges of delay tell the two apart.
+    // head in a good word while it does not. After a CRC error in UP it
+    // reports heads until it sees the link leave. It sees ctl_link_up and
+    // ctl_credit_hold one edge late and its report arrives here two edges
+    // after that, so the same three edges of delay, and a copy of the port's
+    // error latch, tell the two apart.
     reg  [3:0] port_up_1;
     reg  [3:0] port_up_2;
+    reg  [3:0] port_hold_1;
+    reg  [3:0] port_hold_2;
+    reg  [3:0] port_hold_seen;
+    reg  [3:0] port_failed_seen;
+    wire [3:0] port_open_seen;
 
     always @(posedge fabric_clk) begin
         if (!fabric_reset_n) begin
-            port_up_1    <= 4'd0;
-            port_up_2    <= 4'd0;
-            port_up_seen <= 4'd0;
+            port_up_1        <= 4'd0;
+            port_up_2        <= 4'd0;
+            port_up_seen     <= 4'd0;
+            port_hold_1      <= 4'd0;
+            port_hold_2      <= 4'd0;
+            port_hold_seen   <= 4'd0;
+            port_failed_seen <= 4'd0;
         end else begin
-            port_up_1    <= ctl_link_up;
-            port_up_2    <= port_up_1;
-            port_up_seen <= port_up_2;
+            port_up_1        <= ctl_link_up;
+            port_up_2        <= port_up_1;
+            port_up_seen     <= port_up_2;
+            port_hold_1      <= ctl_credit_hold;
+            port_hold_2      <= port_hold_1;
+            port_hold_seen   <= port_hold_2;
+            port_failed_seen <= port_up_seen & ~port_hold_seen & (port_failed_seen | crc_error_seen);
         end
     end
 
-    assign crc_error    = crc_error_seen & port_up_seen;
-    assign head_ignored = crc_error_seen & ~port_up_seen;
+    assign port_open_seen = port_up_seen & ~port_failed_seen;
+    assign crc_error      = crc_error_seen & port_open_seen;
+    assign head_ignored   = crc_error_seen & ~port_open_seen;
 
     // ------------------------------------------------------------------------
     // Port to switch buses
