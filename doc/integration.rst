@@ -85,7 +85,7 @@ Pin                         Dir   Width  Timing  Function
 ``ctl_peer_ready``          in    4      reg     Neighbour sent ``TABLES_READY`` for the new epoch
 ``ctl_local_ready``         in    1      reg     The tile may raise ``local_out_up``
 ``ctl_retired``             out   1      reg     The old epoch has retired
-``ctl_discard``             out   5      reg     Input started discarding a packet, one bit per input
+``ctl_discard``             out   5      reg     A packet from this input was discarded, one bit per input
 ``ctl_poisoned``            out   1      reg     The local input wrote a poisoned tail
 ==========================  ====  =====  ======  ================================================
 

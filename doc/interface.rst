@@ -362,11 +362,12 @@ When a link leaves UP or ACKED, the input closes each open packet of each VC
 with a poisoned tail (``tail`` and ``poison`` set, payload 0), written into its
 buffer after the flits already received, and counted in ``POISONED``. Packets
 already buffered are delivered as usual. The output clears its credit counters
-and frees the VC of any packet in progress on that link at once. The input
-that sends such a packet reads and drops the rest of it, and the packet is
-counted once in ``DISCARDS``. When the link is DOWN, packets waiting for it
-whose heads have not left are discarded as they reach the head of their queue,
-and counted in ``DISCARDS``.
+and frees the VC of any packet in progress on that link at once. A packet is in
+progress from the grant of its head until its tail has left on the link. Its
+flits still in the tile are dropped, the input that sends it reads and drops
+the rest of it, and the packet is counted once in ``DISCARDS``. When the link
+is DOWN, packets waiting for it whose heads have not left are discarded as they
+reach the head of their queue, and counted in ``DISCARDS``.
 
 A mesh input ignores the words it receives while the link is neither UP nor
 ACKED, and from a word with a CRC error received while UP until the link has
@@ -375,11 +376,17 @@ retrained. Every head flit in an ignored word with a good CRC is counted in
 it.
 
 The local port follows the same rules with ``local_in_up`` for the NI's side.
-While ``local_in_up`` is low the tile delivers no flit and returns no credit,
-it closes an open packet from the NI with a poisoned tail, and the local output
-counts as DOWN, so packets for it are discarded and counted. While
-``local_out_up`` is low the NI must send nothing and must take its credit
-counts to zero.
+``local_in_up`` may be low for any number of cycles, one included. The word on
+``local_out`` in the first cycle in which ``local_in_up`` is low was registered
+before the tile sampled the pin, and it can still carry a flit or a credit. The
+words in the later cycles in which it is low, and in the first two cycles after
+it has risen again, carry neither. A packet to the NI that was in progress when
+``local_in_up`` fell delivers no flit after that word, also after
+``local_in_up`` has risen, and it is counted once in ``DISCARDS``. While
+``local_in_up`` is low the tile closes an open packet from the NI with a
+poisoned tail, and the local output counts as DOWN, so packets for it are
+discarded and counted. While ``local_out_up`` is low the NI must send nothing
+and must take its credit counts to zero.
 
 4.4 Epoch markers
 -----------------

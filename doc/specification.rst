@@ -171,7 +171,9 @@ A packet with output code 7, or routed to an output that is DOWN, is granted
 with no output and no credit: its flits are read and dropped, and the packet is
 counted. The rest of a packet in progress to an output that leaves UP or ACKED
 is dropped the same way. Dropping uses the input's one read per cycle, so it
-competes in the input's round-robin.
+competes in the input's round-robin. Flits that were granted before the
+output left and have not yet passed its TX register are dropped there, and a
+packet whose tail is among them is counted there.
 
 4.3 Crossbar and transmit
 -------------------------

@@ -16,6 +16,9 @@ module crossbar #(
     // read data of the inputs, valid in the cycle after the grant
     input  wire [5*272-1:0]       flit_in,
 
+    // input that feeds each output, index o*5+i
+    output wire [24:0]            source,
+
     // switch traversal registers, index o
     output reg  [4:0]             st_valid,
     output reg  [5*VC_BITS-1:0]   st_vc,
@@ -62,6 +65,8 @@ module crossbar #(
             select_vc    <= select_vc_next;
         end
     end
+
+    assign source = select;
 
     // ------------------------------------------------------------------------
     // Switch traversal

@@ -206,8 +206,20 @@ module router_port #(
     wire [15:0]         busy_crc;
     wire [15:0]         idle_crc;
     wire [15:0]         tx_crc;
+    reg  [1:0]          link_up_past;
 
-    assign tx_valid = sw_tx_valid & link_up;
+    // Flits granted before the switch saw the link leave reach this register
+    // up to three cycles later. All of them are dropped, even when the link
+    // is back, so that no part of a packet that the switch cut is sent.
+    always @(posedge fabric_clk) begin
+        if (!fabric_rst_n) begin
+            link_up_past <= 2'b00;
+        end else begin
+            link_up_past <= {link_up_past[0], link_up};
+        end
+    end
+
+    assign tx_valid = sw_tx_valid & link_up & (&link_up_past);
     assign tx_vc    = sw_tx_vc & {VC_BITS{tx_valid}};
 
     generate

@@ -185,6 +185,7 @@ module router_switch #(
     wire [2*SLOTS-1:0]   new_blocked;
 
     // switch traversal, the local mark field not forwarded
+    wire [24:0]          st_source;
     wire [4:0]           st_valid;
     wire [5*VC_BITS-1:0] st_vc;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -197,6 +198,20 @@ module router_switch #(
     reg  [268:0]         tx_flit;
     reg  [NUM_VCS-1:0]   tx_credit;
     wire                 tx_clk;
+    wire                 tx_open;
+
+    // packets cut after their tail was granted, index i
+    wire [4:0]           discard_grant;
+    reg  [3:0]           select_tail;
+    reg  [4:0]           output_up_past;
+    reg                  local_up_oldest;
+    reg  [4:0]           local_source;
+    reg  [4:0]           discard_hold;
+    reg  [4:0]           discard_mesh;
+    reg  [4:0]           discard_all;
+    reg  [3:0]           tail_granted;
+    reg  [4:0]           cut_mesh;
+    wire [4:0]           cut_local;
 
     genvar gi;
     genvar gv;
@@ -356,7 +371,7 @@ module router_switch #(
         .grant_output  (grant_output),
         .pop_target    (pop_target),
         .pop_epoch     (pop_epoch),
-        .discard       (ctl_discard)
+        .discard       (discard_grant)
     );
 
     output_markers #(
@@ -394,6 +409,7 @@ module router_switch #(
         .grant_output (grant_output),
         .grant_vc     (grant_vc),
         .flit_in      (flit_in),
+        .source       (st_source),
         .st_valid     (st_valid),
         .st_vc        (st_vc),
         .st_flit      (st_flit)
@@ -430,15 +446,21 @@ module router_switch #(
     // ------------------------------------------------------------------------
     // Local transmit
     // ------------------------------------------------------------------------
+    // The word registered while local_in_up is low carries no flit and no
+    // credit, so the pin itself gates the register. Flits granted before the
+    // allocator saw the NI leave arrive up to four cycles after the pin fell,
+    // also when it has risen again, and are dropped too.
+    assign tx_open = local_in_up & rx_up & output_up[4] & output_up_past[4] & local_up_oldest;
+
     always @(posedge fabric_clk) begin
         if (!fabric_rst_n) begin
             tx_valid  <= 1'b0;
             tx_vc     <= {VC_BITS{1'b0}};
             tx_credit <= {NUM_VCS{1'b0}};
         end else begin
-            tx_valid  <= st_valid[4] & rx_up;
+            tx_valid  <= st_valid[4] & tx_open;
             tx_vc     <= st_vc[4*VC_BITS +: VC_BITS];
-            tx_credit <= local_credit_out;
+            tx_credit <= local_credit_out & {NUM_VCS{local_in_up}};
         end
     end
 
@@ -458,5 +480,61 @@ module router_switch #(
     assign local_out_vc     = tx_vc;
     assign local_out_flit   = {tx_flit[268], 3'b000, tx_flit[267:0]};
     assign local_out_credit = tx_credit;
+
+    // ------------------------------------------------------------------------
+    // Discards
+    // ------------------------------------------------------------------------
+    // A tail that is dropped at a transmit register ends a packet that the
+    // allocator no longer counts, so it is counted here for the input that
+    // sent it. The count goes into the slot of the tail's own grant, which
+    // that input cannot have used for a discard, and the allocator's counts
+    // are delayed to meet it. A mesh port's drop is known a cycle before TX
+    // from output_up and link_up, and the local one at TX from tx_open.
+    always @(posedge fabric_clk) begin
+        if (!fabric_rst_n) begin
+            select_tail     <= 4'd0;
+            output_up_past  <= 5'd0;
+            local_up_oldest <= 1'b0;
+            local_source    <= 5'd0;
+            discard_hold    <= 5'd0;
+            discard_mesh    <= 5'd0;
+            discard_all     <= 5'd0;
+        end else begin
+            select_tail     <= tail_granted;
+            output_up_past  <= output_up;
+            local_up_oldest <= output_up_past[4];
+            local_source    <= st_source[20 +: 5];
+            discard_hold    <= discard_grant;
+            discard_mesh    <= discard_hold | cut_mesh;
+            discard_all     <= discard_mesh | cut_local;
+        end
+    end
+
+    always @(*) begin : b_tail_granted
+        integer i;
+        integer o;
+        for (o = 0; o < 4; o = o + 1) begin
+            tail_granted[o] = 1'b0;
+            for (i = 0; i < 5; i = i + 1) begin
+                tail_granted[o] = tail_granted[o] | (grant_output[i*5+o] & pop_target[i*5+o]);
+            end
+        end
+    end
+
+    always @(*) begin : b_cut_mesh
+        integer i;
+        integer o;
+        for (i = 0; i < 5; i = i + 1) begin
+            cut_mesh[i] = 1'b0;
+            for (o = 0; o < 4; o = o + 1) begin
+                cut_mesh[i] = cut_mesh[i] |
+                              (st_source[o*5+i] & select_tail[o] &
+                               ~(output_up_past[o] & output_up[o] & link_up[o]));
+            end
+        end
+    end
+
+    assign cut_local   = local_source & {5{st_valid[4] & st_flit[4*272+257] & ~tx_open}};
+    assign ctl_discard = discard_all;
 
 endmodule

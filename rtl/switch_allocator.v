@@ -88,7 +88,7 @@ module switch_allocator #(
 
                 assign go_request[gs*5+go] = flit_ready[gs] & route_target[gs*5+go] &
                                              ((forwarding[gs] & credit_ready[go*NUM_VCS+VC]) |
-                                              (at_head[gs] & open[go*NUM_VCS+VC] & ~blocked));
+                                              (at_head[gs] & ~head_down[gs] & open[go*NUM_VCS+VC] & ~blocked));
             end
 
             assign drop_request[gs] = flit_ready[gs] &
@@ -238,7 +238,9 @@ module switch_allocator #(
     // buffered, so that it never resumes without its head if the link
     // returns. A head for a DOWN output is dropped from the next cycle on,
     // which keeps the output check out of the allocation loop. Such a head
-    // cannot be granted meanwhile, because a DOWN output has no credit.
+    // cannot be granted meanwhile, because a DOWN output has no credit. The
+    // local output can hold credits again while the mark is still set, after
+    // local_in_up was low for one cycle, so the mark also blocks the grant.
     generate
         for (gs = 0; gs < SLOTS; gs = gs + 1) begin : g_state
             wire output_lost;
