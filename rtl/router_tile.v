@@ -693,7 +693,9 @@ module router_tile #(
     // ------------------------------------------------------------------------
     // Ports
     // ------------------------------------------------------------------------
-    router_port u_port_n (
+    router_port #(
+        .NUM_VCS (NUM_VCS)
+    ) u_port_n (
         .fabric_clk      (fabric_clk),
         .fabric_rst_n    (fabric_reset_n),
         .scan_en         (scan_en),
@@ -738,7 +740,9 @@ module router_tile #(
         .ctl_poisoned    (port_poisoned[0])
     );
 
-    router_port u_port_e (
+    router_port #(
+        .NUM_VCS (NUM_VCS)
+    ) u_port_e (
         .fabric_clk      (fabric_clk),
         .fabric_rst_n    (fabric_reset_n),
         .scan_en         (scan_en),
@@ -783,7 +787,9 @@ module router_tile #(
         .ctl_poisoned    (port_poisoned[1])
     );
 
-    router_port u_port_s (
+    router_port #(
+        .NUM_VCS (NUM_VCS)
+    ) u_port_s (
         .fabric_clk      (fabric_clk),
         .fabric_rst_n    (fabric_reset_n),
         .scan_en         (scan_en),
@@ -828,7 +834,9 @@ module router_tile #(
         .ctl_poisoned    (port_poisoned[2])
     );
 
-    router_port u_port_w (
+    router_port #(
+        .NUM_VCS (NUM_VCS)
+    ) u_port_w (
         .fabric_clk      (fabric_clk),
         .fabric_rst_n    (fabric_reset_n),
         .scan_en         (scan_en),
@@ -876,7 +884,9 @@ module router_tile #(
     // ------------------------------------------------------------------------
     // Switch
     // ------------------------------------------------------------------------
-    router_switch u_switch (
+    router_switch #(
+        .NUM_VCS (NUM_VCS)
+    ) u_switch (
         .fabric_clk        (fabric_clk),
         .fabric_rst_n      (fabric_reset_n),
         .scan_en           (scan_en),
