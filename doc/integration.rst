@@ -53,7 +53,8 @@ Pin                         Dir   Width  Timing  Function
 ``ctl_tbl_addr``            in    8      reg     Destination
 ``ctl_tbl_wdata``           in    32     reg     Entry
 ``ctl_crc_error``           out   1      reg     CRC error on a word received while ACKED or
-                                                 UP, otherwise a head in a word with a good CRC
+                                                 UP, otherwise, and after an error in UP, a head
+                                                 in a word with a good CRC
 ``ctl_poisoned``            out   1      reg     A poisoned tail was written
 ==========================  ====  =====  ======  ================================================
 
@@ -84,7 +85,7 @@ Pin                         Dir   Width  Timing  Function
 ``ctl_peer_ready``          in    4      reg     Neighbour sent ``TABLES_READY`` for the new epoch
 ``ctl_local_ready``         in    1      reg     The tile may raise ``local_out_up``
 ``ctl_retired``             out   1      reg     The old epoch has retired
-``ctl_discard``             out   5      reg     Input started discarding a packet, one bit per input
+``ctl_discard``             out   5      reg     A packet from this input was discarded, one bit per input
 ``ctl_poisoned``            out   1      reg     The local input wrote a poisoned tail
 ==========================  ====  =====  ======  ================================================
 
