@@ -297,7 +297,8 @@ returns no credit, no credit reaches a side that is still in TRAIN and would
 drop it.
 
 A retrain closes open packets at both ends (section 4.3). A link that goes DOWN
-or comes UP from DOWN raises ``IRQ_STATUS.recompute``.
+from any other state, or comes UP from DOWN, raises ``IRQ_STATUS.recompute``.
+A bring-up that takes a link from DOWN to TRAIN or ACKED raises nothing.
 
 3.3 Recomputation
 -----------------

@@ -255,7 +255,7 @@ module link_manager (
             retrain        <= 1'b0;
             protocol_error <= 1'b0;
         end else begin
-            link_event     <= (next_state == DOWN && (in_up || (!in_down && was_up))) ||
+            link_event     <= (next_state == DOWN && !in_down) ||
                               (next_state == UP && !in_up && !was_up);
             retrain        <= retrain_start;
             protocol_error <= in_down && (train_ack || train_done);
