@@ -387,15 +387,15 @@ counts to zero.
 Each output VC carries a marker bit equal to the parity of the newest epoch
 whose flits it may carry. During a changeover to a new epoch, an output VC
 sends the new parity once it holds no flit of the old epoch, every input that
-the old turn matrix lets feed that output has delivered its marker for the VC,
-and, on a mesh output, the neighbour has sent ``TABLES_READY`` for the new
-epoch. The local output has no ``TABLES_READY`` condition, and a DOWN output
-takes the new parity at once. An input has delivered its marker when the
-received ``mark`` bit equals the new parity, or when its link is DOWN. The
-local input delivers its marker two cycles after the injection epoch switches,
-so that the route of the last head stamped with the old epoch is queued first.
-The old epoch retires when every output has sent and every input has
-delivered, and the tile then accepts the next recomputation.
+the turn matrix of the old epoch, as it was built, lets feed that output has
+delivered its marker for the VC, and, on a mesh output, the neighbour has sent
+``TABLES_READY`` for the new epoch. The local output has no ``TABLES_READY``
+condition, and a DOWN output takes the new parity at once. An input has
+delivered its marker when the received ``mark`` bit equals the new parity, or
+when its link is DOWN. The local input delivers its marker two cycles after the
+injection epoch switches, so that the route of the last head stamped with the
+old epoch is queued first. The old epoch retires when every output has sent and
+every input has delivered, and the tile then accepts the next recomputation.
 
 5. Registers
 ============

@@ -203,7 +203,8 @@ tile will build is never waited for.
 6. Epochs
 =========
 
-Each epoch has its own table in every input unit and its own turn matrix. Two
+Each epoch has its own table in every input unit and its own turn matrix,
+which the engine takes from the slot's ``TURN`` register when FLOOD starts. Two
 epochs can be live at once, the current and the next, in table slots chosen by
 the epoch's parity. The engine builds the next epoch only in the slot of a
 retired epoch, and a second recomputation waits until the changeover before it

@@ -90,6 +90,9 @@ module recompute_engine (
     reg  [3:0]   tx_type_q;
     reg  [31:0]  tx_arg_q;
 
+    reg  [24:0]  turn_slot0_q;
+    reg  [24:0]  turn_slot1_q;
+
     reg          back_busy_q;
     reg  [7:0]   back_dest_q;
     reg  [3:0]   waiting_q;
@@ -384,7 +387,7 @@ module recompute_engine (
     assign table_valid   = valid_q;
     assign inject_epoch  = epoch_q[0];
     assign change_active = in_changeover;
-    assign turn_old      = valid_q[~epoch_q[0]] ? (epoch_q[0] ? turn0 : turn1) : 25'd0;
+    assign turn_old      = valid_q[~epoch_q[0]] ? (epoch_q[0] ? turn_slot0_q : turn_slot1_q) : 25'd0;
     assign peer_ready    = peer_ready_q;
     assign local_ready   = valid_q[epoch_q[0]];
     assign fresh         = fresh_q;
@@ -608,12 +611,37 @@ module recompute_engine (
     wire [39:0] distance;
     wire [24:0] allowed;
     wire [19:0] turn_mesh;
+    wire        turn0_clk;
+    wire        turn1_clk;
     wire        entry_clk;
+
+    // turn matrix of each slot, taken when its epoch is built
+    clock_gate u_turn0_gate (
+        .clk       (clk),
+        .enable    (flood_load & ~target_q[0]),
+        .test_mode (test_mode),
+        .gated_clk (turn0_clk)
+    );
+
+    clock_gate u_turn1_gate (
+        .clk       (clk),
+        .enable    (flood_load & target_q[0]),
+        .test_mode (test_mode),
+        .gated_clk (turn1_clk)
+    );
+
+    always @(posedge turn0_clk) begin
+        turn_slot0_q <= turn0;
+    end
+
+    always @(posedge turn1_clk) begin
+        turn_slot1_q <= turn1;
+    end
 
     // mesh outputs of the target slot's turn matrix
     generate
         for (o = 0; o < 5; o = o + 1) begin : g_turn
-            assign turn_mesh[4*o +: 4] = target_q[0] ? turn1[5*o +: 4] : turn0[5*o +: 4];
+            assign turn_mesh[4*o +: 4] = target_q[0] ? turn_slot1_q[5*o +: 4] : turn_slot0_q[5*o +: 4];
         end
     endgenerate
 
