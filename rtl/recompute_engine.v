@@ -235,12 +235,14 @@ module recompute_engine (
     wire fault_valid  = (pick_epoch == epoch_next) | fresh_q;
     wire fault_accept = pick_fault & ~fault_silent & fault_valid;
     // The target is the epoch being built, and from CHANGEOVER on it is the
-    // new current epoch, so one compare covers both.
-    wire ready_match  = pick_ready & (pick_epoch == target_q);
+    // new current epoch.
+    wire ready_match   = pick_ready & (pick_epoch == target_q);
+    wire ready_current = pick_ready & (pick_epoch == epoch_q);
     // A neighbour may finish the next epoch while this tile still changes
     // over, so its TABLES_READY is kept until the recomputation starts.
-    wire ready_early  = pick_ready & ~fresh_q & (in_idle | in_changeover) & (pick_epoch == epoch_next);
-    wire message_bad  = |message_full_q & ~fault_accept & ~(pick_fault & fault_silent) & ~ready_match & ~ready_early;
+    wire ready_early   = pick_ready & ~fresh_q & (in_idle | in_changeover) & (pick_epoch == epoch_next);
+    wire message_bad   = |message_full_q & ~fault_accept & ~(pick_fault & fault_silent) &
+                         ~ready_match & ~ready_current & ~ready_early;
 
     // ------------------------------------------------------------------------
     // Sequencer events
