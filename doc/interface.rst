@@ -255,7 +255,10 @@ results of a retrain or a link failure:
 * ``TRAIN_REQ`` on a DOWN link without a pending bring-up, which the neighbour
   sends when it sees the failing idle words of a link that went DOWN;
 * ``FAULT``, ``TABLES_READY`` and ``DISTANCE`` on a DOWN link, whatever their
-  argument, which the neighbour may have sent before it saw the link fail.
+  argument, which the neighbour may have sent before it saw the link fail;
+* ``DISTANCE`` from a neighbour outside the exchange (section 3.3) that sent
+  ``FAULT`` for the epoch being built, up to its next ``TABLES_READY``, which
+  it sent before it learned that the tile builds that epoch without it.
 
 3.1 Heartbeat
 -------------
@@ -309,24 +312,32 @@ software writes ``CMD.release``. The engine raises ``IRQ_STATUS.recompute`` and
 waits in WAIT for ``CMD.release``; a release written in IDLE passes WAIT at once.
 The engine exchanges messages with every live neighbour, which is one whose
 link is not DOWN. A link in TRAIN or ACKED keeps its sideband, so it takes
-part. After the release the engine sends ``FAULT`` with the new epoch number to
-every live neighbour, unless the recomputation was started by a ``FAULT`` from
-that neighbour. It then runs ``ROUNDS`` rounds. In each round, for each
+part. The neighbours of the exchange are those that are live when FLOOD starts,
+and a link that leaves DOWN later takes part only in the next recomputation. A
+neighbour whose ``TABLES_READY`` for the epoch being built arrives before any
+``DISTANCE`` from it has built that epoch without the tile, so it is sent no
+further ``FAULT`` or ``DISTANCE`` and is no longer awaited.
+
+After the release the engine sends ``FAULT`` with the new epoch number to every
+neighbour of the exchange, unless the recomputation was started by a ``FAULT``
+from that neighbour. It then runs ``ROUNDS`` rounds. In each round, for each
 destination ``d`` from 0 to ``DEST_COUNT`` - 1 in order, it sends one
-``DISTANCE`` to each live neighbour and then waits for one ``DISTANCE`` from
-each of them. A neighbour whose link goes DOWN during the rounds is no longer
-awaited, and its distances count as 255. The distance sent to neighbour ``n``
-is the tile's distance to ``d`` for a flit that arrives from ``n``: 0 if ``d``
-is ``NODE_ID``, otherwise one more than the least distance received from a live
-neighbour ``o``, other than ``n``, for which the next epoch's turn matrix allows
-input ``n`` to output ``o``, saturated at 255. Before the first round all
-received distances are 255. A ``DISTANCE`` that arrives before the engine can
-use it (in WAIT, or during a changeover with a recomputation pending) is held
-until its exchange.
+``DISTANCE`` to each neighbour of the exchange and then waits for one
+``DISTANCE`` from each of them. A neighbour whose link goes DOWN during the
+rounds is no longer awaited, and its distances count as 255. The distance sent
+to neighbour ``n`` is the tile's distance to ``d`` for a flit that arrives from
+``n``: 0 if ``d`` is ``NODE_ID``, otherwise one more than the least distance
+received from a neighbour ``o`` of the exchange, other than ``n``, for which
+the next epoch's turn matrix allows input ``n`` to output ``o``, saturated at
+255. Before the first round all received distances are 255. A ``DISTANCE``
+that arrives before the engine can use it (in WAIT, or during a changeover with
+a recomputation pending) is held until its exchange.
 
 After the rounds the engine writes the next epoch's table of all five inputs,
 sends ``TABLES_READY`` to every live neighbour, marks the table valid and
-switches the local injection epoch. A tile sends no flit of the new epoch to a
+switches the local injection epoch. A neighbour whose link comes UP from DOWN
+before the old epoch retires is sent ``TABLES_READY`` again, because its end may
+have been DOWN at the write. A tile sends no flit of the new epoch to a
 neighbour before that neighbour's ``TABLES_READY`` for it. A ``FAULT`` for the
 epoch after the current one starts a recomputation (the interrupt is raised and
 the engine waits for ``CMD.release``); a ``FAULT`` for an epoch that the tile
@@ -389,13 +400,18 @@ whose flits it may carry. During a changeover to a new epoch, an output VC
 sends the new parity once it holds no flit of the old epoch, every input that
 the turn matrix of the old epoch, as it was built, lets feed that output has
 delivered its marker for the VC, and, on a mesh output, the neighbour has sent
-``TABLES_READY`` for the new epoch. The local output has no ``TABLES_READY``
-condition, and a DOWN output takes the new parity at once. An input has
-delivered its marker when the received ``mark`` bit equals the new parity, or
-when its link is DOWN. The local input delivers its marker two cycles after the
-injection epoch switches, so that the route of the last head stamped with the
-old epoch is queued first. The old epoch retires when every output has sent and
-every input has delivered, and the tile then accepts the next recomputation.
+``TABLES_READY`` for the new epoch. The local output and the output to a
+neighbour that was not in the exchange when the rounds ended have no
+``TABLES_READY`` condition, because the new table routes nothing to them. A
+DOWN output takes the new parity at once. An input has delivered its marker
+when the received ``mark`` bit equals the new parity, or when its link is DOWN.
+The local input delivers its marker two cycles after the injection epoch
+switches, so that the route of the last head stamped with the old epoch is
+queued first. The old epoch retires when every output has sent and every input
+has delivered, and the tile then accepts the next recomputation. It does not
+retire while a link that has left DOWN is not yet UP, nor in the 15 cycles
+after it comes UP, because until then the input holds the marker of a word
+received before the link went DOWN.
 
 5. Registers
 ============

@@ -215,18 +215,18 @@ has retired.
 
 The engine walks the states IDLE, WAIT, FLOOD, ROUNDS, WRITE and CHANGEOVER. In
 ROUNDS it reads the distance-vector macro at each destination, sends its
-distances to each neighbour whose link is not DOWN, and writes the distances
-received from them back at the same address. A word of the distance-vector
-macro holds the four distances received from N (bits 7:0), E, S and W for one
-destination. The table entry of
-input ``i`` for destination ``d`` is:
+distances to each neighbour of the exchange (Tile Interface, section 3.3), and
+writes the distances received from them back at the same address. A word of
+the distance-vector macro holds the four distances received from N (bits 7:0),
+E, S and W for one destination. The table entry of input ``i`` for destination
+``d`` is:
 
 * ``d`` equal to ``NODE_ID``: allowed set local only, distance 0.
-* otherwise: distance D, the least of received(o) + 1 over live mesh outputs
-  ``o`` other than ``i`` that the turn matrix allows from ``i``, saturated at
-  255, and the allowed set of every such ``o`` with received(o) + 1 equal to D,
-  empty if D is 255. The output ``o`` = ``i`` is left out whatever the turn
-  matrix says, so no table allows a U-turn.
+* otherwise: distance D, the least of received(o) + 1 over mesh outputs ``o``
+  of the exchange, other than ``i``, that the turn matrix allows from ``i``,
+  saturated at 255, and the allowed set of every such ``o`` with received(o) + 1
+  equal to D, empty if D is 255. The output ``o`` = ``i`` is left out whatever
+  the turn matrix says, so no table allows a U-turn.
 
 The distance sent to neighbour ``n`` follows the same rule with ``i`` = ``n``.
 The table is marked valid two cycles after its last entry is written, so that

@@ -15,7 +15,7 @@ module recompute_engine (
     input  wire          sb_down,
 
     input  wire [3:0]    link_dead,
-    input  wire          link_event,
+    input  wire [3:0]    link_event,
 
     input  wire [3:0]    rx_valid,
     // Bits 11:8 of every received message are ignored
@@ -62,6 +62,9 @@ module recompute_engine (
     genvar o;
 
     reg          link_event_q;
+    reg  [3:0]   link_up_q;
+    reg  [3:0]   training_q;
+    reg  [3:0]   settle_q;
     reg  [2:0]   state_q;
     reg  [7:0]   epoch_q;
     reg  [7:0]   target_q;
@@ -89,7 +92,12 @@ module recompute_engine (
     reg  [3:0]   tx_valid_q;
     reg  [3:0]   tx_type_q;
     reg  [31:0]  tx_arg_q;
+    reg  [3:0]   ready_owed_q;
 
+    reg  [3:0]   member_q;
+    reg  [3:0]   heard_q;
+    reg  [3:0]   built_q;
+    reg  [3:0]   stale_q;
     reg  [24:0]  turn_slot0_q;
     reg  [24:0]  turn_slot1_q;
 
@@ -145,10 +153,32 @@ module recompute_engine (
     always @(posedge clk) begin
         if (!rst_n) begin
             link_event_q <= 1'b0;
+            link_up_q    <= 4'b0000;
         end else begin
-            link_event_q <= link_event;
+            link_event_q <= |link_event;
+            link_up_q    <= link_event & ~link_dead;
         end
     end
+
+    // A port keeps the marker of the last word it took, so a link that has
+    // left DOWN shows a stale marker until it is UP. Retirement waits for such
+    // a link, and for 15 cycles after it comes UP, which covers the path of
+    // the first new marker from the port to the retired flag.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            training_q <= 4'b0000;
+            settle_q   <= 4'd0;
+        end else begin
+            training_q <= (training_q | link_dead) & ~link_up_q;
+            if (|link_up_q) begin
+                settle_q <= 4'd15;
+            end else if (settle_q != 4'd0) begin
+                settle_q <= settle_q - 4'd1;
+            end
+        end
+    end
+
+    wire training_hold = |(training_q & ~link_dead) | (settle_q != 4'd0);
 
     // ------------------------------------------------------------------------
     // Receive
@@ -157,18 +187,27 @@ module recompute_engine (
     // still to come is held in the crossing with ready low. Messages on a
     // DOWN link are dropped without a count, because the neighbour may not
     // know yet, and no DISTANCE is left behind for a later exchange.
+    // A neighbour outside the exchange that asked for the same epoch with
+    // FAULT may send one DISTANCE before this tile's TABLES_READY takes it
+    // out of its own exchange. That DISTANCE is dropped up to the
+    // neighbour's TABLES_READY, so that no later exchange takes it as a step.
     wire        distance_drop = ~pending_q & ~link_event_q & ((in_idle & ~release_cmd) | in_write | in_changeover);
     wire [3:0]  rx_distance;
+    wire [3:0]  stale_ready;
     wire [3:0]  distance_pop;
+    wire [3:0]  stale_pop;
     wire [3:0]  message_pop;
 
     generate
         for (o = 0; o < 4; o = o + 1) begin : g_rx
             assign rx_distance[o]  = rx_data[16*o+12 +: 4] == MSG_DISTANCE;
-            assign rx_ready[o]     = rx_distance[o] ? (waiting_q[o] | link_dead[o] | (distance_drop & ~message_full_q[o])) :
+            assign stale_ready[o]  = stale_q[o] & ~message_full_q[o];
+            assign rx_ready[o]     = rx_distance[o] ? ((waiting_q[o] & ~stale_q[o]) | link_dead[o] | stale_ready[o] |
+                                                      (distance_drop & ~message_full_q[o])) :
                                                       ~message_full_q[o];
-            assign distance_pop[o] = rx_valid[o] & rx_distance[o] & waiting_q[o] & ~link_dead[o];
-            assign message_pop[o]  = rx_valid[o] & rx_ready[o] & ~distance_pop[o] & ~link_dead[o];
+            assign distance_pop[o] = rx_valid[o] & rx_distance[o] & waiting_q[o] & ~stale_q[o] & ~link_dead[o];
+            assign stale_pop[o]    = rx_valid[o] & rx_distance[o] & stale_ready[o] & ~link_dead[o];
+            assign message_pop[o]  = rx_valid[o] & rx_ready[o] & ~distance_pop[o] & ~stale_pop[o] & ~link_dead[o];
         end
     endgenerate
 
@@ -256,7 +295,7 @@ module recompute_engine (
     wire front_busy  = fetch_valid_q | read_valid_q | via_valid_q;
     wire rounds_done = in_rounds & front_done_q & ~front_busy & ~staged_valid_q & ~back_busy_q;
     wire write_done  = in_write & ~sb_down & front_done_q & ~front_busy & ~tbl_we;
-    wire retire      = in_changeover & retired;
+    wire retire      = in_changeover & retired & ~training_hold;
 
     wire pending_usable = pending_fault_q & ~valid_q[pending_epoch_q[0]];
 
@@ -368,6 +407,37 @@ module recompute_engine (
     end
 
     // ------------------------------------------------------------------------
+    // Neighbours of the exchange
+    // ------------------------------------------------------------------------
+    // The set is taken when FLOOD starts and only shrinks. A neighbour whose
+    // TABLES_READY for the target comes before any DISTANCE from it has built
+    // the epoch without this tile, and sends no DISTANCE for it.
+    wire [3:0] member_left = link_dead | (peer_ready_q & ~heard_q);
+    wire [3:0] member      = member_q & ~member_left;
+    wire [3:0] stale_set   = pick & ~member_q & {4{pick_fault & in_progress & (pick_epoch == target_q)}};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            member_q <= 4'b0000;
+            heard_q  <= 4'b0000;
+            built_q  <= 4'b1111;
+            stale_q  <= 4'b0000;
+        end else begin
+            if (start_flood) begin
+                member_q <= link_live & ~peer_ready_q;
+                heard_q  <= 4'b0000;
+            end else begin
+                member_q <= member;
+                heard_q  <= heard_q | distance_pop;
+            end
+            if (rounds_done) begin
+                built_q <= member;
+            end
+            stale_q <= (stale_q | stale_set) & ~(pick & {4{pick_ready}}) & ~link_dead;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Epoch and table state
     // ------------------------------------------------------------------------
     always @(posedge clk) begin
@@ -390,7 +460,7 @@ module recompute_engine (
     assign inject_epoch  = epoch_q[0];
     assign change_active = in_changeover;
     assign turn_old      = valid_q[~epoch_q[0]] ? (epoch_q[0] ? turn_slot0_q : turn_slot1_q) : 25'd0;
-    assign peer_ready    = peer_ready_q;
+    assign peer_ready    = peer_ready_q | ~built_q;
     assign local_ready   = valid_q[epoch_q[0]];
     assign fresh         = fresh_q;
 
@@ -398,8 +468,9 @@ module recompute_engine (
     // Transmit
     // ------------------------------------------------------------------------
     wire        issue;
-    wire [3:0]  source_mask = source_valid_q ? (4'b0001 << source_q) : 4'b0000;
-    wire        tx_load     = flood_load | issue | write_done;
+    wire [3:0]  source_mask  = source_valid_q ? (4'b0001 << source_q) : 4'b0000;
+    wire        tx_load      = flood_load | issue | write_done;
+    wire        ready_resend = in_changeover & tx_idle & |ready_owed_q;
     wire [31:0] staged_distance = {tbl_wdata[108:101], tbl_wdata[76:69], tbl_wdata[44:37], tbl_wdata[12:5]};
     wire        tx_clk;
 
@@ -409,11 +480,26 @@ module recompute_engine (
         end else if (abandon) begin
             tx_valid_q <= 4'b0000;
         end else if (flood_load) begin
-            tx_valid_q <= link_live & ~source_mask;
-        end else if (issue | write_done) begin
+            tx_valid_q <= member & ~source_mask;
+        end else if (issue) begin
+            tx_valid_q <= member;
+        end else if (write_done) begin
             tx_valid_q <= link_live;
+        end else if (ready_resend) begin
+            tx_valid_q <= ready_owed_q & ~link_dead;
         end else begin
             tx_valid_q <= tx_valid_q & ~tx_ready & ~link_dead;
+        end
+    end
+
+    // A link brought up from DOWN is live at this end before the other end
+    // leaves DOWN and drops what it receives, so a link that comes UP from
+    // DOWN during the changeover is sent TABLES_READY again.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ready_owed_q <= 4'b0000;
+        end else begin
+            ready_owed_q <= {4{in_changeover}} & ((ready_owed_q & ~{4{ready_resend}}) | link_up_q) & ~link_dead;
         end
     end
 
@@ -451,9 +537,9 @@ module recompute_engine (
     // ------------------------------------------------------------------------
     // One destination is exchanged at a time. It completes when every send
     // has left and every awaited DISTANCE has arrived, and its received word
-    // is then written back to the distance-vector memory. Every neighbour
-    // that is not DOWN is awaited, because a link in training either returns
-    // to UP or goes DOWN.
+    // is then written back to the distance-vector memory. A neighbour in
+    // training is awaited, because its link either returns to UP or goes
+    // DOWN.
     wire completing = back_busy_q & ~|waiting_q & tx_idle;
 
     assign issue = in_rounds & staged_valid_q & (~back_busy_q | completing);
@@ -467,10 +553,10 @@ module recompute_engine (
             waiting_q   <= 4'b0000;
         end else if (issue) begin
             back_busy_q <= 1'b1;
-            waiting_q   <= link_live;
+            waiting_q   <= member;
         end else begin
             back_busy_q <= back_busy_q & ~completing;
-            waiting_q   <= waiting_q & ~distance_pop & ~link_dead;
+            waiting_q   <= waiting_q & ~distance_pop & ~member_left;
         end
     end
 
@@ -480,7 +566,7 @@ module recompute_engine (
         end
     end
 
-    // a neighbour that is DOWN at the issue or goes DOWN counts as 255
+    // a neighbour that is not awaited counts as 255
     generate
         for (o = 0; o < 4; o = o + 1) begin : g_received
             always @(posedge clk) begin
@@ -649,7 +735,7 @@ module recompute_engine (
 
     distance_update u_update (
         .via        (via_q),
-        .live       (link_live),
+        .live       (member_q),
         .turn       (turn_mesh),
         .local_dest (via_local_q),
         .distance   (distance),

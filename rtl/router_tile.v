@@ -479,7 +479,7 @@ module router_tile #(
         .release_cmd    (release_cmd),
         .sb_down        (sb_down),
         .link_dead      (link_dead),
-        .link_event     (|link_event),
+        .link_event     (link_event),
         .rx_valid       (engine_rx_valid),
         .rx_data        (engine_rx_data),
         .rx_ready       (engine_rx_ready),
