@@ -30,6 +30,10 @@ failed=""
 scripts/xcheck.sh > "$log/xcheck.log" 2>&1 || failed="$failed xcheck"
 tail -n 1 "$log/xcheck.log"
 
+# Three-VC reset word and credits
+scripts/vcs3.sh > "$log/vcs3.log" 2>&1 || failed="$failed vcs3"
+tail -n 1 "$log/vcs3.log"
+
 # Proofs behind the tile's unreachable mutants
 scripts/formal.sh > "$log/formal.log" 2>&1 || failed="$failed formal"
 tail -n 1 "$log/formal.log"

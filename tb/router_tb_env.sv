@@ -140,6 +140,7 @@ package router_tb_env;
         bit          p_ignored   [MAXP];
         bit          p_either    [MAXP];
         bit          p_cut_count [MAXP];
+        longint      p_t_last    [MAXP];
         int          settled_upto;
 
         // Ring buffers: sending queues per input VC, flows per input VC and output, sideband messages
@@ -298,6 +299,22 @@ package router_tb_env;
         bit          fair_in   [5];
 
         logic [15:0] crc_nibble [16];
+
+        // Directed faults
+        longint      corrupt_at   [4];
+        longint      ni_low_from;
+        longint      ni_low_until;
+        bit          dist_loose;
+        int          ready_moved  [4];
+
+        // Engine of a neighbour that builds its own epoch
+        bit          peer_engine  [4];
+        bit          peer_started [4];
+        int          peer_epoch   [4];
+        int          peer_sent    [4];
+        int          peer_got     [4];
+        bit          peer_done    [4];
+        bit          peer_ready   [4];
 
         // Pins as sampled at the last edge, and values to drive
         logic         s_out_valid  [5];
@@ -654,6 +671,7 @@ package router_tb_env;
             p_ignored[id] = 0;
             p_either[id] = 0;
             p_cut_count[id] = 0;
+            p_t_last[id] = 0;
             q_push(TXQ + (src) * 2 + (vc), id);
             if (trace) begin
                 $display("%0d new packet %0d from %0d VC %0d to %0d length %0d", cyc, id, src, vc, dest, len);
@@ -992,6 +1010,7 @@ package router_tb_env;
                 fail($sformatf("packet %0d flit %0d delivered beyond the cut at %0d", id, idx, p_accept[id]));
             end
             p_dlv[id]++;
+            p_t_last[id] = cyc;
             if (idx == p_len[id] - 1) begin
                 p_t_tail[id] = cyc;
                 p_closed[id] = 1;
@@ -1284,6 +1303,12 @@ package router_tb_env;
                 end
             end
 
+            // Bad word at a set cycle
+            if (d < 4 && corrupt_at[d] >= 0 && cyc >= corrupt_at[d]) begin
+                corrupt_req[d] = 5;
+                corrupt_at[d] = -1;
+            end
+
             // A corrupted word is dropped and the tile retrains. The model then sends idle words for 16
             // cycles, because the interface gives no latency from a CRC error to the end of UP.
             corrupt = 0;
@@ -1439,6 +1464,17 @@ package router_tb_env;
                 inj_par = new_par;
             end
 
+            // NI link-up low for a set window
+            if (cyc == ni_low_from) begin
+                ni_up = 0;
+                output_dying(LOCAL);
+            end
+            if (cyc == ni_low_until) begin
+                ni_up = 1;
+                set_live(LOCAL, 1, 6);
+                out_dying[LOCAL] = 0;
+            end
+
             // NI link state
             if (!ni_up) begin
                 if (ni_pin) begin
@@ -1590,6 +1626,10 @@ package router_tb_env;
             if (nb_dead[d]) begin
                 return;
             end
+            if (peer_engine[d] && (kind == M_FAULT || kind == M_DISTANCE || kind == M_READY)) begin
+                peer_message(d, kind, arg);
+                return;
+            end
             case (kind)
                 M_HEARTBEAT: begin
                 end
@@ -1731,7 +1771,7 @@ package router_tb_env;
                             fail($sformatf("DISTANCE on link %0d before FAULT", d));
                             fault_got[d] = 1;
                         end
-                        if (arg[7:0] != want) begin
+                        if (arg[7:0] != want && !dist_loose) begin
                             fail($sformatf("DISTANCE %0d on link %0d for destination %0d round %0d, expected %0d",
                                            arg[7:0], d, dd, dist_cnt[d] / dest_count, want));
                         end
@@ -1811,11 +1851,49 @@ package router_tb_env;
                     tile_acked[d] = 0;
                 end
                 M_READY: begin
-                    nb_tr_sent[d] = 1;
+                    if (m[7:0] == 8'(rec_epoch)) begin
+                        nb_tr_sent[d] = 1;
+                    end
+                    ready_moved[d]++;
                 end
                 default: begin
                 end
             endcase
+        endfunction
+
+        // A neighbour whose link came up from DOWN builds the epoch that the tile builds. Each step
+        // sends one DISTANCE and waits for one from the tile, and TABLES_READY follows the last step.
+        // It changes its markers once it also has the tile's TABLES_READY.
+        function void peer_start(input int d);
+            peer_started[d] = 1;
+            peer_epoch[d] = rec_epoch;
+            peer_sent[d] = 1;
+            peer_got[d] = 0;
+            peer_done[d] = 0;
+            peer_ready[d] = 0;
+            q_push(SBQ + d, {M_FAULT, 4'h0, 8'(rec_epoch)});
+            q_push(SBQ + d, {M_DISTANCE, 4'h0, 8'(reply[d][0])});
+        endfunction
+
+        function void peer_message(input int d, input logic [3:0] kind, input logic [11:0] arg);
+            int steps;
+            steps = rounds * dest_count;
+            if (kind == M_DISTANCE) begin
+                peer_got[d]++;
+                if (peer_got[d] == peer_sent[d] && peer_sent[d] < steps) begin
+                    q_push(SBQ + d, {M_DISTANCE, 4'h0, 8'(reply[d][peer_sent[d] % dest_count])});
+                    peer_sent[d]++;
+                end else if (peer_got[d] == steps && !peer_done[d]) begin
+                    peer_done[d] = 1;
+                    q_push(SBQ + d, {M_READY, 4'h0, 8'(peer_epoch[d])});
+                end
+            end else if (kind == M_READY && arg[7:0] == 8'(peer_epoch[d])) begin
+                peer_ready[d] = 1;
+            end
+            if (peer_done[d] && peer_ready[d] && !flip_req[d]) begin
+                flip_req[d] = 1;
+                flip_at[d] = cyc + 5;
+            end
         endfunction
 
         function void sb_edge();
@@ -1853,6 +1931,9 @@ package router_tb_env;
                     logic [15:0] m;
                     m = q_pop(SBQ + (d));
                     nb_beat_moved(d, m);
+                end
+                if (peer_engine[d] && !peer_started[d] && nb_state[d] == UP) begin
+                    peer_start(d);
                 end
                 if (done_pend[d] && sb_cyc >= done_due[d]) begin
                     done_pend[d] = 0;
@@ -2156,6 +2237,9 @@ package router_tb_env;
             for (int i = 0; i < 16; i++) begin
                 crc_nibble[i] = crc_serial(16'h0000, 4'(i));
             end
+            ni_low_from = -1;
+            ni_low_until = -1;
+            dist_loose = 0;
             for (int d = 0; d < 5; d++) begin
                 d_in_valid[d] = 1'b0;
                 d_in_vc[d] = 1'b0;
@@ -2254,6 +2338,15 @@ package router_tb_env;
                 nb_tr_pend[d] = 0;
                 nb_tr_due[d] = 0;
                 tr_delay[d] = 2 + d;
+                corrupt_at[d] = -1;
+                ready_moved[d] = 0;
+                peer_engine[d] = 0;
+                peer_started[d] = 0;
+                peer_epoch[d] = 0;
+                peer_sent[d] = 0;
+                peer_got[d] = 0;
+                peer_done[d] = 0;
+                peer_ready[d] = 0;
             end
             bench_fabric_reset();
         endfunction
@@ -3251,6 +3344,114 @@ package router_tb_env;
             recompute(-1);
             drain(20000, 1);
             checkpoint("retrain limit by TRAIN_REQ");
+
+            // Bad words inside packets, and on an output with a packet in progress
+            cut_after_grant(4, 1);
+            cut_after_grant(2, 0);
+            cut_after_grant(1, -1);
+            crc_error_in_packet(0, 4, 1, 0);
+            crc_error_in_packet(0, 3, 0, 0);
+            crc_error_in_packet(1, 3, 0, 2);
+        endtask
+
+        // Input W receives a packet for E on VC vc with a CRC error in flit bad, and the neighbour sends
+        // the rest of it at full rate with heads single-flit packets behind. From the bad word on, the
+        // input takes nothing until the link has retrained. A packet whose head was in the bad word
+        // vanishes whole, a cut one leaves with a poisoned tail, and every head behind the bad word is
+        // a discard. The retrain returns every slot as a credit, and a packet sent after it leaves whole.
+        task crc_error_in_packet(input int vc, input int len, input int bad, input int heads);
+            int          first;
+            int          after;
+            int          t;
+            longint      head_at;
+            logic [31:0] r;
+            wait_cycles(1600);
+            keep_sending[3] = 1;
+            tx_pause_until[3] = cyc + 10;
+            head_at = cyc + 11;
+            first = new_packet(3, vc, dest_towards(1), len);
+            for (int n = 0; n < heads; n++) begin
+                void'(new_packet(3, vc, dest_towards(1), 1));
+            end
+            corrupt_at[3] = head_at + bad;
+            t = 0;
+            while ((corrupt_at[3] >= 0 || corrupt_req[3] != 0 || expect_req[3]) && t < 2000) begin
+                wait_cycles(2);
+                t += 2;
+            end
+            keep_sending[3] = 0;
+            wait_links(4'b1000, UP, 3000);
+            wait_cycles(100);
+            if (p_t_head[first] != head_at || lost_cyc[3] != head_at + bad) begin
+                fail($sformatf("bench: head of packet %0d at %0d and bad word at %0d, planned %0d and %0d",
+                               first, p_t_head[first], lost_cyc[3], head_at, head_at + bad));
+            end
+            if (tx_cred[3][vc] != DEPTH) begin
+                fail($sformatf("input W VC %0d returned %0d credits after the retrain on a CRC error in flit %0d of a %0d-flit packet, expected %0d",
+                               vc, tx_cred[3][vc], bad, len, DEPTH));
+            end
+            after = new_packet(3, vc, dest_towards(1), 2);
+            drain(20000, 1);
+
+            if (bad == 0 && p_dlv[first] != 0) begin
+                fail($sformatf("%0d flits of packet %0d left on E although its head was in the word with a CRC error",
+                               p_dlv[first], first));
+            end
+            if (bad > 0 && (p_dlv[first] != bad || !p_closed[first])) begin
+                fail($sformatf("packet %0d left on E with %0d of %0d flits (closed %0d), expected its first %0d and a poisoned tail",
+                               first, p_dlv[first], len, p_closed[first], bad));
+            end
+            for (int id = first + 1; id <= first + heads; id++) begin
+                if (p_dlv[id] != 0) begin
+                    fail($sformatf("packet %0d, whose head followed a CRC error on W, left on E", id));
+                end
+            end
+            if (!p_closed[after] || p_dlv[after] != 2) begin
+                fail($sformatf("packet %0d sent on W after the retrain left with %0d of 2 flits", after, p_dlv[after]));
+            end
+            ahb_read(R_DISCARDS, r);
+            if (r != heads) begin
+                fail($sformatf("DISCARDS %0d after %0d heads followed a CRC error on W, expected %0d", r, heads, heads));
+            end
+            ahb_read(R_POISONED, r);
+            if (r != (bad > 0 ? 1 : 0)) begin
+                fail($sformatf("POISONED %0d after a CRC error in flit %0d of a %0d-flit packet, expected %0d",
+                               r, bad, len, bad > 0 ? 1 : 0));
+            end
+            checkpoint($sformatf("CRC error in flit %0d of a %0d-flit packet, %0d heads behind", bad, len, heads));
+        endtask
+
+        // A packet from W to E, with a bad word at input E offset cycles after the packet's head at input
+        // W. Output E leaves UP while the packet is in progress on it, at the pins or still between
+        // allocation and transmit, so the packet leaves whole or is counted once in DISCARDS.
+        task cut_after_grant(input int len, input int offset);
+            int          id;
+            int          t;
+            longint      head_at;
+            logic [31:0] r;
+            wait_cycles(1600);
+            tx_pause_until[3] = cyc + 10;
+            head_at = cyc + 11;
+            id = new_packet(3, 0, dest_towards(1), len);
+            p_cut_count[id] = 1;
+            corrupt_at[1] = head_at + offset;
+            t = 0;
+            while ((corrupt_at[1] >= 0 || corrupt_req[1] != 0 || expect_req[1]) && t < 2000) begin
+                wait_cycles(2);
+                t += 2;
+            end
+            wait_links(4'b0010, UP, 3000);
+            drain(20000, 1);
+            if (p_t_head[id] != head_at || lost_cyc[1] != head_at + offset) begin
+                fail($sformatf("bench: head of packet %0d at %0d and bad word on E at %0d, planned %0d and %0d",
+                               id, p_t_head[id], lost_cyc[1], head_at, head_at + offset));
+            end
+            ahb_read(R_DISCARDS, r);
+            if (r != ((p_closed[id] && p_dlv[id] == len) ? 0 : 1)) begin
+                fail($sformatf("DISCARDS %0d after output E left UP with packet %0d in progress (%0d of %0d flits left on E), expected %0d",
+                               r, id, p_dlv[id], len, (p_closed[id] && p_dlv[id] == len) ? 0 : 1));
+            end
+            checkpoint($sformatf("output E leaves UP %0d cycles after the head of a %0d-flit packet at W", offset, len));
         endtask
 
         // Heads that reach the tile while it retrains are counted. The neighbour holds link d UP for
@@ -3691,6 +3892,75 @@ package router_tb_env;
                 drain(20000, 1);
             end
             checkpoint("heartbeat loss in ACKED");
+
+            // Bring-ups of W that time out before the link was ever UP
+            bring_up_timeout(0);
+            bring_up_timeout(1);
+        endtask
+
+        // W is DOWN and its neighbour alive. A bring-up that gets no answer times out in TRAIN, or one
+        // whose TRAIN_DONE never comes times out in ACKED. Either way the link goes DOWN, which
+        // raises IRQ_STATUS.recompute and takes the engine to WAIT.
+        task bring_up_timeout(input bit acked);
+            logic [31:0] s;
+            int          t;
+            string       from;
+            from = acked ? "ACKED" : "TRAIN";
+            ahb_write(R_IRQ_STATUS, 32'h7);
+            read_status();
+            if (status[6:4] != 3'd0 || link_state(3) != DOWN) begin
+                fail($sformatf("bench: engine not IDLE or link W not DOWN before its bring-up, STATUS %h", status));
+            end
+            nb_dead[3] = 0;
+            nb_last_tx[3] = sb_cyc;
+            nb_no_reply[3] = 1;
+            expect_req[3] = 1;
+            ahb_write(R_CMD, 32'h80);
+            wait_links(4'b1000, TRAIN, 200);
+            if (acked) begin
+                t = 0;
+                while (expect_req[3] && t < 2000) begin
+                    wait_cycles(4);
+                    t += 4;
+                end
+                nb_no_reply[3] = 0;
+                nb_no_done[3] = 1;
+                output_dying(3);
+                nb_request(3, 1'b0, 1'b1);
+                t = 0;
+                while (!tile_acked[3] && t < 2000) begin
+                    wait_cycles(2);
+                    t += 2;
+                end
+                if (!tile_acked[3]) begin
+                    fail("bench: link W did not reach ACKED after its bring-up");
+                end
+                tile_words(3, WORD_BAD, -1);
+            end
+            wait_links(4'b1000, DOWN, 3000);
+            blip_hi[3] = cyc;
+            set_live(3, 0, 10);
+            if (acked) begin
+                nb_leave(3, DOWN);
+            end
+            expect_req[3] = 0;
+            nb_no_reply[3] = 0;
+            nb_no_done[3] = 0;
+            nb_dead[3] = 1;
+            wait_cycles(60);
+            ahb_read(R_IRQ_STATUS, s);
+            if (!s[0]) begin
+                fail($sformatf("IRQ_STATUS %h: recompute not set after link W went DOWN from %0s after a bring-up",
+                               s, from));
+            end
+            read_status();
+            if (status[6:4] != 3'd1) begin
+                fail($sformatf("engine not in WAIT after link W went DOWN from %0s after a bring-up, STATUS %h",
+                               from, status));
+            end
+            ahb_write(R_IRQ_STATUS, 32'h7);
+            recompute(-1);
+            small_traffic($sformatf("link W DOWN from %0s after a bring-up", from));
         endtask
 
         task test_epochs();
@@ -3783,6 +4053,118 @@ package router_tb_env;
             fault_in_changeover();
             down_during_rounds();
             local_heads_at_switch();
+            turn_write_in_current_slot();
+            link_up_during_rounds();
+        endtask
+
+        // The current epoch's slot gets a new turn matrix without E's row before the next release, while
+        // E's neighbour holds its old markers and keeps sending old packets for S. The current epoch
+        // was built with E to S allowed, so output S keeps the old parity until E has delivered.
+        task turn_write_in_current_slot();
+            int old;
+            old = cur_par;
+            ahb_write(old != 0 ? R_TURN1 : R_TURN0, turn_built[old] & ~(25'h1F << 5));
+            ahb_write(old != 0 ? R_TURN0 : R_TURN1, TURN_XY);
+            flip_hold[1] = 1;
+            release_recompute(-1);
+            wait_switched(20000);
+            send_many(1, 2, 2, 1, 1);
+            wait_cycles(400);
+            for (int v = 0; v < NV; v++) begin
+                if (!mark_known[2] || out_mark[2][v] != old[0]) begin
+                    fail($sformatf("output S VC %0d took parity %0d before input E delivered its marker, after a write to TURN%0d",
+                                   v, out_mark[2][v], old));
+                end
+            end
+            flip_hold[1] = 0;
+            wait_retired(60000);
+            ahb_write(old != 0 ? R_TURN1 : R_TURN0, TURN_XY);
+            drain(20000, 1);
+            checkpoint("TURN write to the current epoch's slot");
+        endtask
+
+        // With N, E and S UP, W comes up from DOWN while the rounds run, and its neighbour builds the
+        // same epoch with the tile. Both engines must finish, and the recomputation that the link
+        // event left pending follows.
+        task link_up_during_rounds();
+            int     t;
+            int     steps;
+            longint up_at;
+            // N's sideband still holds a DISTANCE of the rounds in which N went DOWN, so it is let out
+            // before the neighbour listens again
+            sb_stall[0] = 0;
+            wait_cycles(400);
+            ahb_write(R_IRQ_STATUS, 32'h7);
+            revive(0);
+            wait_irq(2000, "link N back");
+            ahb_write(R_IRQ_STATUS, 32'h7);
+            recompute(-1);
+            small_traffic("link N back");
+
+            ahb_write(R_DEST_COUNT, 6);
+            ahb_write(R_ROUNDS, 3);
+            steps = rounds * dest_count;
+            for (int d = 0; d < 3; d++) begin
+                nb_slow[d] = 12;
+            end
+            dist_loose = 1;
+            release_recompute(-1);
+            t = 0;
+            while (dist_cnt[0] < 2 && t < 20000) begin
+                wait_cycles(2);
+                t += 2;
+            end
+            for (int v = 0; v < NV; v++) begin
+                q_clear(TXQ + 3 * 2 + v);
+            end
+            nb_dead[3] = 0;
+            nb_no_reply[3] = 0;
+            nb_last_tx[3] = sb_cyc;
+            nb_mark[3] = {cur_par[0], cur_par[0]};
+            peer_engine[3] = 1;
+            peer_started[3] = 0;
+            ahb_write(R_CMD, 32'h80);
+            wait_links(4'b1000, UP, 3000);
+            read_status();
+            if (status[6:4] != 3'd3) begin
+                fail($sformatf("bench: link W came UP outside the rounds, STATUS %h", status));
+            end
+
+            up_at = cyc;
+            while ((status[3] || status[6:4] > 3'd1 || status[15:8] != 8'(rec_epoch)) && cyc < up_at + 12000) begin
+                wait_cycles(30);
+                read_status();
+            end
+            for (int d = 0; d < 3; d++) begin
+                nb_slow[d] = 0;
+            end
+            if (peer_got[3] != steps) begin
+                fail($sformatf("W's neighbour, which builds epoch %0d in %0d steps, had %0d DISTANCE from the tile",
+                               peer_epoch[3], steps, peer_got[3]));
+            end
+            if (!peer_ready[3]) begin
+                fail($sformatf("no TABLES_READY for epoch %0d on W", peer_epoch[3]));
+            end
+            if (cyc >= up_at + 12000) begin
+                fail($sformatf("epoch %0d not retired %0d cycles after link W came UP in its rounds, STATUS %h",
+                               rec_epoch, cyc - up_at, status));
+                peer_engine[3] = 0;
+                return;
+            end
+            retire_to_wait = 1;
+            wait_retired(2000);
+            retire_to_wait = 0;
+            dist_loose = 0;
+            wait_irq(2000, "the recomputation left pending by link W");
+            read_status();
+            if (status[6:4] != 3'd1) begin
+                fail($sformatf("engine not in WAIT after the changeover with link W's event pending, STATUS %h", status));
+            end
+            peer_engine[3] = 0;
+            ahb_write(R_IRQ_STATUS, 32'h7);
+            recompute(-1);
+            ahb_write(R_PROTOCOL, 0);
+            small_traffic("recomputation after link W came up in the rounds");
         endtask
 
         // Neighbour d sends its whole distance vector at once and takes no beat for a while. The
@@ -4725,6 +5107,64 @@ package router_tb_env;
 
             // Everything still routes
             small_traffic("after register tests");
+
+            ready_for_current_epoch();
+        endtask
+
+        // TABLES_READY for the current epoch from N while the engine waits after a FAULT from E, and
+        // from S in ROUNDS, is dropped without a count
+        task ready_for_current_epoch();
+            logic [31:0] r;
+            int          moved;
+            int          t;
+            ahb_write(R_IRQ_STATUS, 32'h7);
+            ahb_write(R_PROTOCOL, 0);
+            q_push(SBQ + 1, {M_FAULT, 4'h0, 8'(epoch_num + 1)});
+            wait_irq(2000, "FAULT from E");
+            read_status();
+            if (status[6:4] != 3'd1) begin
+                fail($sformatf("bench: engine not in WAIT after FAULT from E, STATUS %h", status));
+            end
+            protocol_step(0, {M_READY, 4'h0, 8'(epoch_num)}, 16'h0000, 0, "TABLES_READY for the current epoch in WAIT");
+
+            release_recompute(1);
+            t = 0;
+            while (dist_cnt[2] < 2 && t < 20000) begin
+                wait_cycles(2);
+                t += 2;
+            end
+            read_status();
+            if (status[6:4] != 3'd3) begin
+                fail($sformatf("bench: engine not in ROUNDS, STATUS %h", status));
+            end
+            ahb_read(R_PROTOCOL, r);
+            moved = ready_moved[2];
+            q_push(SBQ + 2, {M_READY, 4'h0, 8'(epoch_num)});
+            t = 0;
+            while (ready_moved[2] == moved && t < 2000) begin
+                wait_cycles(2);
+                t += 2;
+            end
+            wait_cycles(40);
+            read_status();
+            if (status[6:4] != 3'd3) begin
+                fail($sformatf("bench: engine left ROUNDS before it took TABLES_READY for the current epoch, STATUS %h", status));
+            end
+            begin
+                logic [31:0] after;
+                ahb_read(R_PROTOCOL, after);
+                if (after != r) begin
+                    fail($sformatf("TABLES_READY for the current epoch in ROUNDS: PROTOCOL_ERRORS went from %0d to %0d, expected +0",
+                                   r, after));
+                end
+            end
+            wait_retired(60000);
+            ahb_read(R_IRQ_STATUS, r);
+            if (r[2]) begin
+                fail($sformatf("IRQ_STATUS %h: protocol error set by TABLES_READY for the current epoch", r));
+            end
+            ahb_write(R_IRQ_STATUS, 32'h7);
+            small_traffic("TABLES_READY for the current epoch during a recomputation");
         endtask
 
         task test_dead_output();
@@ -4803,6 +5243,40 @@ package router_tb_env;
             for (int k = 0; k < 12; k++) begin
                 open_packet_down(LOCAL, k % 2, 2, 1'b1, 1 + k / 2);
             end
+
+            // local_in_up low under packets for the NI
+            ni_low_on_packet(4, 2, 1);
+            ni_low_on_packet(16, 12, 2);
+        endtask
+
+        // A packet from N for the NI, with another behind it on the same VC. local_in_up is low for
+        // cycles cycles from cycle at, counted from the head's cycle at the input pins. A packet that
+        // the tile cuts reaches the NI in no word after the one registered at the first edge that
+        // samples local_in_up low.
+        task ni_low_on_packet(input int len, input int at, input int cycles);
+            int     first;
+            longint head_at;
+            tx_pause_until[0] = cyc + 10;
+            head_at = cyc + 11;
+            first = new_packet(0, 1, node_id, len);
+            void'(new_packet(0, 1, node_id, 2));
+            ni_low_from = head_at + at;
+            ni_low_until = head_at + at + cycles;
+            wait_cycles(len + 60);
+            wait_local_up();
+            drain(20000, 1);
+            if (p_t_head[first] != head_at) begin
+                fail($sformatf("bench: head of packet %0d at %0d, planned %0d", first, p_t_head[first], head_at));
+            end
+            for (int id = first; id < first + 2; id++) begin
+                if (p_dlv[id] > 0 && p_dlv[id] < p_len[id] && p_t_last[id] > ni_low_from + 2) begin
+                    fail($sformatf("packet %0d cut by local_in_up low for %0d cycles: %0d of %0d flits reached the NI, the last %0d cycles after local_in_up fell",
+                                   id, cycles, p_dlv[id], p_len[id], p_t_last[id] - ni_low_from));
+                end
+            end
+            ni_low_from = -1;
+            ni_low_until = -1;
+            checkpoint($sformatf("local_in_up low for %0d cycles under a %0d-flit packet", cycles, len));
         endtask
 
         task test_random();
