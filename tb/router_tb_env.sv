@@ -1114,7 +1114,7 @@ package router_tb_env;
                                 fail($sformatf("output %0d VC %0d marker %0d at link up", d, v, f[268+v]));
                             end
                         end else if (f[268+v] != out_mark[d][v]) begin
-                            if (!(chg_pending && f[268+v] == new_par[0] && nb_tr_sent[d])) begin
+                            if (!(chg_pending && f[268+v] == new_par[0] && (nb_tr_sent[d] || peer_engine[d]))) begin
                                 fail($sformatf("output %0d VC %0d marker changed to %0d (changeover %0d, TABLES_READY sent %0d)",
                                                d, v, f[268+v], chg_pending, nb_tr_sent[d]));
                             end
@@ -1861,9 +1861,12 @@ package router_tb_env;
             endcase
         endfunction
 
-        // A neighbour whose link came up from DOWN builds the epoch that the tile builds. Each step
-        // sends one DISTANCE and waits for one from the tile, and TABLES_READY follows the last step.
-        // It changes its markers once it also has the tile's TABLES_READY.
+        // A neighbour whose link came up from DOWN builds the epoch that the tile builds, with the tile
+        // as its only neighbour. Each step sends one DISTANCE and waits for one from the tile, and
+        // TABLES_READY follows the last step. A TABLES_READY from the tile before any DISTANCE means
+        // that the tile built the epoch without it, which ends its exchange at once. It changes its
+        // markers once it also has the tile's TABLES_READY. The tile's output to it has no
+        // TABLES_READY condition, because it was DOWN when the exchange began.
         function void peer_start(input int d);
             peer_started[d] = 1;
             peer_epoch[d] = rec_epoch;
@@ -1889,6 +1892,10 @@ package router_tb_env;
                 end
             end else if (kind == M_READY && arg[7:0] == 8'(peer_epoch[d])) begin
                 peer_ready[d] = 1;
+                if (peer_got[d] == 0 && !peer_done[d]) begin
+                    peer_done[d] = 1;
+                    q_push(SBQ + d, {M_READY, 4'h0, 8'(peer_epoch[d])});
+                end
             end
             if (peer_done[d] && peer_ready[d] && !flip_req[d]) begin
                 flip_req[d] = 1;
@@ -4138,9 +4145,9 @@ package router_tb_env;
             for (int d = 0; d < 3; d++) begin
                 nb_slow[d] = 0;
             end
-            if (peer_got[3] != steps) begin
-                fail($sformatf("W's neighbour, which builds epoch %0d in %0d steps, had %0d DISTANCE from the tile",
-                               peer_epoch[3], steps, peer_got[3]));
+            if (!peer_done[3] || (peer_got[3] != 0 && peer_got[3] != steps)) begin
+                fail($sformatf("W's neighbour, which builds epoch %0d in %0d steps, had %0d DISTANCE from the tile and %0s its TABLES_READY",
+                               peer_epoch[3], steps, peer_got[3], peer_ready[3] ? "then" : "not"));
             end
             if (!peer_ready[3]) begin
                 fail($sformatf("no TABLES_READY for epoch %0d on W", peer_epoch[3]));
