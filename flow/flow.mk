@@ -91,9 +91,9 @@ define level_rules
 .PHONY: synth-$(1) floorplan-$(1) gplace-$(1) place-$(1) abstract-$(1) check-floorplan-$(1) image-$(1)
 
 synth-$(1):
-	$(stage) $(stamps)/synth.hash - $(call synth_in,$(1)) -- \
+	$(stage) $(stamps)/synth.hash - $(call synth_in,$(1)) $$(synth_extra_$(1)) -- \
 	  "$(call orfs,$(1),$(SYNTH_DONT_USE)) do-yosys-canonicalize do-yosys && \
-	   mkdir -p build/$(1)/out && cp $(results)/1_2_yosys.v build/$(1)/out/synth.v"
+	   $$(synth_done_$(1)) mkdir -p build/$(1)/out && cp $(results)/1_2_yosys.v build/$(1)/out/synth.v"
 
 floorplan-$(1): synth-$(1)
 	$(stage) $(stamps)/floorplan.hash $(stamps)/synth.hash $(patsubst $(PROJECT)/%,%,$(call layout_in,$(1))) \

@@ -34,6 +34,10 @@ tail -n 1 "$log/xcheck.log"
 scripts/vcs3.sh > "$log/vcs3.log" 2>&1 || failed="$failed vcs3"
 tail -n 1 "$log/vcs3.log"
 
+# The tile's parameter pass to its partitions
+python3 scripts/partition_params.py > "$log/partition-params.log" 2>&1 || failed="$failed partition-params"
+tail -n 1 "$log/partition-params.log"
+
 # Proofs behind the tile's unreachable mutants
 scripts/formal.sh > "$log/formal.log" 2>&1 || failed="$failed formal"
 tail -n 1 "$log/formal.log"

@@ -41,6 +41,15 @@ expect_failure scan_shift_missing "scan_shift: FAIL \(netlist .* is missing\)" \
     --work "$work/scan_shift_missing"
 
 # ----------------------------------------------------------------------------
+# Partition parameters
+# ----------------------------------------------------------------------------
+expect_failure partition_params "^partition_params: FAIL \(router_port u_port_e overrides" \
+    python3 scripts/partition_params.py --tile $cases/partition_params_bad/router_tile.v
+
+expect_failure partition_cells "^partition_cells: a partition with a NUM_VCS other than 2" \
+    bash -c "cp $cases/partition_cells_bad.v $work/partition_cells_bad.v && flow/router_tile/partition_cells.sh $work/partition_cells_bad.v"
+
+# ----------------------------------------------------------------------------
 # Flat timing and skew
 # ----------------------------------------------------------------------------
 flat_levels="--level tiny_top=$cases/flat_timing_bad/tiny_top --level tiny_part=$cases/flat_timing_bad/tiny_part"

@@ -40,7 +40,9 @@ export VERILOG_FILES = $(PROJECT)/rtl/router_tile.v \
                        $(PROJECT)/rtl/flit_queue.v \
                        $(PROJECT)/rtl/output_markers.v
 export SDC_FILE         = $(PROJECT)/constraints/router_tile.sdc
-export SYNTH_BLACKBOXES = router_port router_switch
+# The tile passes NUM_VCS, so its partitions are derived modules by the time
+# they are made black boxes
+export SYNTH_BLACKBOXES = router_port router_switch *router_port?NUM_VCS=* *router_switch?NUM_VCS=*
 
 # ----------------------------------------------------------------------------
 # Partition abstracts

@@ -57,6 +57,10 @@ floorplan-router_tile: views-router_tile
 # same hash as before, and placement and the tree were taken as unchanged.
 floorplan_extra_router_tile = $(TILE_STAMPS)/views.hash
 
+# Partition cells named after their masters once synthesis has derived them
+synth_extra_router_tile = flow/router_tile/partition_cells.sh
+synth_done_router_tile  = flow/router_tile/partition_cells.sh $(call results,router_tile)/1_2_yosys.v &&
+
 # The checks time paths into and out of the partitions
 place-router_tile cts-router_tile grt-router_tile route-router_tile final-router_tile: \
   private export BLOCK_LIBS = $(TILE_LIBS)
