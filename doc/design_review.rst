@@ -155,7 +155,7 @@ D2    A link event and ``CMD.release`` in one cycle give two     minor     The s
       recomputations, one cycle apart one                                  the resulting tables are the same
 D3    ``IRQ_STATUS.recompute`` rose one cycle before the engine  serious   The interrupt takes its events through a register,     Tile bench, run on the change
       entered WAIT, so STATUS read just after it showed IDLE               so it rises as the engine enters WAIT
-D4    A link brought up during ROUNDS counts as live at once,    serious   Fixed: the set of neighbours is fixed when FLOOD       Tile bench, run to be added
+D4    A link brought up during ROUNDS counts as live at once,    serious   Fixed: the set of neighbours is fixed when FLOOD       Tile bench, ``epochs`` run 
       so the tile takes the neighbour's DISTANCE as its own                starts. A neighbour whose TABLES_READY comes before
       steps and finishes while the neighbour, which started                any DISTANCE leaves the exchange, a link that comes
       its own recomputation, waits for ever, and so does the               UP from DOWN in the changeover is sent TABLES_READY
