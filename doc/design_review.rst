@@ -129,7 +129,7 @@ C8    The switch's short branch with a buffer scales with        minor     All f
 C9    Tap positions 95.8 and 114.3 um did not match the pins     minor     97.13 and 112.98 um, computed from the pins            Tile clock tree stage
 C10   The south strip holds about 1,170 buffers, not 600, and    minor     Strip and channel heights stated; counts corrected     Tile floorplan check
       the strip heights were not stated
-C11   The local bus does jog 20 um in each revision              minor     Claim reworded; the ECO moves the 554 local buffers    ECO instance count
+C11   The local bus does jog 20 um in each revision              minor     Claim reworded; the 554 local buffers stay behind      Open in ``signoff/pending``
 C12   The sideband clock and the S, E and W sideband logic had   minor     Sideband clock tree and a fence per link's sideband    Tile clock tree stage; sign-off
       no plan                                                              logic                                                  ``clocks``
 C13   Drop along a partition's M6 pins between M7 landings is    minor     M7 lands on every M6 pin at most 10.8 um apart, and    Grid trial of run r31 (top drop 2.17%

@@ -452,8 +452,10 @@ revision (85.6 to 104.8 um) and on the east half after the ECO (105.3 to
 second M3 track (85.1 to 105.0 and 105.2 to 125.0 um), so that neither
 revision moves the switch's pins. In the base revision the ``local_out`` wires
 jog about 20 um west to their tile pins, and after the ECO the ``local_in``
-wires jog about 20 um east. The ECO moves the local port's 554 buffers with
-their pins, within its budget of changed instances.
+wires jog about 20 um east. The ECO moves the pins only, so in the ECO
+revision the local port's 554 buffers stand about 19.7 um west of their
+pins, and the rule that every switching port has a buffer beside its pin
+does not hold there.
 
 The top's own logic is placed in fences: the AHB-Lite registers in the west
 region beside the AHB-Lite pins, each link's manager beside that link's
