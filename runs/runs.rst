@@ -15,6 +15,11 @@ Area at synthesis includes the six macros (1,638.5 um2 in a port, as much in
 the switch); later stages give the standard-cell area and the utilization of
 the core, macros included. Overflow counts GCell edges after global routing,
 DRC the detailed router's markers. Run r06 comes before r04 in time.
+Both SRAM macros have a typical timing view only, so every slack and power
+figure of a path through a macro, in this table and in the run records, is
+an estimate (Kemmerer-RTR Mesh Router Tile, section 2). Runs before r43 derated
+the macros' delays only, and checked their inputs at the library's 50 ps of
+setup and hold in place of 55 ps.
 
 ====  =============  ==========  ========  ========  =========  ========  ======  =============  ====================
 Run   Level          Stage       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Area (um2)     Note
