@@ -148,4 +148,6 @@ r42   router_tile    global rte  -10.0     -0.12     -15.0      0               
 r42   router_tile    global rte  -10.0     -0.12     -15.0      0                 2,273 (73.7%)  same, make (r42c)
 r42   router_tile    detail rte                                           178                    9 rounds, make (r42d)
 r42   router_tile    final       -71.5     -2.04     -10.3      0         178     2,273 (73.7%)  make (r42e), no sign-off
+r43   router_port    final       +13.4     0.00      +10.4                0       1,792 (63.1%)  mended RTL; sign-off
+r43   router_switch  detail rte                                           2                      mended RTL, pe pin row
 ====  =============  ==========  ========  ========  =========  ========  ======  =============  ====================

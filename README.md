@@ -14,31 +14,33 @@ levels: `router_port` (placed four times), `router_switch` and the top,
 
 ![Tile built by make to GDS over the final partitions (run r27)](doc/images/router_tile.png)
 
-**Status: the port partition is signed off on the committed scripts (run
-r41); the switch and the tile are not.** The
-scripts changed in this round for the clock budget of the specification,
-section 7.1, the 30 ps output hold budget of section 8, and the tile's port
-buffers, fences, grid and clock trunk of sections 9 and 10, and the RTL
-changed at the top (STATUS copies and a register on the engine's link
-events, with reasons from run r27 and two reviews).
+**Status: no level is signed off on the committed scripts.** This round
+mended eight RTL faults found at the tile's ports (CRC errors while UP,
+packets cut at an output, short drops of `local_in_up`, `NUM_VCS` passed to
+the partitions, the engine's turn matrix, its count of `TABLES_READY`, its
+neighbour set during the rounds, and link events of a link that times out
+before UP), each with a bench check that failed before the mend. The
+macros' derate now reaches their setup and hold checks. Both macros have a
+typical timing view only, so every slack and power figure of a path
+through a macro is an estimate (Kemmerer-RTR Mesh Router Tile, section 2).
 
-- `router_port` was laid out again by make from its tree stage to the
-  switch's insertion of 252 ps at SS, two root stages (run r41), and its
-  final stage now takes the partitions' repair on the routed database (29
-  SLVT swaps): setup +14.9 ps at SS, hold +9.6 ps at FF, clock spread
-  29.0 ps, port skew 14.1 ps, clock slew 40.9 ps, drop 0.28%, no routing
-  marker. Its whole `signoff run` in both modes said SIGNOFF PASS, within
-  2% of the figures recorded in run r32 (`record` check).
-- `router_switch` was laid out again from its floorplan (run r41) with
-  its `ps` pins spread, a larger allocator fence and its output paths
-  sized after the global route, and its final stage repairs setup, hold
-  and slew on the routed database by threshold swaps (385 cells to SLVT,
-  9 to slower twins). Its sign-off is OPEN on routing (2 markers after 20
-  rounds, both at the top edge's `pn` and `pe` pins; 4 in run r39), LVS
-  (2 shorts at those markers), hold (-0.2 ps at FF at one route queue
-  register of input 0) and the record. Setup passes at SS, outputs
-  included (-10.8 ps in run r39), as do clocks, slew, drop, sampled DRC,
-  equivalence and the mutants.
+- `router_port` was laid out again by make from synthesis on the mended
+  RTL (run r43): setup +11.1 ps at SS, hold +9.7 ps at FF, clock spread
+  27.1 ps, port skew 14.9 ps, clock slew 37.2 ps, no routing marker, LVS,
+  DRC on the windows drawn, equivalence and clocks pass (all estimates
+  where they cross a macro). Its `signoff run` is not a pass: the
+  gate-level simulation, mutants, power and drop do not build, since
+  sign-off puts the port's netlist under the tile's instances with their
+  `NUM_VCS` pass-through, which a netlist has no parameter for, and
+  `design` fails on the same pass-through (`tool:` rows). The `record`
+  check fails on the new wire length and the power not measured. Run r41,
+  on the RTL before the mends, had SIGNOFF PASS.
+- `router_switch` was laid out again by make from synthesis (run r43) and
+  routed to 2 markers after 20 rounds, one M3 short in the top edge's `pe`
+  pin row as in runs r39 and r41 and one M4 short to VSS in the crossbar.
+  A trial on the RTL before the mends, with the same scripts, routed clean
+  (setup +10.5 ps, hold +7.5 ps at FF by the flow's report). Its sign-off
+  on run r43 is in `signoff/pending` as far as it had run.
 - `router_tile` figures are run r27's. Its grid (run r31), clock trunk (runs
   r33 and r37), port buffers and fences (run r35) were tried in copies of
   the project, the last on run r32's partition views (run r37), where the
@@ -96,24 +98,24 @@ r14.
 |---|---|---|---|
 | Payload throughput, workload run | >= 1.4 Tb/s | 1.4081 Tb/s | bench `test=workload` |
 | Head latency, empty buffers | <= 7 cycles | 7 cycles | bench `test=latency` |
-| Port partition cells (planned 21,000) | <= 63,000 (1.5 x lock) | 9,008 at synthesis, 13,822 routed | r41 |
+| Port partition cells (planned 21,000) | <= 63,000 (1.5 x lock) | 8,872 at synthesis, 13,574 routed | r43 |
 | Switch partition cells (planned 22,000) | <= 66,000 (1.5 x lock) | 32,477 at synthesis, 39,515 routed | r41 |
 | Tile cells, four ports, switch and top (estimate 116,000) | - | 106,466 routed (4 x 13,099 + 40,355 + 13,715) | r18, r24, r27 |
 | Placed WNS at SS, func | >= -45 ps (trial) | port -1.0 ps, switch -11.8 ps (ideal clocks), tile -14.7 ps (base) and -13.4 ps (ECO) | r13, r19, r14 |
-| Setup WNS at SS, sign-off | >= 0 | port +14.9 ps; switch +1.9 ps, outputs included; tile -89.0 ps | r41, r41, r27 |
-| Hold WNS, sign-off | >= 0 | port +9.6 ps at FF; switch -0.2 ps at FF; tile -67.9 ps at SS, -75.5 ps at FF | r41, r41, r27 |
-| Port skew at SS | <= 45.5 ps | port 14.1 ps; switch 27.3 ps; tile 71.6 ps | r41, r41, r27 |
+| Setup WNS at SS, sign-off (estimates through the macros) | >= 0 | port +11.1 ps; switch +1.9 ps, outputs included; tile -89.0 ps | r43, r41, r27 |
+| Hold WNS, sign-off (estimates through the macros) | >= 0 | port +9.7 ps at FF; switch -0.2 ps at FF; tile -67.9 ps at SS, -75.5 ps at FF | r43, r41, r27 |
+| Port skew at SS | <= 45.5 ps | port 14.9 ps; switch 27.3 ps; tile 71.6 ps | r43, r41, r27 |
 | Utilization, port / switch | 56% / 48% | 63.6% / 56.2% with macros, routed | r41 |
 | SLVT share | <= 32% of cells | port 19.3%, switch 18.0% (flow's report), tile 12.1% | r41, r41, r27 |
 | Top global route, base / ECO pin plan | no overflow (R2) | 0 / 0 placed; 0 / not run after the tree and repair | r14, r22, r23, r25, r27 |
-| Detailed routing | no open or short | port clean; switch 2 markers after 20 rounds; tile 541 after 9 (178 in a copy on run r39's views) | r41, r41, r27 (r42) |
+| Detailed routing | no open or short | port clean (r43); switch 2 markers after 20 rounds (r43, as in r41); tile 541 after 9 (178 in a copy on run r39's views) | r41, r41, r27 (r42) |
 | DRC (kit deck) | clean | port clean; switch clean in the windows drawn; tile 854 markers in 13 rules, 765 of them M4.W.3 on the partitions' memories (`tool:` row) | r41, r41, r27 |
 | Static IR drop, partition | <= 0.5% per rail | port 0.28%; switch 0.38% (worst rail) | r41 |
 | Static IR drop, top | <= 2.5% per rail | 3.82% VDD, 3.55% VSS; 2.17% and 2.02% on run r27's database with the committed grid | r27, r31 |
-| Clock slew at TT | <= 60 ps | port 40.9 ps; switch 55.9 ps; tile 219.1 ps | r41, r41, r27 |
+| Clock slew at TT | <= 60 ps | port 37.2 ps; switch 55.9 ps; tile 219.1 ps | r43, r41, r27 |
 | Mutants caught (all / control) | >= 26 of 30 / >= 14 of 20 | tile 26 / 20, port 28 / 20, switch 28 / 20 | CI bench, r32 |
 | Line and branch coverage | >= 90% | 99.0% / 97.7% | CI bench |
-| Power, workload | - | port 45.3 mW, switch 58.9 mW, tile 246.0 mW | r41, r41, r27 |
+| Power, workload (estimates) | - | port 45.3 mW, switch 58.9 mW, tile 246.0 mW; not measured in run r43 | r41, r41, r27 |
 | Fabric skew across the hierarchy | <= 100 ps | 411.8 ps at SS (tile over the routed partitions) | r25 |
 | Partition clock spread at SS (specification, section 7.1) | <= 40 ps | port 29.0 ps routed; switch 45.9 ps routed | r41 |
 | Partition insertion at SS, pin undriven | one target, 252 ps | port 251.7 ps, switch 251.6 ps at the tree stage | r41 |
@@ -213,18 +215,35 @@ and an input N that offers output E), and those variants are not kept.
 
 ## Open items
 
-- The switch (run r41): 2 routing markers after 20 rounds, M3 shorts
-  between neighbouring pins of the top edge's `pn` and `pe` groups, which
-  take every M3 track and since this run have larger output buffers in
-  their rows; 2 LVS shorts at them. Hold misses by 0.2 ps at FF at one
-  route queue register of input 0 whose path has no faster cell left to
-  slow down; a delay cell there needs an incremental global route in the
-  repair step, which the step does not have yet. The tree's insertion
-  grew to 251.6 ps (the target is now 252 ps) and its registers spread
-  over 45.9 ps at SS by the flow's report, against the 40 ps of the
-  budget. The flow's repair reads its port budgets from another
-  reference register than sign-off does, since its SDC is read ahead of
-  the parasitics (run r41).
+- The switch (run r43): 2 routing markers after 20 rounds, an M3 short
+  in the `pe` pin row of the top edge, which takes every M3 track (the
+  same kind as in runs r39 and r41, where the output sizing had grown
+  the port buffers; with them left at their drive it stays), and an M4
+  short to VSS at a crossbar net. The flow's repair reads its port
+  budgets from another reference register than sign-off does, since its
+  SDC is read ahead of the parasitics (run r41).
+- `NUM_VCS` passed to the partitions: sign-off's gate-level builds of a
+  partition keep the tile's parameter pass-through on the partition's
+  netlist, so the partitions' gate simulation, mutants, power and drop do
+  not run, and its `bench/parameters` item counts the pass-through as an
+  override (`tool:` rows). `scripts/partition_params.py` (CI) holds the
+  pass-through to `NUM_VCS` alone with equal defaults, and
+  `scripts/vcs3.sh` (CI) runs the 3-VC tile's reset word and credits.
+  Tile synthesis names the derived partitions after their masters
+  (`flow/router_tile/partition_cells.sh`); the netlist equals the one
+  without the pass-through.
+- The tile was not laid out on the mended RTL. Its figures stay run
+  r27's and run r42's.
+- The ECO revision moves the local port's pins and not their 554
+  buffers (`signoff/pending`, `eco-local-buffers`).
+- The engine: a link that comes UP after one end has retired an epoch,
+  while the other end is one epoch behind, still hangs both engines, as
+  it did before this round's mend (a three-tile simulation outside the
+  bench). The changeover now waits while a link that left DOWN trains,
+  up to `TRAIN_TIMEOUT`, and 15 cycles after it comes UP, a margin over
+  about 7 cycles measured in that simulation. `turn_old` includes the
+  U-turn bits, so two neighbours with U-turns allowed in the old matrix
+  would each wait for the other's marker (not simulated).
 - The tile on the new views (runs r37 and r40, on its tree database of run
   r38): its global route ends with no overflow, and with the clock nets
   routed again after it the registers spread over 66.9 ps at SS (39.9 ps
