@@ -56,6 +56,9 @@ The switch routed to 2 markers after 20 rounds: an M3 short between
 (127.84, 76.84 um) and an M4 short between a crossbar net and VSS at
 (86.31, 17.28 um). The pin-row short is the same kind as in runs r39 and
 r41, so leaving the port buffers at their drive did not remove it; the
-trial before the mends routed clean with the same scripts. The switch's
-sign-off run was started on this database and had not ended when this
-record was written.
+trial before the mends routed clean with the same scripts. On this database the switch's
+sign-off passed setup (+8.7 ps at SS) and hold (+3.8 ps at FF), and failed
+on the markers, clock slew (137.6 ps at TT on 59 pins) and port skew (76.1
+ps at SS on one register) at the local input's entry registers, slew on 8
+pins (0.331 ns against 0.32 ns), and the gate-level builds as at the port.
+The clock figures passed in run r41 and were not traced here.

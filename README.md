@@ -39,8 +39,14 @@ through a macro is an estimate (Kemmerer-RTR Mesh Router Tile, section 2).
   routed to 2 markers after 20 rounds, one M3 short in the top edge's `pe`
   pin row as in runs r39 and r41 and one M4 short to VSS in the crossbar.
   A trial on the RTL before the mends, with the same scripts, routed clean
-  (setup +10.5 ps, hold +7.5 ps at FF by the flow's report). Its sign-off
-  on run r43 is in `signoff/pending` as far as it had run.
+  (setup +10.5 ps, hold +7.5 ps at FF by the flow's report). Its
+  sign-off on run r43: setup +8.7 ps at SS and hold +3.8 ps at FF pass
+  (estimates through the macros), as do equivalence, crossings, the SDC
+  checks and the sampled DRC apart from the M4 short. It fails on those
+  markers and their 2 LVS shorts, on clock slew (137.6 ps at TT on 59
+  pins) and port skew (76.1 ps at SS on one register) at the local
+  input's entries, on slew at 8 pins, and on the same gate-level builds
+  as the port.
 - `router_tile` figures are run r27's. Its grid (run r31), clock trunk (runs
   r33 and r37), port buffers and fences (run r35) were tried in copies of
   the project, the last on run r32's partition views (run r37), where the
@@ -102,9 +108,9 @@ r14.
 | Switch partition cells (planned 22,000) | <= 66,000 (1.5 x lock) | 32,477 at synthesis, 39,515 routed | r41 |
 | Tile cells, four ports, switch and top (estimate 116,000) | - | 106,466 routed (4 x 13,099 + 40,355 + 13,715) | r18, r24, r27 |
 | Placed WNS at SS, func | >= -45 ps (trial) | port -1.0 ps, switch -11.8 ps (ideal clocks), tile -14.7 ps (base) and -13.4 ps (ECO) | r13, r19, r14 |
-| Setup WNS at SS, sign-off (estimates through the macros) | >= 0 | port +11.1 ps; switch +1.9 ps, outputs included; tile -89.0 ps | r43, r41, r27 |
-| Hold WNS, sign-off (estimates through the macros) | >= 0 | port +9.7 ps at FF; switch -0.2 ps at FF; tile -67.9 ps at SS, -75.5 ps at FF | r43, r41, r27 |
-| Port skew at SS | <= 45.5 ps | port 14.9 ps; switch 27.3 ps; tile 71.6 ps | r43, r41, r27 |
+| Setup WNS at SS, sign-off (estimates through the macros) | >= 0 | port +11.1 ps; switch +8.7 ps, outputs included; tile -89.0 ps | r43, r43, r27 |
+| Hold WNS, sign-off (estimates through the macros) | >= 0 | port +9.7 ps at FF; switch +3.8 ps at FF; tile -67.9 ps at SS, -75.5 ps at FF | r43, r43, r27 |
+| Port skew at SS | <= 45.5 ps | port 14.9 ps; switch 76.1 ps; tile 71.6 ps | r43, r43, r27 |
 | Utilization, port / switch | 56% / 48% | 63.6% / 56.2% with macros, routed | r41 |
 | SLVT share | <= 32% of cells | port 19.3%, switch 18.0% (flow's report), tile 12.1% | r41, r41, r27 |
 | Top global route, base / ECO pin plan | no overflow (R2) | 0 / 0 placed; 0 / not run after the tree and repair | r14, r22, r23, r25, r27 |
@@ -112,7 +118,7 @@ r14.
 | DRC (kit deck) | clean | port clean; switch clean in the windows drawn; tile 854 markers in 13 rules, 765 of them M4.W.3 on the partitions' memories (`tool:` row) | r41, r41, r27 |
 | Static IR drop, partition | <= 0.5% per rail | port 0.28%; switch 0.38% (worst rail) | r41 |
 | Static IR drop, top | <= 2.5% per rail | 3.82% VDD, 3.55% VSS; 2.17% and 2.02% on run r27's database with the committed grid | r27, r31 |
-| Clock slew at TT | <= 60 ps | port 37.2 ps; switch 55.9 ps; tile 219.1 ps | r43, r41, r27 |
+| Clock slew at TT | <= 60 ps | port 37.2 ps; switch 137.6 ps; tile 219.1 ps | r43, r43, r27 |
 | Mutants caught (all / control) | >= 26 of 30 / >= 14 of 20 | tile 26 / 20, port 28 / 20, switch 28 / 20 | CI bench, r32 |
 | Line and branch coverage | >= 90% | 99.0% / 97.7% | CI bench |
 | Power, workload (estimates) | - | port 45.3 mW, switch 58.9 mW, tile 246.0 mW; not measured in run r43 | r41, r41, r27 |
