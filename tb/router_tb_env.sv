@@ -307,6 +307,13 @@ package router_tb_env;
         bit          dist_loose;
         int          ready_moved  [4];
 
+        // Retrain ended by an early TRAIN_ACK
+        bit          early_ack    [4];
+        bit          early_watch  [4];
+        int          early_offset [4];
+        longint      early_down   [4];
+        longint      early_up     [4];
+
         // Engine of a neighbour that builds its own epoch
         bit          peer_engine  [4];
         bit          peer_started [4];
@@ -1092,6 +1099,22 @@ package router_tb_env;
             end
         endfunction
 
+        // Output d leaves UP at its first inverted word. The tile then drops what it held of the open
+        // packets and reloads its credit counts, so both ends start again from empty counts.
+        function void early_ack_word(input int d, input bit good);
+            if (!good) begin
+                if (early_down[d] < 0) begin
+                    early_down[d] = cyc;
+                    close_rx(d);
+                    for (int v = 0; v < NV; v++) begin
+                        tx_cred[d][v] = 0;
+                    end
+                end
+            end else if (early_down[d] >= 0 && early_up[d] < 0) begin
+                early_up[d] = cyc;
+            end
+        endfunction
+
         function void rx_step(input int d, input bit good);
             bit         counting;
             bit         returning;
@@ -1505,7 +1528,13 @@ package router_tb_env;
             ni_both_up = both;
 
             for (int d = 0; d < 4; d++) begin
+                if (early_watch[d]) begin
+                    tile_words_open(d);
+                end
                 word_good[d] = check_word(d);
+                if (early_watch[d]) begin
+                    early_ack_word(d, word_good[d]);
+                end
             end
             if (!rx_ignore()) begin
                 for (int d = 0; d < 5; d++) begin
@@ -1628,6 +1657,23 @@ package router_tb_env;
             end
             if (peer_engine[d] && (kind == M_FAULT || kind == M_DISTANCE || kind == M_READY)) begin
                 peer_message(d, kind, arg);
+                return;
+            end
+            // The neighbour stays UP through a retrain that its early TRAIN_ACK ends, and the tile's
+            // TRAIN_REQ can be overwritten by its TRAIN_DONE before it leaves
+            if (early_ack[d] && (kind == M_TRAIN_REQ || kind == M_TRAIN_DONE)) begin
+                if (kind == M_TRAIN_REQ && arg[0] != !tile_had_table) begin
+                    fail($sformatf("TRAIN_REQ on link %0d with fresh %0d", d, arg[0]));
+                end
+                if (kind == M_TRAIN_DONE) begin
+                    done_seen[d]++;
+                end
+
+                // The TRAIN_ACK came before the tile left UP
+                if (kind == M_TRAIN_REQ && early_watch[d] && early_up[d] < 0) begin
+                    q_push(SBQ + d, {M_TRAIN_ACK, 11'h000, 1'b0});
+                end
+                expect_req[d] = 0;
                 return;
             end
             case (kind)
@@ -1956,6 +2002,10 @@ package router_tb_env;
                 if (!nb_dead[d] && q_size(SBQ + (d)) > 0 && sb_cyc >= nb_hold_until[d]) begin
                     d_sbi_valid[d] = 1'b1;
                     d_sbi_data[d] = q_front(SBQ + d);
+                    if (early_offset[d] >= 0 && d_sbi_data[d][15:12] == M_TRAIN_ACK) begin
+                        corrupt_at[d] = cyc + early_offset[d];
+                        early_offset[d] = -1;
+                    end
                 end else begin
                     d_sbi_valid[d] = 1'b0;
                     d_sbi_data[d] = 16'h0000;
@@ -2320,6 +2370,11 @@ package router_tb_env;
                 keep_sending[d] = 0;
                 lost_cyc[d] = 0;
                 credit_budget[d] = -1;
+                early_ack[d] = 0;
+                early_watch[d] = 0;
+                early_offset[d] = -1;
+                early_down[d] = -1;
+                early_up[d] = -1;
                 flip_hold[d] = 0;
                 flip_after[d] = -1;
                 nb_ahead[d] = 0;
@@ -3359,6 +3414,114 @@ package router_tb_env;
             crc_error_in_packet(0, 4, 1, 0);
             crc_error_in_packet(0, 3, 0, 0);
             crc_error_in_packet(1, 3, 0, 2);
+
+            // Retrains of link W that a TRAIN_ACK sent ahead of the bad word ends within a few cycles.
+            // Where the TRAIN_ACK lands within a cycle depends on the phase of the two clocks, so each
+            // offset is tried three times.
+            begin
+                int drop;
+                int shortest;
+                ahb_write(R_RETRAIN_LIMIT, 15);
+                shortest = 1000;
+                for (int k = 0; k < 12; k++) begin
+                    early_ack_retrain(2 + k % 4, 24, drop);
+                    if (drop < shortest) begin
+                        shortest = drop;
+                    end
+                end
+                if (shortest > 2) begin
+                    fail($sformatf("no retrain of link W shorter than 3 cycles, shortest %0d", shortest));
+                end
+                ahb_write(R_RETRAIN_LIMIT, 4);
+            end
+        endtask
+
+        // Input E sends a packet for W, and the neighbour on W then offers a TRAIN_ACK and sends a bad
+        // word offset cycles later. The tile goes UP on the TRAIN_ACK soon after the error, so output W
+        // leaves UP for drop words only. The packet leaves whole, or stops at the drop and is counted
+        // once in DISCARDS, and none of its flits follows the drop. A TRAIN_ACK that comes before the
+        // error is ignored by the tile, and the neighbour sends another on its TRAIN_REQ.
+        task early_ack_retrain(input int offset, input int len, output int drop);
+            int          id;
+            int          t;
+            int          dones;
+            longint      error_before;
+            logic [31:0] r;
+            wait_cycles(300);
+            tx_stop[3] = 1;
+            id = new_packet(1, 0, dest_towards(3), len);
+            p_cut_count[id] = 1;
+            t = 0;
+            while (p_sent[id] == 0 && t < 500) begin
+                wait_cycles(1);
+                t++;
+            end
+
+            // Early TRAIN_ACK, then the bad word
+            error_before = lost_cyc[3];
+            dones = done_seen[3];
+            early_down[3] = -1;
+            early_up[3] = -1;
+            early_ack[3] = 1;
+            early_watch[3] = 1;
+            credit_budget[3] = 0;
+            early_offset[3] = offset;
+            q_push(SBQ + 3, {M_TRAIN_ACK, 11'h000, 1'b0});
+            t = 0;
+            while ((early_up[3] < 0 || cyc < early_up[3] + 8) && t < 2000) begin
+                wait_cycles(1);
+                t++;
+            end
+            if (lost_cyc[3] == error_before) begin
+                fail($sformatf("bench: no bad word on link W after the early TRAIN_ACK, offset %0d", offset));
+            end
+            if (early_down[3] < 0 || early_up[3] < 0) begin
+                fail($sformatf("output W did not leave UP and return after a bad word behind an early TRAIN_ACK, offset %0d",
+                               offset));
+                drop = 1000;
+            end else begin
+                drop = early_up[3] - early_down[3];
+            end
+
+            // Both ends start again from empty credit counts
+            early_watch[3] = 0;
+            tile_words(3, WORD_GOOD, 0);
+            for (int v = 0; v < NV; v++) begin
+                tile_cred[3][v] = 0;
+                rx_owed[3][v] = DEPTH - rx_occ[3][v];
+            end
+            credit_budget[3] = -1;
+            in_lost[3] = 0;
+            mark_known[3] = 0;
+            tx_stop[3] = 0;
+            t = 0;
+            while (done_seen[3] == dones && t < 600) begin
+                wait_cycles(2);
+                t += 2;
+            end
+            if (done_seen[3] == dones) begin
+                fail("no TRAIN_DONE from the tile after its retrain ended by an early TRAIN_ACK");
+            end
+            wait_cycles(100);
+            early_ack[3] = 0;
+            drain(20000, 1);
+
+            read_status();
+            if (link_state(3) != UP) begin
+                fail($sformatf("link W not UP after a retrain ended by an early TRAIN_ACK, STATUS %h", status));
+            end
+            if (p_dlv[id] > 0 && p_t_last[id] >= early_down[3]) begin
+                fail($sformatf("packet %0d had a flit on W at %0d, after output W left UP at %0d",
+                               id, p_t_last[id], early_down[3]));
+            end
+            ahb_read(R_DISCARDS, r);
+            if (r != ((p_closed[id] && p_dlv[id] == len) ? 0 : 1)) begin
+                fail($sformatf("DISCARDS %0d after output W left UP for %0d cycles with packet %0d in progress (%0d of %0d flits left on W), expected %0d",
+                               r, drop, id, p_dlv[id], len, (p_closed[id] && p_dlv[id] == len) ? 0 : 1));
+            end
+            $display("[%0s] bad word %0d cycles after the early TRAIN_ACK: output W left UP for %0d cycles, %0d of %0d flits of packet %0d left",
+                     test_name, offset, drop, p_dlv[id], len, id);
+            checkpoint($sformatf("output W leaves UP for %0d cycles with a packet in progress", drop));
         endtask
 
         // Input W receives a packet for E on VC vc with a CRC error in flit bad, and the neighbour sends
