@@ -121,7 +121,7 @@ r14.
 | Static IR drop, partition | <= 0.5% per rail | port 0.28%; switch 0.38% (worst rail) | r41 |
 | Static IR drop, top | <= 2.5% per rail | 3.82% VDD, 3.55% VSS; 2.17% and 2.02% on run r27's database with the committed grid | r27, r31 |
 | Clock slew at TT | <= 60 ps | port 37.2 ps; switch 137.6 ps; tile 219.1 ps | r43, r43, r27 |
-| Mutants caught (all / control) | >= 26 of 30 / >= 14 of 20 | tile 26 / 20, port 28 / 20, switch 28 / 20 | CI bench, r32 |
+| Mutants caught (all / control) | >= 26 of 30 / >= 14 of 20 | tile 26 / 20; port 28 / 20, switch 28 / 20 in run r32, not built in run r43 (`tool:` rows) | CI bench, r32 |
 | Line and branch coverage | >= 90% | 99.0% / 97.7% | CI bench |
 | Power, workload (estimates) | - | port 45.3 mW, switch 58.9 mW, tile 246.0 mW; not measured in run r43 | r41, r41, r27 |
 | Fabric skew across the hierarchy | <= 100 ps | 411.8 ps at SS (tile over the routed partitions) | r25 |
