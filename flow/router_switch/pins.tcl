@@ -20,10 +20,14 @@ lassign $plan(router_port) port_width
 # with one free track after about every four pins, in the same order. The
 # ps group, also on every track, kept a short at its pins (ps_flit[46] to
 # ps_tx_flit[150], runs r36 and r39), and is spread the same way. It ends
-# at the east corner, so it grows westwards from its east end.
+# at the east corner, so it grows westwards from its east end. The top
+# edge's groups kept the same kind of short (pn_flit[216] to
+# pn_tx_flit[66] and pe_flit[59] to pe_flit[173] in run r41,
+# pe_flit[236] to pe_tx_flit[123] in run r43), and are spread alike: pn starts at the west corner and grows
+# eastwards from its west end, pe about its centre.
 set group     [port_switch_group]
 set positions [row_positions [llength $group] $plan(switch_start) horizontal]
-set spread    {pw {1.25 centre} ps {1.25 east}}
+set spread    {pn {1.25 west} pe {1.25 centre} pw {1.25 centre} ps {1.25 east}}
 
 foreach {prefix instance side} {pn u_port_n top pe u_port_e top pw u_port_w bottom ps u_port_s bottom} {
     lassign [dict get $origins $instance] port_x port_y orient
@@ -43,7 +47,7 @@ foreach {prefix instance side} {pn u_port_n top pe u_port_e top pw u_port_w bott
         lassign [dict get $spread $prefix] factor anchor
         set low  [tcl::mathfunc::min {*}$wanted]
         set high [tcl::mathfunc::max {*}$wanted]
-        set fixed [expr {$anchor eq "east" ? $high : ($low + $high) / 2}]
+        set fixed [dict get [dict create east $high west $low centre [expr {($low + $high) / 2}]] $anchor]
         set wanted [lmap position $wanted {expr {$fixed + ($position - $fixed) * $factor}}]
     }
     place_aligned $pins $wanted $side
