@@ -236,10 +236,19 @@ set tail [add_stage $pin_net [expr {$pin_x + ($core_x > $pin_x ? 1500 : -1500)}]
 # 24 um, each on a leaf buffer at its centre, the gate is moved to the
 # middle of its leaf buffers, and it joins the tree one level higher than
 # the others to make up for the leaf.
+#
+# Placement can also leave a gate far from a compact bank: in run r43 the
+# switch's gen_entry[63] gate stood 77 um from its 13 registers, which saw
+# 137.6 ps of clock slew at TT over that wire, and the balance could not
+# bring the local input's late entry banks back (port skew 76.1 ps at SS).
+# A gate more than 12 um from its bank's centre is moved there; its enable
+# wire grows instead, which setup repair after the tree sees.
 set gates_per_net    4
 set gates_per_buffer 8
 set bank_span        36.0
 set leaf_span        24.0
+set gate_reach       12.0
+set gates_moved      0
 
 set sram_sinks {}
 set gate_pins {}
@@ -272,6 +281,14 @@ foreach entry $::late_sinks {
         $gate setPlacementStatus PLACED
         set levels 2
         incr banks_split
+    } else {
+        lassign [centre_of_pins $sinks] x y
+        lassign [pin_centre [$gate findITerm GCLK]] gate_x gate_y
+        if {(abs($x - $gate_x) + abs($y - $gate_y)) / 1000.0 > $gate_reach} {
+            $gate setLocation $x $y
+            $gate setPlacementStatus PLACED
+            incr gates_moved
+        }
     }
 
     lassign [pin_centre $pin] x y
@@ -291,7 +308,8 @@ foreach entry $::late_sinks {
     dict lappend gate_pins $source $pin
 }
 set ::late_sinks $sram_sinks
-utl::info FLW 949 "$banks_split gated banks wider than $bank_span um split over leaf buffers."
+utl::info FLW 949 "$banks_split gated banks wider than $bank_span um split over leaf buffers;\
+    $gates_moved gates more than $gate_reach um from their banks moved to them."
 
 dict for {source pins} $gate_pins {
     if {[llength $pins] <= $gates_per_net} {
