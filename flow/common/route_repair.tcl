@@ -267,6 +267,13 @@ utl::info FLW 982 "[dict size $sized] cells sized up, $sizes_undone put back for
 # A net that routing made slower than its limit gets its driver's SLVT
 # twin, or else a larger drive in the filler room beside it. In run r41 a
 # BUFx5 driving 50 loads over 30 um reached 0.323 ns at SS (limit 0.32).
+#
+# Sign-off's extraction reads more slew than the flow's on some nets: in
+# run r43 it found 8 pins of the switch over the limit at SS (worst 0.331
+# ns, a BUFx6f on 60 loads), where this step saw one driver over. Drivers
+# are therefore chosen against a limit 5% below the kit's 320 ps, and the
+# count below is against that limit.
+set_max_transition [expr {0.95 * 320}] [current_design]
 proc slew_drivers {} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators
@@ -318,6 +325,8 @@ dict for {name old} [dict filter $kept key {*}[dict keys $slew_sized]] {
     dict set sized $name $old
 }
 utl::info FLW 988 "[dict size $strengthened] slew drivers to SLVT and [dict size $slew_sized] sized, $slew_undone put back for hold; [llength [slew_drivers]] drivers still over the slew limit."
+# The kit's limit again for the rest of the stage
+set_max_transition 320 [current_design]
 
 # ----------------------------------------------------------------------------
 # Room for the sized cells
