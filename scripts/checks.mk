@@ -21,10 +21,11 @@ CHANNEL_LIMIT    := 10
 IR_LIMIT         := 3
 
 .PHONY: checks check-scan check-flat check-skew check-utilization check-channels \
-        check-slvt check-ir check-nested-pins check-bad-cases $(addprefix check-scan-,$(CHECK_LEVELS))
+        check-slvt check-ir check-nested-pins check-gatesim check-bad-cases \
+        $(addprefix check-scan-,$(CHECK_LEVELS)) $(addprefix check-gatesim-,$(CHECK_PARTITIONS))
 
 checks: check-scan check-flat check-skew check-utilization check-channels check-slvt check-ir \
-        check-nested-pins
+        check-nested-pins check-gatesim
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -113,6 +114,37 @@ check-nested-pins:
 	  --rule M4.W.3 --layer M4 --top $(call NESTED_DEF,router_tile) \
 	  $(foreach level,$(CHECK_PARTITIONS),--partition $(level)=$(call NESTED_DEF,$(level)),build/$(level)/out/$(level).lef) \
 	  $(MEMORY_LEFS)
+
+# ----------------------------------------------------------------------------
+# Tile bench over each partition's netlists
+# ----------------------------------------------------------------------------
+# Stands in for the sign-off run's gate-level simulation of the partitions,
+# which cannot bind the tile's NUM_VCS override to a netlist. The final
+# netlist is written from the database.
+GATESIM_SYNTH_router_port   ?= build/router_port/out/synth.v
+GATESIM_ODB_router_port     ?= build/router_port/out/$(DB_STAGE).odb
+GATESIM_SYNTH_router_switch ?= build/router_switch/out/synth.v
+GATESIM_ODB_router_switch   ?= build/router_switch/out/$(DB_STAGE).odb
+GATESIM_FLAGS               ?=
+
+check-gatesim: $(addprefix check-gatesim-,$(CHECK_PARTITIONS))
+
+$(addprefix check-gatesim-,$(CHECK_PARTITIONS)): check-gatesim-%:
+	@mkdir -p $(CHECKS_OUT); status=0; \
+	scripts/partition_gatesim.sh --level $* --netlist $(GATESIM_SYNTH_$*) \
+	  --work $(CHECKS_OUT)/gatesim/$*/synth $(GATESIM_FLAGS) | tee $(CHECKS_OUT)/gatesim_$*_synth.log; \
+	scripts/partition_gatesim.sh --level $* --odb $(GATESIM_ODB_$*) \
+	  --work $(CHECKS_OUT)/gatesim/$*/final $(GATESIM_FLAGS) | tee $(CHECKS_OUT)/gatesim_$*_final.log; \
+	synth=$$(tail -n 1 $(CHECKS_OUT)/gatesim_$*_synth.log); \
+	final=$$(tail -n 1 $(CHECKS_OUT)/gatesim_$*_final.log); \
+	case "$$synth" in *": PASS ("*) ;; *) status=1 ;; esac; \
+	case "$$final" in *": PASS ("*) ;; *) status=1 ;; esac; \
+	if [ $$status -eq 0 ]; then \
+	  echo "gatesim $*: PASS (synth: $${synth#*: PASS }; final: $${final#*: PASS })"; \
+	else \
+	  echo "gatesim $*: FAIL (synth: $${synth#*: }; final: $${final#*: })"; \
+	  exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Each check on its bad input
