@@ -50,6 +50,26 @@ expect_failure partition_cells "^partition_cells: a partition with a NUM_VCS oth
     bash -c "cp $cases/partition_cells_bad.v $work/partition_cells_bad.v && flow/router_tile/partition_cells.sh $work/partition_cells_bad.v"
 
 # ----------------------------------------------------------------------------
+# Tile bench over a partition netlist
+# ----------------------------------------------------------------------------
+# The edit inverts a bit of the port's outgoing link flit in a copy of the
+# built synthesis netlist; one run is enough to see the bench reject it.
+gatesim_netlist=${GATESIM_BAD_NETLIST:-build/router_port/out/synth.v}
+
+expect_failure partition_gatesim "^FAIL  workload-seed1 +[0-9]+ s  BENCH FAIL" \
+    scripts/partition_gatesim.sh --level router_port --netlist $gatesim_netlist \
+    --edit $cases/partition_gatesim_bad/router_port.edit --test workload --no-ones \
+    --work "$work/partition_gatesim"
+
+expect_failure partition_gatesim_params "partition_gatesim .*: FAIL \(router_tile NUM_VCS default 3 differs" \
+    scripts/partition_gatesim.sh --level router_port --netlist $gatesim_netlist \
+    --tile $cases/partition_gatesim_bad/router_tile.v --work "$work/partition_gatesim_params"
+
+expect_failure partition_gatesim_missing "partition_gatesim .*: FAIL \(netlist .*/no_such_netlist.v is missing\)" \
+    scripts/partition_gatesim.sh --level router_port --netlist $cases/no_such_netlist.v \
+    --work "$work/partition_gatesim_missing"
+
+# ----------------------------------------------------------------------------
 # Flat timing and skew
 # ----------------------------------------------------------------------------
 flat_levels="--level tiny_top=$cases/flat_timing_bad/tiny_top --level tiny_part=$cases/flat_timing_bad/tiny_part"

@@ -1,0 +1,12 @@
+// ============================================================================
+// router_tile.v : bad case, tile default NUM_VCS above the partitions'
+// ============================================================================
+module router_tile #(
+    parameter NUM_VCS = 3
+) ();
+    router_port #(.NUM_VCS (NUM_VCS)) u_port_n ();
+    router_port #(.NUM_VCS (NUM_VCS)) u_port_e ();
+    router_port #(.NUM_VCS (NUM_VCS)) u_port_s ();
+    router_port #(.NUM_VCS (NUM_VCS)) u_port_w ();
+    router_switch #(.NUM_VCS (NUM_VCS)) u_switch ();
+endmodule
