@@ -134,10 +134,11 @@ helper cells --netlist "$netlist" $(printf -- '--macro %s ' $macros) --own "$own
 # netlist, which has no reset on most of them.
 bench_top=$(python3 -c "import json; print(json.load(open('$design'))['bench']['top'])")
 bench_files=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['bench']['files']))")
+rm -rf "$work/obj"
 started=$SECONDS
 # shellcheck disable=SC2046
 timeout "$build_timeout" verilator --binary --timing -j 2 --timescale 1ns/1ps --x-initial unique \
-    -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-fatal -Wno-lint -Wno-style -Wwarn-WIDTH -Wwarn-PINMISSING \
     --top-module "$bench_top" --Mdir "$work/obj" -o bench \
     $macros "$own_cells" "$work/cells.v" "$netlist" $(cat "$work/rtl_files.txt") $bench_files \
     > "$work/build.log" 2>&1
@@ -151,6 +152,16 @@ if [ $status -ne 0 ] || [ ! -x "$work/obj/bench" ]; then
     fail "bench build failed with exit $status (log $work/build.log)"
 fi
 echo "build: $build_seconds s"
+
+# Partition pins
+# A width mismatch or an open pin at a partition instance, or an open cell
+# input in the netlist, is only a warning to Verilator.
+pin_warnings=$(grep -E "^%Warning-(WIDTH[A-Z]*|PINMISSING): ($work/router_tile.v|$netlist):" "$work/build.log" \
+    | grep -Ev "^%Warning-PINMISSING: $netlist:.*missing pin: '(Y|Q|QN|SN|CON|H|L|GCLK)'$")
+if [ -n "$pin_warnings" ]; then
+    echo "$pin_warnings" | head -n 5
+    fail "$(echo "$pin_warnings" | wc -l) width or open-pin warnings at the partition (log $work/build.log)"
+fi
 
 # ----------------------------------------------------------------------------
 # Runs
