@@ -42,10 +42,6 @@ tail -n 1 "$log/partition-params.log"
 scripts/formal.sh > "$log/formal.log" 2>&1 || failed="$failed formal"
 tail -n 1 "$log/formal.log"
 
-# Project checks on their bad inputs
-tests/run_bad_cases.sh > "$log/bad-cases.log" 2>&1 || failed="$failed bad-cases"
-tail -n 1 "$log/bad-cases.log"
-
 # Sign-off configurations of the ECO revision
 for level in router_port router_switch router_tile; do
     signoff validate "signoff/${level}_eco.toml" > "$log/validate-${level}_eco.log" 2>&1 \
@@ -71,6 +67,12 @@ signoff run signoff/router_port.toml --early build/router_port/out/synth.v --out
 signoff run signoff/router_tile.toml --early build/router_tile/out/synth.v --out "$log/early-router_tile" \
     > "$log/early-router_tile.log" 2>&1 || failed="$failed early-router_tile"
 tail -n 1 "$log"/early-*.log
+
+# Project checks on their bad inputs
+# These follow synthesis, because the gate-level bad case edits a copy of the
+# port's synthesis netlist.
+tests/run_bad_cases.sh > "$log/bad-cases.log" 2>&1 || failed="$failed bad-cases"
+tail -n 1 "$log/bad-cases.log"
 
 wait $function_pid || failed="$failed function"
 grep -E "^(PASS|FAIL|OPEN)|^SIGNOFF" "$log/function.log"
