@@ -135,16 +135,14 @@ $(addprefix check-gatesim-,$(CHECK_PARTITIONS)): check-gatesim-%:
 	  --work $(CHECKS_OUT)/gatesim/$*/synth $(GATESIM_FLAGS) | tee $(CHECKS_OUT)/gatesim_$*_synth.log; \
 	scripts/partition_gatesim.sh --level $* --odb $(GATESIM_ODB_$*) \
 	  --work $(CHECKS_OUT)/gatesim/$*/final $(GATESIM_FLAGS) | tee $(CHECKS_OUT)/gatesim_$*_final.log; \
-	synth=$$(tail -n 1 $(CHECKS_OUT)/gatesim_$*_synth.log); \
-	final=$$(tail -n 1 $(CHECKS_OUT)/gatesim_$*_final.log); \
-	case "$$synth" in *": PASS ("*) ;; *) status=1 ;; esac; \
-	case "$$final" in *": PASS ("*) ;; *) status=1 ;; esac; \
-	if [ $$status -eq 0 ]; then \
-	  echo "gatesim $*: PASS (synth: $${synth#*: PASS }; final: $${final#*: PASS })"; \
-	else \
-	  echo "gatesim $*: FAIL (synth: $${synth#*: }; final: $${final#*: })"; \
-	  exit 1; \
-	fi
+	for netlist in synth final; do \
+	  tail -n 1 $(CHECKS_OUT)/gatesim_$*_$$netlist.log | grep -q ': PASS (' || status=1; \
+	done; \
+	results=$$(for netlist in synth final; do \
+	  tail -n 1 $(CHECKS_OUT)/gatesim_$*_$$netlist.log | sed "s/^[^:]*: \([A-Z]*\) (\(.*\))$$/$$netlist \1, \2/"; \
+	done | paste -s -d ';' | sed 's/;/; /'); \
+	if [ $$status -eq 0 ]; then echo "gatesim $*: PASS ($$results)"; \
+	else echo "gatesim $*: FAIL ($$results)"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Each check on its bad input

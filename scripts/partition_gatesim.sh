@@ -12,10 +12,10 @@ odb=""
 work=""
 edit=""
 tile=rtl/router_tile.v
-tests=()
+plusargs=()
 ones=1
 seed=1
-run_timeout=${GATESIM_TIMEOUT:-1200}
+run_timeout=${GATESIM_TIMEOUT:-600}
 build_timeout=${GATESIM_BUILD_TIMEOUT:-3600}
 design=signoff/designs/router_tile.json
 own_cells=model/cells/asap7_cells.v
@@ -29,7 +29,7 @@ while [ $# -gt 0 ]; do
         --work)    work=$2; shift 2 ;;
         --edit)    edit=$2; shift 2 ;;
         --tile)    tile=$2; shift 2 ;;
-        --test)    tests+=("$2"); shift 2 ;;
+        --test)    plusargs+=("+test=$2"); shift 2 ;;
         --no-ones) ones=0; shift ;;
         --seed)    seed=$2; shift 2 ;;
         --timeout) run_timeout=$2; shift 2 ;;
@@ -193,20 +193,20 @@ run_one() {
         "$(echo "${verdict#FAIL  }" | sed 's/^PASS$//')" > "$work/runs/$name.result"
 }
 
-if [ ${#tests[@]} -eq 0 ]; then
-    mapfile -t tests < <(python3 -c "import json
-for plusarg in json.load(open('$design'))['bench']['plusargs']:
-    print(plusarg.removeprefix('+test='))")
+if [ ${#plusargs[@]} -eq 0 ]; then
+    mapfile -t plusargs < <(python3 -c "import json
+print('\n'.join(json.load(open('$design'))['bench']['plusargs']))")
 fi
-[ ${#tests[@]} -gt 0 ] || fail "no bench runs listed in $design"
+[ ${#plusargs[@]} -gt 0 ] || fail "no bench runs listed in $design"
 
 rm -rf "$work/runs"
 mkdir -p "$work/runs"
 names=()
 started=$SECONDS
 index=0
-for test in "${tests[@]}"; do
+for plusarg in "${plusargs[@]}"; do
     index=$((index + 1))
+    test=$(echo "${plusarg#+test=}" | tr -c 'A-Za-z0-9_\n' '_')
     starts=("seed$((seed + index - 1))")
     [ $ones -eq 1 ] && starts+=(ones)
     for start in "${starts[@]}"; do
@@ -218,7 +218,8 @@ for test in "${tests[@]}"; do
         while [ "$(jobs -rp | wc -l)" -ge 2 ]; do
             wait -n
         done
-        run_one "$test-$start" "+test=$test" "${reset[@]}" &
+        # shellcheck disable=SC2086
+        run_one "$test-$start" $plusarg "${reset[@]}" &
         names+=("$test-$start")
     done
 done
