@@ -117,7 +117,7 @@ def file_list(args):
         for module in modules_in(text):
             children[module] = instances_of(text, known)
 
-    # Modules reached from the tile; the partition is the netlist's
+    # Modules reached from the tile, the partition taken from the netlist
     reached = set()
     pending = [design["top"]]
     while pending:

@@ -53,7 +53,7 @@ expect_failure partition_cells "^partition_cells: a partition with a NUM_VCS oth
 # Tile bench over a partition netlist
 # ----------------------------------------------------------------------------
 # The edit inverts a bit of the port's outgoing link flit in a copy of the
-# built synthesis netlist; one run is enough to see the bench reject it.
+# built synthesis netlist. One run is enough to see the bench reject it.
 gatesim_netlist=${GATESIM_BAD_NETLIST:-build/router_port/out/synth.v}
 
 expect_failure partition_gatesim "^FAIL  workload-seed1 +[0-9]+ s  BENCH FAIL" \

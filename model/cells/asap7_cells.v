@@ -62,8 +62,8 @@ endmodule
 // ----------------------------------------------------------------------------
 // Physical-only cells
 // ----------------------------------------------------------------------------
-// Fillers, decaps and taps have no signal pins and no Liberty cell; the final
-// netlist still lists them.
+// Fillers, decaps and taps have no signal pins and no Liberty cell, but the
+// final netlist still lists them.
 `define ASAP7_PHYSICAL(name) \
 module name; \
 endmodule
