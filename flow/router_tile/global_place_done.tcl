@@ -51,6 +51,63 @@ if {[llength $chains] && [llength $chain_cells] == [llength $chains]} {
 utl::info FLW 973 "[llength $chain_cells] buffers removed from the reset and register trees."
 
 # ----------------------------------------------------------------------------
+# Fabric reset synchronizer
+# ----------------------------------------------------------------------------
+# The partitions' reset pins stand on every side of the switch, which no
+# horizontal wire crosses. The placer kept the synchronizer beside the
+# reset port on the west edge, about 270 um of routing from the switch's
+# pin on its east edge, and that path missed setup by 143 ps at SS after
+# the tree (trial on run r43's views). Its last stage and the inverters
+# after it go to the middle of the channel below the switch, under the
+# centre of the reset pins, whence M7 crosses the switch northwards: no
+# reset pin is then more than about 160 um of routing away.
+proc reset_pin_centre {block} {
+    set xs {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set pin [$inst findITerm fabric_rst_n]
+        if {$pin eq "NULL"} continue
+        set box [$pin getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}
+}
+
+set switch_box [[$block findInst u_switch] getBBox]
+set below 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match u_port_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    if {[$box yMax] <= [$switch_box yMin]} {
+        set below [expr {max($below, [$box yMax])}]
+    }
+}
+set reset_x [reset_pin_centre $block]
+set reset_y [expr {($below + [$switch_box yMin]) / 2}]
+set moved {}
+foreach inst [$block getInsts] {
+    if {![string match {u_fabric_reset.stage2*} [$inst getName]]} continue
+    lappend moved $inst
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && [string match INV* [[[$load getInst] getMaster] getName]]} {
+                lappend moved [$load getInst]
+            }
+        }
+    }
+}
+if {[llength $moved] == 0} {
+    utl::error FLW 994 "No fabric reset synchronizer stage found."
+}
+foreach inst $moved {
+    $inst setLocation $reset_x $reset_y
+    $inst setPlacementStatus PLACED
+}
+utl::info FLW 995 [format "Fabric reset synchronizer: %d cells to (%.1f, %.1f) um." [llength $moved] \
+    [expr {$reset_x / 1000.0}] [expr {$reset_y / 1000.0}]]
+
+# ----------------------------------------------------------------------------
 # Read multiplexer inverters
 # ----------------------------------------------------------------------------
 # The inverter after a setting register's QN feeds the read multiplexer in
