@@ -10,9 +10,9 @@ and change routing epoch without draining traffic. The tile is built in three
 levels: `router_port` (placed four times), `router_switch` and the top,
 `router_tile`.
 
-![Routed port partition, run r43](doc/images/router_port.png)
+![Routed port partition, run r44](doc/images/router_port.png)
 
-![Routed switch partition, run r43](doc/images/router_switch.png)
+![Routed switch partition, run r44](doc/images/router_switch.png)
 
 ![Tile built by make to GDS over the final partitions (run r27)](doc/images/router_tile.png)
 
