@@ -104,8 +104,27 @@ foreach inst $moved {
     $inst setLocation $reset_x $reset_y
     $inst setPlacementStatus PLACED
 }
-utl::info FLW 995 [format "Fabric reset synchronizer: %d cells to (%.1f, %.1f) um." [llength $moved] \
-    [expr {$reset_x / 1000.0}] [expr {$reset_y / 1000.0}]]
+
+# The buffers that synthesis put after the inverters stay where the placer
+# spread them, and strung the moved stage's reset through 570 ps of wire
+# to the switch (run r44, after the tree). They go too, so that the
+# resizer buffers the reset from its new place.
+set inverter_chains {}
+foreach inst $moved {
+    if {![string match INV* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+        lappend inverter_chains {*}[buffer_tree $output]
+    }
+}
+set inverter_cells [get_cells -quiet $inverter_chains]
+if {[llength $inverter_chains] && [llength $inverter_cells] == [llength $inverter_chains]} {
+    remove_buffers {*}$inverter_cells
+} elseif {[llength $inverter_chains]} {
+    utl::error FLW 996 "[llength $inverter_chains] reset buffers found, [llength $inverter_cells] matched."
+}
+utl::info FLW 995 [format "Fabric reset synchronizer: %d cells to (%.1f, %.1f) um, %d buffers after it removed." \
+    [llength $moved] [expr {$reset_x / 1000.0}] [expr {$reset_y / 1000.0}] [llength $inverter_cells]]
 
 # ----------------------------------------------------------------------------
 # Read multiplexer inverters
