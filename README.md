@@ -26,29 +26,19 @@ macros' derate now reaches their setup and hold checks. Both macros have a
 typical timing view only, so every slack and power figure of a path
 through a macro is an estimate (Kemmerer-RTR Mesh Router Tile, section 2).
 
-- `router_port` was laid out again by make from synthesis on the mended
-  RTL (run r43): setup +11.1 ps at SS, hold +9.7 ps at FF, clock spread
-  27.1 ps, port skew 14.9 ps, clock slew 37.2 ps, no routing marker, LVS,
-  DRC on the windows drawn, equivalence and clocks pass (all estimates
-  where they cross a macro). Its `signoff run` is not a pass: the
-  gate-level simulation, mutants, power and drop do not build, since
-  sign-off puts the port's netlist under the tile's instances with their
-  `NUM_VCS` pass-through, which a netlist has no parameter for, and
-  `design` fails on the same pass-through (`tool:` rows). The `record`
-  check fails on the new wire length and the power not measured. Run r41,
-  on the RTL before the mends, had SIGNOFF PASS.
-- `router_switch` was laid out again by make from synthesis (run r43) and
-  routed to 2 markers after 20 rounds, one M3 short in the top edge's `pe`
-  pin row as in runs r39 and r41 and one M4 short to VSS in the crossbar.
-  A trial on the RTL before the mends, with the same scripts, routed clean
-  (setup +10.5 ps, hold +7.5 ps at FF by the flow's report). Its
-  sign-off on run r43: setup +8.7 ps at SS and hold +3.8 ps at FF pass
-  (estimates through the macros), as do equivalence, crossings, the SDC
-  checks and the sampled DRC apart from the M4 short. It fails on those
-  markers and their 2 LVS shorts, on clock slew (137.6 ps at TT on 59
-  pins) and port skew (76.1 ps at SS on one register) at the local
-  input's entries, on slew at 8 pins, and on the same gate-level builds
-  as the port.
+- `router_port` and `router_switch` were laid out again by make (run r44)
+  and their `signoff run` ends OPEN with only `tool:` rows open. The port
+  reads setup +9.0 ps at SS, hold +11.6 ps at FF, port skew 8.1 ps and
+  clock slew 36.2 ps at TT; the switch +1.2 ps, +8.6 ps, 16.4 ps and 44.2
+  ps (estimates where a path crosses a macro). Routing, LVS, DRC on the
+  windows drawn, equivalence, crossings, clocks, slack and slew pass at
+  both. The open rows are `design` (`bench/parameters`) and sign-off's
+  gate-level builds (`gatesim`, `mutants`, `power`, `ir`), which put the
+  partition's netlist under the tile's instances with their `NUM_VCS`
+  pass-through, which a netlist has no parameter for. The own gate-level
+  check stands in for `gatesim` (see Own checks); nothing stands in for
+  the partitions' mutants, power and drop. Run r41, on the RTL before the
+  mends, had SIGNOFF PASS at the port.
 - `router_tile` figures are run r27's. Its grid (run r31), clock trunk (runs
   r33 and r37), port buffers and fences (run r35) were tried in copies of
   the project, the last on run r32's partition views (run r37), where the
@@ -106,27 +96,27 @@ r14.
 |---|---|---|---|
 | Payload throughput, workload run | >= 1.4 Tb/s | 1.4081 Tb/s | bench `test=workload` |
 | Head latency, empty buffers | <= 7 cycles | 7 cycles | bench `test=latency` |
-| Port partition cells (planned 21,000) | <= 63,000 (1.5 x lock) | 8,872 at synthesis, 13,574 routed | r43 |
-| Switch partition cells (planned 22,000) | <= 66,000 (1.5 x lock) | 32,477 at synthesis, 39,515 routed | r41 |
+| Port partition cells (planned 21,000) | <= 63,000 (1.5 x lock) | 8,872 at synthesis, 13,774 routed | r44 |
+| Switch partition cells (planned 22,000) | <= 66,000 (1.5 x lock) | 32,637 at synthesis, 38,979 routed | r44 |
 | Tile cells, four ports, switch and top (estimate 116,000) | - | 106,466 routed (4 x 13,099 + 40,355 + 13,715) | r18, r24, r27 |
 | Placed WNS at SS, func | >= -45 ps (trial) | port -1.0 ps, switch -11.8 ps (ideal clocks), tile -14.7 ps (base) and -13.4 ps (ECO) | r13, r19, r14 |
-| Setup WNS at SS, sign-off (estimates through the macros) | >= 0 | port +11.1 ps; switch +8.7 ps, outputs included; tile -89.0 ps | r43, r43, r27 |
-| Hold WNS, sign-off (estimates through the macros) | >= 0 | port +9.7 ps at FF; switch +3.8 ps at FF; tile -67.9 ps at SS, -75.5 ps at FF | r43, r43, r27 |
-| Port skew at SS | <= 45.5 ps | port 14.9 ps; switch 76.1 ps; tile 71.6 ps | r43, r43, r27 |
-| Utilization, port / switch | 56% / 48% | 63.6% / 56.2% with macros, routed | r41 |
-| SLVT share | <= 32% of cells | port 19.3%, switch 18.0% (flow's report), tile 12.1% | r41, r41, r27 |
+| Setup WNS at SS, sign-off (estimates through the macros) | >= 0 | port +9.0 ps; switch +1.2 ps, outputs included; tile -89.0 ps | r44, r44, r27 |
+| Hold WNS, sign-off (estimates through the macros) | >= 0 | port +11.6 ps at FF; switch +8.6 ps at FF; tile -67.9 ps at SS, -75.5 ps at FF | r44, r44, r27 |
+| Port skew at SS | <= 45.5 ps | port 8.1 ps; switch 16.4 ps; tile 71.6 ps | r44, r44, r27 |
+| Utilization, port / switch | 56% / 48% | 62.9% / 54.7% with macros, routed (flow's report) | r44 |
+| SLVT share | <= 32% of cells | port 17.0%, switch 19.2% (flow's report), tile 12.1% | r44, r44, r27 |
 | Top global route, base / ECO pin plan | no overflow (R2) | 0 / 0 placed; 0 / not run after the tree and repair | r14, r22, r23, r25, r27 |
-| Detailed routing | no open or short | port clean (r43); switch 2 markers after 20 rounds (r43, as in r41); tile 541 after 9 (178 in a copy on run r39's views) | r41, r41, r27 (r42) |
-| DRC (kit deck) | clean | port clean; switch clean in the windows drawn; tile 854 markers in 13 rules, 765 of them M4.W.3 on the partitions' memories (`tool:` row) | r41, r41, r27 |
+| Detailed routing | no open or short | port clean; switch clean; tile 541 after 9 (178 in a copy on run r39's views) | r44, r44, r27 (r42) |
+| DRC (kit deck) | clean | port and switch clean in the windows drawn; tile 854 markers in 13 rules, 765 of them M4.W.3 on the partitions' memories (`tool:` row) | r44, r44, r27 |
 | Static IR drop, partition | <= 0.5% per rail | port 0.28%; switch 0.38% (worst rail) | r41 |
 | Static IR drop, top | <= 2.5% per rail | 3.82% VDD, 3.55% VSS; 2.17% and 2.02% on run r27's database with the committed grid | r27, r31 |
-| Clock slew at TT | <= 60 ps | port 37.2 ps; switch 137.6 ps; tile 219.1 ps | r43, r43, r27 |
-| Mutants caught (all / control) | >= 26 of 30 / >= 14 of 20 | tile 26 / 20; port 28 / 20, switch 28 / 20 in run r32, not built in run r43 (`tool:` rows) | CI bench, r32 |
+| Clock slew at TT | <= 60 ps | port 36.2 ps; switch 44.2 ps; tile 219.1 ps | r44, r44, r27 |
+| Mutants caught (all / control) | >= 26 of 30 / >= 14 of 20 | tile 26 / 20; port 28 / 20, switch 28 / 20 in run r32, not built in runs r43 and r44 (`tool:` rows) | CI bench, r32 |
 | Line and branch coverage | >= 90% | 99.0% / 97.7% | CI bench |
-| Power, workload (estimates) | - | port 45.3 mW, switch 58.9 mW, tile 246.0 mW; not measured in run r43 | r41, r41, r27 |
+| Power, workload (estimates) | - | port 45.3 mW, switch 58.9 mW, tile 246.0 mW; not measured in runs r43 and r44 | r41, r41, r27 |
 | Fabric skew across the hierarchy | <= 100 ps | 411.8 ps at SS (tile over the routed partitions) | r25 |
-| Partition clock spread at SS (specification, section 7.1) | <= 40 ps | port 29.0 ps routed; switch 45.9 ps routed | r41 |
-| Partition insertion at SS, pin undriven | one target, 252 ps | port 251.7 ps, switch 251.6 ps at the tree stage | r41 |
+| Partition clock spread at SS (specification, section 7.1) | <= 40 ps | port 27.4 ps routed; switch 30.4 ps routed | r44 |
+| Partition insertion at SS, pin undriven | one target, 252 ps | port 253.5 ps, switch 285.1 ps at the tree stage (its root stage at its shortest; 276.5 ps in run r43), not traced | r44 |
 | Static IR drop (top + partition) | <= 3% per rail | 4.21% VDD, 4.18% VSS (tile + switch) | r18, r24, r25 |
 
 ## Layout of the repository
@@ -190,6 +180,20 @@ removed, resized or moved between the base's and the revision's final
 databases, fill aside, and fails above 3% of a partition's or 10% of the
 tile's. Its bad input is `tests/cases/eco_changes_bad`.
 
+`scripts/partition_gatesim.sh` (`make check-gatesim-router_port`,
+`check-gatesim-router_switch`) stands in for sign-off's gate-level
+simulation of the partitions, which does not build (`tool:` rows). It runs
+the tile bench's 12 runs over a partition's synthesis netlist and over the
+netlist written from its final database, each from a random start and
+from all ones, with cell models from the kit's Liberty and
+`model/cells/asap7_cells.v` for the clock gates and physical cells. A build
+copy of the tile drops the `NUM_VCS` pass-through, after checking that the
+tile's and the partition's defaults are both 2. Both partitions of run r44
+pass (48 runs each). It is zero-delay and two-state, and holds `scan_en`
+low. Its bad inputs (an inverted link flit bit in the port's netlist, a
+tile whose `NUM_VCS` default is 3, a missing netlist) are in
+`tests/cases/partition_gatesim_bad`.
+
 One check stands in for a sign-off rule where the command cannot serve the
 design: at the tile, `signoff` draws no pins for the 30 memories inside the
 partitions, so the partitions' supply vias on their M4 pin bars break
@@ -223,18 +227,12 @@ and an input N that offers output E), and those variants are not kept.
 
 ## Open items
 
-- The switch (run r43): 2 routing markers after 20 rounds, an M3 short
-  in the `pe` pin row of the top edge, which takes every M3 track (the
-  same kind as in runs r39 and r41, where the output sizing had grown
-  the port buffers; with them left at their drive it stays), and an M4
-  short to VSS at a crossbar net. The flow's repair reads its port
-  budgets from another reference register than sign-off does, since its
-  SDC is read ahead of the parasitics (run r41).
 - `NUM_VCS` passed to the partitions: sign-off's gate-level builds of a
   partition keep the tile's parameter pass-through on the partition's
   netlist, so the partitions' gate simulation, mutants, power and drop do
   not run, and its `bench/parameters` item counts the pass-through as an
-  override (`tool:` rows). `scripts/partition_params.py` (CI) holds the
+  override (`tool:` rows). `scripts/partition_gatesim.sh` stands in for the
+  gate simulation only. `scripts/partition_params.py` (CI) holds the
   pass-through to `NUM_VCS` alone with equal defaults, and
   `scripts/vcs3.sh` (CI) runs the 3-VC tile's reset word and credits.
   Tile synthesis names the derived partitions after their masters
@@ -243,7 +241,9 @@ and an input N that offers output E), and those variants are not kept.
 - The tile was not laid out on the mended RTL. Its figures stay run
   r27's and run r42's.
 - The ECO revision moves the local port's pins and not their 554
-  buffers (`signoff/pending`, `eco-local-buffers`).
+  buffers (`signoff/pending`, `eco-local-buffers`). Moving them with their
+  pins would route 1,108 nets again, against the ECO's limit of 774
+  (trial of run r44 on a placed tile).
 - The engine: a link that comes UP after one end has retired an epoch,
   while the other end is one epoch behind, still hangs both engines, as
   it did before this round's mend (a three-tile simulation outside the
