@@ -150,4 +150,12 @@ r42   router_tile    detail rte                                           178   
 r42   router_tile    final       -71.5     -2.04     -10.3      0         178     2,273 (73.7%)  make (r42e), no sign-off
 r43   router_port    final       +13.4     0.00      +10.4                0       1,792 (63.1%)  mended RTL; sign-off
 r43   router_switch  detail rte                                           2                      mended RTL, pe pin row
+r44   router_port    global rte  +0.4      0.00      +13.2      0                 1,827 (62.9%)  25 clock gates moved
+r44   router_port    final       +10.4     0.00      +11.6      0         0       1,827 (62.9%)  sign-off OPEN, tool rows
+r44   router_switch  global rte  +9.4      0.00      +10.0      0                 5,138 (54.7%)  44 gates, pn/pe spread
+r44   router_switch  final       -6.2      -0.01     +5.5       0         0       5,138 (54.7%)  sign-off OPEN, tool rows
+r44   router_tile    clock tree  -138.3    -0.73     +15.0                                       r43 views, copy
+r44   router_tile    global rte  -366.5    -4.73     -40.1      35                               same copy, reset path
+r44   router_tile    clock tree  -198.5    -0.69     +15.0                        2,306 (73.8%)  reset stage moved
+r44   router_tile    clock tree  -4.0      -0.01     +15.0                        2,294 (73.7%)  reset buffers out
 ====  =============  ==========  ========  ========  =========  ========  ======  =============  ====================
