@@ -58,7 +58,12 @@ through a macro is an estimate (Kemmerer-RTR Mesh Router Tile, section 2).
   at -10.0 ps of setup at SS (run r42), its detailed route to 178 markers
   and its final stage to -71.5 ps of setup at SS and -10.3 ps of hold at
   FF; it was not signed off, nor laid out on run r41's views. One DRC
-  rule there, M4.W.3, is a `tool:` row (see Own checks).
+  rule there, M4.W.3, is a `tool:` row (see Own checks). On run r44's
+  views, with the fabric reset synchronizer placed in the channel below
+  the switch, make took the tile through its tree at -4.0 ps of setup at
+  SS. Its global route lost that again (-418.5 ps before repair, the
+  registers spread over 115.9 ps at SS), and the tile was not routed in
+  detail in that run.
 
 RTL freeze is declared with the outlines of the specification, section 9
 (port 85.05 x 66.69 um, switch 163.80 x 77.22 um, tile 210.114 x 245.7 um).
@@ -238,8 +243,8 @@ and an input N that offers output E), and those variants are not kept.
   Tile synthesis names the derived partitions after their masters
   (`flow/router_tile/partition_cells.sh`); the netlist equals the one
   without the pass-through.
-- The tile was not laid out on the mended RTL. Its figures stay run
-  r27's and run r42's.
+- The tile was laid out on the mended RTL only through its global route
+  (run r44). Its sign-off figures stay run r27's and run r42's.
 - The ECO revision moves the local port's pins and not their 554
   buffers (`signoff/pending`, `eco-local-buffers`). Moving them with their
   pins would route 1,108 nets again, against the ECO's limit of 774
