@@ -134,7 +134,15 @@ sign-off figures remain run r27's.
 - The switch's tree reached 285.1 ps of insertion at SS with its root stage
   at its shortest, against 252 ps for both partitions (port 253.5 ps). The
   tile's tree balances the partitions' pins, so the switch's registers are
-  clocked about 32 ps after the port's. Not traced.
+  clocked about 32 ps after the port's. Without the stage the tree read
+  248.9 ps, so the balance now takes its root stages out again when they
+  land further from the figure than none. Run again on run r44's placed
+  switch in a scratch folder (tree stage only), it reported::
+
+      [INFO FLW-0952] 1 root stages, segments at 0.03 of 50 um, insertion delay 285.1 ps at SS.
+      [INFO FLW-0953] Root stages taken out, insertion delay 258.5 ps at SS.
+
+  The partitions were not laid out again with it.
 - The partitions' mutants, power and static drop did not run (``tool:``
   rows), and no own check stands in for them.
 - A trial that moved the local port's 554 buffers with their pins in the

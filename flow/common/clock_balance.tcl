@@ -591,6 +591,18 @@ proc stage_location {k scale} {
     list $x [expr {$y + $offset}]
 }
 
+proc remove_stage {buffer} {
+    set input  [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach load [input_sinks $output] {
+        $load disconnect
+        $load connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
+set unstaged $reached
 if {$reached < $target - 2.0} {
     while {$reached < $target - 2.0} {
         set tail [add_stage $tail {*}[stage_location [llength $stages] 1.0]]
@@ -632,6 +644,20 @@ if {$reached < $target - 2.0} {
     }
     utl::info FLW 952 [format "%d root stages, segments at %.2f of %.0f um, insertion delay %.1f ps at SS." \
         [llength $stages] [lindex $best 1] $root_segment $reached]
+
+    # One stage at its shortest can land further from the figure than
+    # none: the switch's tree reached 248.9 ps, and a stage took it to
+    # 285.1 ps (run r44). The stages are then taken out again, which gave
+    # 258.5 ps on the same placement.
+    if {abs($reached - $target) > abs($unstaged - $target)} {
+        foreach stage [lreverse $stages] {
+            remove_stage $stage
+        }
+        set stages {}
+        estimate_parasitics -placement
+        set reached [insertion_delay]
+        utl::info FLW 953 [format "Root stages taken out, insertion delay %.1f ps at SS." $reached]
+    }
 }
 if {$reached > $target + 5.0} {
     utl::warn FLW 951 [format "Insertion delay %.1f ps exceeds CLOCK_INSERTION (%.1f ps)." $reached $target]

@@ -121,7 +121,7 @@ r14.
 | Power, workload (estimates) | - | port 45.3 mW, switch 58.9 mW, tile 246.0 mW; not measured in runs r43 and r44 | r41, r41, r27 |
 | Fabric skew across the hierarchy | <= 100 ps | 411.8 ps at SS (tile over the routed partitions) | r25 |
 | Partition clock spread at SS (specification, section 7.1) | <= 40 ps | port 27.4 ps routed; switch 30.4 ps routed | r44 |
-| Partition insertion at SS, pin undriven | one target, 252 ps | port 253.5 ps, switch 285.1 ps at the tree stage (its root stage at its shortest; 276.5 ps in run r43), not traced | r44 |
+| Partition insertion at SS, pin undriven | one target, 252 ps | port 253.5 ps, switch 285.1 ps at the tree stage (one root stage at its shortest); 258.5 ps with the stage taken out, tree stage alone | r44 |
 | Static IR drop (top + partition) | <= 3% per rail | 4.21% VDD, 4.18% VSS (tile + switch) | r18, r24, r25 |
 
 ## Layout of the repository
