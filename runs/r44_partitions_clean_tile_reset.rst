@@ -121,12 +121,25 @@ nets again brought that back to 115.9 ps (70.1 ps in run r42)::
     [INFO FLW-0960] global route: setup -418.5 ps, hold -34.5 ps, 19682 instances.
     [INFO FLW-0960] after repair_design: setup -739.1 ps, hold -43.8 ps, 20032 instances.
 
-Setup repair was still running at -254.6 ps, on ``u_switch/ctl_link_up[2]``,
-when this record was written. The link managers stand in their fences at
-the tile's edges, and the switch's control pins on its east edge are
-reached only through the east channel. The paths were not traced further,
-and the tile was not routed in detail or signed off in this run; its
-sign-off figures remain run r27's.
+Setup repair went through -254.6 ps on ``u_switch/ctl_link_up[2]`` and
+ended at -645.6 ps after the hook's legalization. The link managers stand
+in their fences at the tile's edges, and the switch's control pins on its
+east edge are reached only through the east channel. The same database
+timed with placement parasitics reads -76.3 ps, so about 570 ps come from
+the routed wires. The worst paths by placement parasitics start at the
+sideband reset's copy in the fabric domain (``u_sb_reset_to_fabric``) and
+end at the link FIFOs' pointer synchronizers. The routed paths were not
+traced further.
+
+Make then took the tile to its final stage. Detailed routing left 238
+markers after 9 rounds (178 in run r42)::
+
+    FIGURES 6_final: slow     setup WNS   -599.4  TNS    -6894.0  hold WNS    -21.9  TNS      -57.7
+    FIGURES 6_final: fast     setup WNS     26.1  TNS        0.0  hold WNS    -41.9  TNS     -121.9
+    FIGURES 6_final: slow     clock mean  441.5  min  402.9  max  517.3  spread  114.4 ps over 1457 registers
+
+The tile was not signed off in this run, so its sign-off figures remain run
+r27's.
 
 3. Not done
 ===========

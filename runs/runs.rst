@@ -158,4 +158,7 @@ r44   router_tile    clock tree  -138.3    -0.73     +15.0                      
 r44   router_tile    global rte  -366.5    -4.73     -40.1      35                               same copy, reset path
 r44   router_tile    clock tree  -198.5    -0.69     +15.0                        2,306 (73.8%)  reset stage moved
 r44   router_tile    clock tree  -4.0      -0.01     +15.0                        2,294 (73.7%)  reset buffers out
+r44   router_tile    global rte  -645.6    -5.57     -43.8      25                2,405 (74.0%)  make, r44 views
+r44   router_tile    detail rte                                           238                    9 rounds, make
+r44   router_tile    final       -599.4    -6.89     -41.9      25        238     2,405 (74.0%)  make, no sign-off
 ====  =============  ==========  ========  ========  =========  ========  ======  =============  ====================

@@ -62,8 +62,9 @@ through a macro is an estimate (Kemmerer-RTR Mesh Router Tile, section 2).
   views, with the fabric reset synchronizer placed in the channel below
   the switch, make took the tile through its tree at -4.0 ps of setup at
   SS. Its global route lost that again (-418.5 ps before repair, the
-  registers spread over 115.9 ps at SS), and the tile was not routed in
-  detail in that run.
+  registers spread over 115.9 ps at SS), and its final stage read -599.4
+  ps of setup at SS and -41.9 ps of hold at FF with 238 routing markers
+  (flow's report; not signed off).
 
 RTL freeze is declared with the outlines of the specification, section 9
 (port 85.05 x 66.69 um, switch 163.80 x 77.22 um, tile 210.114 x 245.7 um).
@@ -243,8 +244,9 @@ and an input N that offers output E), and those variants are not kept.
   Tile synthesis names the derived partitions after their masters
   (`flow/router_tile/partition_cells.sh`); the netlist equals the one
   without the pass-through.
-- The tile was laid out on the mended RTL only through its global route
-  (run r44). Its sign-off figures stay run r27's and run r42's.
+- The tile was laid out on the mended RTL to its final stage (run r44,
+  setup -599.4 ps at SS, 238 markers) and not signed off. Its sign-off
+  figures stay run r27's.
 - The ECO revision moves the local port's pins and not their 554
   buffers (`signoff/pending`, `eco-local-buffers`). Moving them with their
   pins would route 1,108 nets again, against the ECO's limit of 774
