@@ -138,8 +138,18 @@ markers after 9 rounds (178 in run r42)::
     FIGURES 6_final: fast     setup WNS     26.1  TNS        0.0  hold WNS    -41.9  TNS     -121.9
     FIGURES 6_final: slow     clock mean  441.5  min  402.9  max  517.3  spread  114.4 ps over 1457 registers
 
-The tile was not signed off in this run, so its sign-off figures remain run
-r27's.
+A sign-off run of the timing group alone (``signoff run --only timing``) on
+that database read::
+
+    slack fail setup/func/SS -0.59935 ns (at least 0), u_engine.turn_slot0_q[10]$_DFF_P_/QN to ctl_turn_old[10]$_SDFF_PN0_/D; 116 of 7947 endpoints miss, by 6.885 ns in all
+    slack fail hold/func/FF -0.041893 ns (at least 0), g_link[1].u_sideband.wait_count[2]$_SDFFE_PP0P_/QN to u_sideband_config.hb_last_count[8]$_SDFFE_PN0P_/SI; 5 of 7942 endpoints miss, by 0.1169 ns in all
+    electrical fail slew/func/SS 235 pins over; worst _11604_/A2 1.536 ns (at most 0.32), _17140_/A2 1.288 ns (at most 0.32)
+    clocks fail port_skew/func/SS/fabric_clk 0.075752 ns (at most 0.04545), crc_error_seen[3]$_SDFF_PN0_/CLK at 0.5173, mean 0.4415; 3 of 297 port registers over
+
+Slews of up to 1.5 ns at SS on 235 pins point at nets that the route hook's
+repair left unbuffered or whose buffers its legalization moved away; they
+were not traced. The tile's whole sign-off was not run, so its pending rows
+keep run r27's figures beside these.
 
 3. Not done
 ===========

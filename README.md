@@ -63,8 +63,9 @@ through a macro is an estimate (Kemmerer-RTR Mesh Router Tile, section 2).
   the switch, make took the tile through its tree at -4.0 ps of setup at
   SS. Its global route lost that again (-418.5 ps before repair, the
   registers spread over 115.9 ps at SS), and its final stage read -599.4
-  ps of setup at SS and -41.9 ps of hold at FF with 238 routing markers
-  (flow's report; not signed off).
+  ps of setup at SS and -41.9 ps of hold at FF with 238 routing markers.
+  Sign-off's timing group alone read the same slack, and slew up to
+  1.536 ns at SS on 235 pins; the whole sign-off was not run.
 
 RTL freeze is declared with the outlines of the specification, section 9
 (port 85.05 x 66.69 um, switch 163.80 x 77.22 um, tile 210.114 x 245.7 um).
