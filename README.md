@@ -38,7 +38,10 @@ through a macro is an estimate (Kemmerer-RTR Mesh Router Tile, section 2).
   pass-through, which a netlist has no parameter for. The own gate-level
   check stands in for `gatesim` (see Own checks); nothing stands in for
   the partitions' mutants, power and drop. Run r41, on the RTL before the
-  mends, had SIGNOFF PASS at the port.
+  mends, had SIGNOFF PASS at the port. The clock balance's change that
+  takes out a root stage which overshoots (switch insertion 285.1 ps
+  against 252 ps in run r44) came after run r44 and was run at the
+  switch's tree stage alone.
 - `router_tile` figures are run r27's. Its grid (run r31), clock trunk (runs
   r33 and r37), port buffers and fences (run r35) were tried in copies of
   the project, the last on run r32's partition views (run r37), where the
