@@ -286,8 +286,8 @@ ignores what it receives. In ACKED it takes credits from CRC-good words and send
 returns no credit. In UP it does everything. ``STATUS`` reports ACKED as TRAIN.
 
 * UP to TRAIN: the tile sees a CRC error on a word received while UP, or
-  receives ``TRAIN_REQ``. Errors in ACKED are ignored. On an error it sends ``TRAIN_REQ`` with its fresh
-  bit.
+  receives ``TRAIN_REQ``, unless it goes to DOWN (below). Errors in ACKED
+  are ignored. On an error it sends ``TRAIN_REQ`` with its fresh bit.
 * TRAIN to ACKED: the tile receives ``TRAIN_REQ`` and replies ``TRAIN_ACK``.
   A ``TRAIN_REQ`` received while UP is answered with ``TRAIN_ACK`` (ACKED) a
   few cycles later. A ``TRAIN_REQ`` received in ACKED is answered with
@@ -297,10 +297,11 @@ returns no credit. In UP it does everything. ``STATUS`` reports ACKED as TRAIN.
 * ACKED to UP: the tile receives ``TRAIN_DONE``.
 * TRAIN or ACKED to DOWN: no ``TRAIN_ACK`` or ``TRAIN_DONE`` within
   ``TRAIN_TIMEOUT`` fabric cycles of the state's start, or a ``TRAIN_ACK`` or
-  ``TRAIN_REQ`` with the fresh bit set on a link that was UP before the retrain,
-  or the ``RETRAIN_LIMIT``-th retrain within ``RETRAIN_WINDOW`` fabric cycles.
-  The window opens at a retrain outside any window and lasts
-  ``RETRAIN_WINDOW`` fabric cycles.
+  ``TRAIN_REQ`` with the fresh bit set on a link that was UP before the retrain.
+* UP to DOWN: a ``TRAIN_REQ`` with the fresh bit set, or a CRC error or
+  ``TRAIN_REQ`` that is the ``RETRAIN_LIMIT``-th retrain within
+  ``RETRAIN_WINDOW`` fabric cycles. The window opens at a retrain outside
+  any window and lasts ``RETRAIN_WINDOW`` fabric cycles.
 * Any state to DOWN: ``HB_MISS_LIMIT`` missed heartbeats.
 * DOWN to TRAIN: software writes the link's bit in ``CMD.bringup``; the tile
   then sends ``TRAIN_REQ``, once. A DOWN link replies to ``TRAIN_REQ`` (and goes

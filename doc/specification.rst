@@ -456,8 +456,8 @@ wires jog about 20 um east. The ECO moves the pins only, so in the ECO
 revision the local port's 554 buffers stand about 19.7 um west of their
 pins, and the rule that every switching port has a buffer beside its pin
 does not hold there. Moving the buffers with their pins would route both
-nets of every buffer again, 1,108 nets against the ECO revision's limit of
-774 rerouted nets, although its 554 moved instances (3.0% of the top's)
+nets of every buffer again, 1,108 nets against the ECO revision's own goal
+of 774 rerouted nets, although its 554 moved instances (3.0% of the top's)
 are within the 10% allowed (trial of run r44 on a placed tile).
 
 The top's own logic is placed in fences: the AHB-Lite registers in the west

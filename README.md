@@ -253,8 +253,8 @@ and an input N that offers output E), and those variants are not kept.
   figures stay run r27's.
 - The ECO revision moves the local port's pins and not their 554
   buffers (`signoff/pending`, `eco-local-buffers`). Moving them with their
-  pins would route 1,108 nets again, against the ECO's limit of 774
-  (trial of run r44 on a placed tile).
+  pins would route 1,108 nets again, against the ECO revision's own goal
+  of 774 rerouted nets (trial of run r44 on a placed tile).
 - The engine: a link that comes UP after one end has retired an epoch,
   while the other end is one epoch behind, still hangs both engines, as
   it did before this round's mend (a three-tile simulation outside the
