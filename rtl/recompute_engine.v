@@ -37,6 +37,7 @@ module recompute_engine (
     output wire          inject_epoch,
     output wire          change_active,
     output wire [24:0]   turn_old,
+    output wire [3:0]    old_closed,
     output wire [3:0]    peer_ready,
     output wire          local_ready,
     output wire          fresh,
@@ -58,6 +59,9 @@ module recompute_engine (
     localparam [3:0] MSG_FAULT        = 4'h4;
     localparam [3:0] MSG_TABLES_READY = 4'h5;
     localparam [3:0] MSG_DISTANCE     = 4'h6;
+
+    // bit 5i+i of a turn matrix
+    localparam [24:0] UTURN = 25'h1041041;
 
     genvar o;
 
@@ -98,6 +102,9 @@ module recompute_engine (
     reg  [3:0]   heard_q;
     reg  [3:0]   built_q;
     reg  [3:0]   stale_q;
+    reg  [3:0]   ahead_q;
+    reg  [3:0]   apart_q;
+    reg  [3:0]   closed_q;
     reg  [24:0]  turn_slot0_q;
     reg  [24:0]  turn_slot1_q;
 
@@ -179,6 +186,18 @@ module recompute_engine (
     end
 
     wire training_hold = |(training_q & ~link_dead) | (settle_q != 4'd0);
+
+    // A link that is not UP at any time in the changeover may bring flits
+    // of the old epoch from a neighbour that is still in it. Its input takes
+    // the old table as not valid until the retirement, so that they are
+    // discarded before any output that has sent the new parity.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            closed_q <= 4'b0000;
+        end else begin
+            closed_q <= {4{in_changeover}} & (closed_q | training_q | link_dead);
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Receive
@@ -267,12 +286,24 @@ module recompute_engine (
                           | ({8{pick[2]}} & message_epoch_q[23:16])
                           | ({8{pick[3]}} & message_epoch_q[31:24]);
 
-    // A FAULT for the current epoch is a late copy of the last flood
-    wire fault_silent = (~in_idle & (pick_epoch == target_q))
+    // A FAULT names its sender's exchange, and the DISTANCEs behind it
+    // belong to that exchange. The tile's own exchange is the next epoch in
+    // IDLE and the target from WAIT on. A sender one epoch ahead is held
+    // for the next exchange, one epoch behind is dropped up to its
+    // TABLES_READY, and one further apart takes no part.
+    wire [7:0] exchange_epoch = in_idle ? epoch_next : target_q;
+    wire fault_same   = pick_epoch == exchange_epoch;
+    wire fault_next   = pick_epoch == exchange_epoch + 8'd1;
+    wire fault_behind = pick_epoch == exchange_epoch - 8'd1;
+    wire fault_silent = (~in_idle & fault_same)
                       | (pending_fault_q & (pick_epoch == pending_epoch_q))
                       | (~fresh_q & (pick_epoch == epoch_q));
     wire fault_valid  = (pick_epoch == epoch_next) | fresh_q;
     wire fault_accept = pick_fault & ~fault_silent & fault_valid;
+    wire fault_ahead  = pick_fault & ~fault_accept & ~fresh_q & ~in_changeover & fault_next;
+    wire fault_lag    = pick_fault & ~fault_accept & ~fault_ahead & fault_behind;
+    wire fault_apart  = pick_fault & ~fault_accept & ~fault_ahead & ~fault_lag &
+                        ~fault_silent;
     // The target is the epoch being built, and from CHANGEOVER on it is the
     // new current epoch.
     wire ready_match   = pick_ready & (pick_epoch == target_q);
@@ -281,13 +312,13 @@ module recompute_engine (
     // over, so its TABLES_READY is kept until the recomputation starts.
     wire ready_early   = pick_ready & ~fresh_q & (in_idle | in_changeover) & (pick_epoch == epoch_next);
     wire message_bad   = |message_full_q & ~fault_accept & ~(pick_fault & fault_silent) &
-                         ~ready_match & ~ready_current & ~ready_early;
+                         ~fault_ahead & ~fault_lag & ~ready_match & ~ready_current & ~ready_early;
 
     // ------------------------------------------------------------------------
     // Sequencer events
     // ------------------------------------------------------------------------
     wire abandon     = sb_down & (in_flood | in_rounds | in_write);
-    wire request     = link_event_q | release_cmd | pending_q | fault_accept;
+    wire request     = link_event_q | release_cmd | pending_q | fault_accept | fault_ahead;
     wire start_wait  = in_idle & request;
     wire start_flood = in_wait & (release_cmd | release_seen_q);
     wire flood_load  = in_flood & ~flood_sent_q & tx_idle;
@@ -298,6 +329,8 @@ module recompute_engine (
     wire retire      = in_changeover & retired & ~training_hold;
 
     wire pending_usable = pending_fault_q & ~valid_q[pending_epoch_q[0]];
+    // the epoch after the next waits for the start after this one
+    wire pending_keep   = pending_fault_q & (pending_epoch_q == epoch_next + 8'd1);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -349,13 +382,13 @@ module recompute_engine (
             pending_q       <= 1'b0;
             pending_fault_q <= 1'b0;
         end else if (in_idle) begin
-            pending_q       <= 1'b0;
-            pending_fault_q <= 1'b0;
-        end else if (in_progress) begin
-            if (link_event_q | fault_accept | abandon) begin
+            pending_q       <= pending_keep | fault_ahead;
+            pending_fault_q <= pending_keep | fault_ahead;
+        end else begin
+            if ((in_progress & (link_event_q | fault_accept | abandon)) | fault_ahead) begin
                 pending_q <= 1'b1;
             end
-            if (fault_accept | abandon) begin
+            if ((in_progress & (fault_accept | abandon)) | fault_ahead) begin
                 pending_fault_q <= 1'b1;
             end
         end
@@ -367,9 +400,9 @@ module recompute_engine (
                        (pick_link != pending_source_q);
 
     always @(posedge clk) begin
-        if (in_progress & fault_accept) begin
+        if ((in_progress & fault_accept) | fault_ahead) begin
             pending_epoch_q        <= pick_epoch;
-            pending_source_valid_q <= ~pending_q & ~link_event_q;
+            pending_source_valid_q <= (~pending_q | in_idle) & ~link_event_q;
             pending_source_q       <= pick_link;
         end else if (abandon & ~pending_fault_q) begin
             pending_epoch_q        <= target_q;
@@ -412,9 +445,12 @@ module recompute_engine (
     // The set is taken when FLOOD starts and only shrinks. A neighbour whose
     // TABLES_READY for the target comes before any DISTANCE from it has built
     // the epoch without this tile, and sends no DISTANCE for it.
-    wire [3:0] member_left = link_dead | (peer_ready_q & ~heard_q);
+    wire [3:0] member_left = link_dead | (peer_ready_q & ~heard_q) | ahead_q | apart_q;
     wire [3:0] member      = member_q & ~member_left;
-    wire [3:0] stale_set   = pick & ~member_q & {4{pick_fault & in_progress & (pick_epoch == target_q)}};
+    wire [3:0] stale_set   = (pick & ~member_q & {4{pick_fault & in_progress & (pick_epoch == target_q)}})
+                           | (pick & {4{fault_lag | fault_apart}});
+    wire [3:0] ahead_set   = pick & {4{fault_ahead | (fault_accept & in_progress)}};
+    wire       ahead_clear = start_wait & ~pending_keep;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -434,6 +470,18 @@ module recompute_engine (
                 built_q <= member;
             end
             stale_q <= (stale_q | stale_set) & ~(pick & {4{pick_ready}}) & ~link_dead;
+        end
+    end
+
+    // A neighbour ahead rejoins at the exchange of its epoch, and one apart
+    // when a FAULT of its no longer is.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ahead_q <= 4'b0000;
+            apart_q <= 4'b0000;
+        end else begin
+            ahead_q <= ((ahead_q & ~{4{ahead_clear}}) | ahead_set) & ~link_dead;
+            apart_q <= ((apart_q & ~(pick & {4{pick_fault}})) | (pick & {4{fault_apart}})) & ~link_dead;
         end
     end
 
@@ -459,7 +507,8 @@ module recompute_engine (
     assign table_valid   = valid_q;
     assign inject_epoch  = epoch_q[0];
     assign change_active = in_changeover;
-    assign turn_old      = valid_q[~epoch_q[0]] ? (epoch_q[0] ? turn_slot0_q : turn_slot1_q) : 25'd0;
+    assign turn_old      = valid_q[~epoch_q[0]] ? (epoch_q[0] ? turn_slot0_q : turn_slot1_q) & ~UTURN : 25'd0;
+    assign old_closed    = closed_q;
     assign peer_ready    = peer_ready_q | ~built_q;
     assign local_ready   = valid_q[epoch_q[0]];
     assign fresh         = fresh_q;
@@ -480,7 +529,7 @@ module recompute_engine (
         end else if (abandon) begin
             tx_valid_q <= 4'b0000;
         end else if (flood_load) begin
-            tx_valid_q <= member & ~source_mask;
+            tx_valid_q <= (member | (apart_q & ~link_dead)) & ~source_mask;
         end else if (issue) begin
             tx_valid_q <= member;
         end else if (write_done) begin

@@ -463,6 +463,7 @@ module router_tile #(
     wire [7:0]   engine_tbl_addr;
     wire [159:0] engine_tbl_wdata;
     wire [24:0]  turn_old;
+    wire [3:0]   old_closed;
     wire [3:0]   peer_ready;
     wire         local_ready;
     reg          retired_seen;
@@ -494,6 +495,7 @@ module router_tile #(
         .inject_epoch   (inject_epoch),
         .change_active  (change_active),
         .turn_old       (turn_old),
+        .old_closed     (old_closed),
         .peer_ready     (peer_ready),
         .local_ready    (local_ready),
         .fresh          (fresh),
@@ -504,6 +506,15 @@ module router_tile #(
         .protocol_error (engine_error)
     );
 
+    // old epoch's table, off at an input closed for it
+    wire [7:0]   port_old_off;
+    genvar p;
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : g_old_off
+            assign port_old_off[2*p +: 2] = {2{old_closed[p]}} & {~inject_epoch, inject_epoch};
+        end
+    endgenerate
+
     // ------------------------------------------------------------------------
     // Partition control registers
     // ------------------------------------------------------------------------
@@ -512,6 +523,7 @@ module router_tile #(
     reg  [3:0]   ctl_link_dead;
     reg  [4:0]   ctl_live_mask;
     reg  [1:0]   ctl_table_valid;
+    reg  [7:0]   ctl_port_table_valid;
     reg          ctl_inject_epoch;
     reg          ctl_change_active;
     reg  [24:0]  ctl_turn_old;
@@ -530,6 +542,7 @@ module router_tile #(
             ctl_link_dead     <= 4'hF;
             ctl_live_mask     <= 5'd0;
             ctl_table_valid   <= 2'd0;
+            ctl_port_table_valid <= 8'd0;
             ctl_inject_epoch  <= 1'b0;
             ctl_change_active <= 1'b0;
             ctl_turn_old      <= 25'd0;
@@ -542,6 +555,7 @@ module router_tile #(
             ctl_link_dead     <= link_dead;
             ctl_live_mask     <= {local_in_up, ~link_dead};
             ctl_table_valid   <= table_valid;
+            ctl_port_table_valid <= {4{table_valid}} & ~port_old_off;
             ctl_inject_epoch  <= inject_epoch;
             ctl_change_active <= change_active;
             ctl_turn_old      <= turn_old;
@@ -731,7 +745,7 @@ module router_tile #(
         .ctl_link_up     (ctl_link_up[0]),
         .ctl_credit_hold (ctl_credit_hold[0]),
         .ctl_live_mask   (ctl_live_mask),
-        .ctl_table_valid (ctl_table_valid),
+        .ctl_table_valid (ctl_port_table_valid[1:0]),
         .ctl_tbl_we      (ctl_tbl_we),
         .ctl_tbl_slot    (ctl_tbl_slot),
         .ctl_tbl_addr    (ctl_tbl_addr),
@@ -778,7 +792,7 @@ module router_tile #(
         .ctl_link_up     (ctl_link_up[1]),
         .ctl_credit_hold (ctl_credit_hold[1]),
         .ctl_live_mask   (ctl_live_mask),
-        .ctl_table_valid (ctl_table_valid),
+        .ctl_table_valid (ctl_port_table_valid[3:2]),
         .ctl_tbl_we      (ctl_tbl_we),
         .ctl_tbl_slot    (ctl_tbl_slot),
         .ctl_tbl_addr    (ctl_tbl_addr),
@@ -825,7 +839,7 @@ module router_tile #(
         .ctl_link_up     (ctl_link_up[2]),
         .ctl_credit_hold (ctl_credit_hold[2]),
         .ctl_live_mask   (ctl_live_mask),
-        .ctl_table_valid (ctl_table_valid),
+        .ctl_table_valid (ctl_port_table_valid[5:4]),
         .ctl_tbl_we      (ctl_tbl_we),
         .ctl_tbl_slot    (ctl_tbl_slot),
         .ctl_tbl_addr    (ctl_tbl_addr),
@@ -872,7 +886,7 @@ module router_tile #(
         .ctl_link_up     (ctl_link_up[3]),
         .ctl_credit_hold (ctl_credit_hold[3]),
         .ctl_live_mask   (ctl_live_mask),
-        .ctl_table_valid (ctl_table_valid),
+        .ctl_table_valid (ctl_port_table_valid[7:6]),
         .ctl_tbl_we      (ctl_tbl_we),
         .ctl_tbl_slot    (ctl_tbl_slot),
         .ctl_tbl_addr    (ctl_tbl_addr),
