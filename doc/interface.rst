@@ -244,9 +244,9 @@ reset. The messages below are dropped and counted in ``PROTOCOL_ERRORS``:
 
 * any type not in the table (0x0, 0x8 to 0xF);
 * ``TRAIN_ACK`` or ``TRAIN_DONE`` on a DOWN link;
-* ``FAULT`` for an epoch other than the next one (any epoch is taken while the
-  tile is fresh), unless it is the epoch already being built or the current one,
-  which is dropped without a count in every engine state;
+* ``FAULT`` for an epoch that is neither the tile's exchange epoch, the one
+  after it, the one before it (section 3.3) nor the current one; a fresh tile
+  in IDLE takes any epoch;
 * ``TABLES_READY`` for an epoch other than the one being built or the current
   one, unless it is for the next epoch and arrives before that recomputation
   starts (it is then kept for it);
@@ -261,9 +261,9 @@ results of a retrain or a link failure:
   sends when it sees the failing idle words of a link that went DOWN;
 * ``FAULT``, ``TABLES_READY`` and ``DISTANCE`` on a DOWN link, whatever their
   argument, which the neighbour may have sent before it saw the link fail;
-* ``DISTANCE`` from a neighbour outside the exchange (section 3.3) that sent
-  ``FAULT`` for the epoch being built, up to its next ``TABLES_READY``, which
-  it sent before it learned that the tile builds that epoch without it.
+* ``DISTANCE`` from a neighbour whose ``FAULT`` showed it one epoch behind or
+  apart, or outside the exchange of the epoch being built (section 3.3), up to
+  its next ``TABLES_READY``.
 
 3.1 Heartbeat
 -------------
@@ -359,13 +359,42 @@ sends ``TABLES_READY`` to every live neighbour, marks the table valid and
 switches the local injection epoch. A neighbour whose link comes UP from DOWN
 before the old epoch retires is sent ``TABLES_READY`` again, because its end may
 have been DOWN at the write. A tile sends no flit of the new epoch to a
-neighbour before that neighbour's ``TABLES_READY`` for it. A ``FAULT`` for the
-epoch after the current one starts a recomputation (the interrupt is raised and
-the engine waits for ``CMD.release``); a ``FAULT`` for an epoch that the tile
-already builds is dropped without an error count.
+neighbour before that neighbour's ``TABLES_READY`` for it.
 
-A link event after the release, or a ``FAULT`` for the next epoch during a
-changeover, is kept as a pending recomputation, and later requests merge into
+A ``FAULT`` names the epoch of its sender's exchange, and the ``DISTANCE``
+messages that the sender sends after it belong to that exchange. The tile's
+exchange epoch is the next epoch in IDLE and the epoch being built from WAIT
+on, which is the new current epoch in CHANGEOVER. A ``FAULT`` for epoch x from
+a neighbour whose link is not DOWN is taken as follows:
+
+* x is the exchange epoch: in IDLE it starts a recomputation (the interrupt is
+  raised and the engine waits for ``CMD.release``). Later it is dropped without
+  effect; if the neighbour is not a neighbour of the exchange, its
+  ``DISTANCE`` messages are dropped up to its next ``TABLES_READY``.
+* x is one more than the exchange epoch: the neighbour is one epoch ahead. It
+  leaves the exchange at once (it is sent no further ``FAULT`` or ``DISTANCE``
+  and is not awaited), its ``DISTANCE`` messages are held, and a recomputation
+  towards x is kept pending, with that neighbour as its source. In IDLE the
+  tile first starts a recomputation towards the next epoch, without the
+  neighbour. The neighbour takes part again in the exchange of x, whose steps
+  are its held messages.
+* x is one less than the exchange epoch: the neighbour is one epoch behind, in
+  an exchange that the tile has finished. It stays a neighbour of the
+  exchange, and its ``DISTANCE`` messages are dropped up to its next
+  ``TABLES_READY``.
+* any other x: the neighbour is apart. It is sent the tile's ``FAULT`` at the
+  flood but no ``DISTANCE``, and none is awaited from it, until a ``FAULT`` of
+  its is not apart or its link goes DOWN. Its ``DISTANCE`` messages are dropped
+  up to its next ``TABLES_READY``.
+
+A fresh tile in IDLE takes a ``FAULT`` for any epoch as its exchange epoch.
+When a link comes UP between two tiles one epoch apart, the one behind builds
+its next epoch without the other, and the two then build the later epoch
+together, so that both end on it. Tiles two or more epochs apart do not end
+on one epoch: each builds its tables without the other.
+
+A link event after the release, or a ``FAULT`` from a neighbour one epoch
+ahead, is kept as a pending recomputation, and later requests merge into
 it. It starts when the old epoch retires. It leaves out the ``FAULT`` to a
 neighbour only when every request that it merged was a ``FAULT`` from that
 neighbour.
@@ -428,12 +457,19 @@ Each output VC carries a marker bit equal to the parity of the newest epoch
 whose flits it may carry. During a changeover to a new epoch, an output VC
 sends the new parity once it holds no flit of the old epoch, every input that
 the turn matrix of the old epoch, as it was built, lets feed that output has
-delivered its marker for the VC, and, on a mesh output, the neighbour has sent
+delivered its marker for the VC (U-turn bits are left out, since no table
+allows a U-turn), and, on a mesh output, the neighbour has sent
 ``TABLES_READY`` for the new epoch. The local output and the output to a
 neighbour that was not in the exchange when the rounds ended have no
 ``TABLES_READY`` condition, because the new table routes nothing to them. A
 DOWN output takes the new parity at once. An input has delivered its marker
 when the received ``mark`` bit equals the new parity, or when its link is DOWN.
+A mesh input whose link is not UP at any time during the changeover (DOWN, or
+left DOWN and not yet UP) takes the old epoch's table as not valid from then
+until the old epoch retires. A head of the old epoch that it receives later,
+from a neighbour still in that epoch, is then discarded and counted in
+``DISCARDS`` (section 2.5), so that no flit of the old epoch leaves on an
+output that has sent the new parity.
 For a link that is not UP, the received ``mark`` bit is that of the last
 CRC-good word taken while the link was ACKED or UP, and 0 after a fabric reset.
 The local input delivers its marker two cycles after the injection epoch

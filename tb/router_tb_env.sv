@@ -5184,6 +5184,9 @@ package router_tb_env;
             protocol_step(1, 16'h8000, 16'hE000, 2, "two messages of unknown type in the same cycle");
             protocol_step(2, {M_FAULT, 4'h0, 8'(epoch_num + 5)}, 16'h0000, 1, "FAULT for a distant epoch");
             protocol_step(2, {M_FAULT, 4'h0, 8'(epoch_num)}, 16'h0000, 0, "FAULT for the current epoch");
+            // A FAULT for the current epoch comes from a neighbour one epoch behind,
+            // whose DISTANCEs the tile drops up to its TABLES_READY (section 3.3).
+            protocol_step(2, {M_READY, 4'h0, 8'(epoch_num)}, 16'h0000, 0, "TABLES_READY of a neighbour one epoch behind");
             expect_reg(R_PROTOCOL, 7, "protocol errors");
             read_status();
             if (status[6:4] != 3'd0) begin
