@@ -160,5 +160,12 @@ D4    A link brought up during ROUNDS counts as live at once,    serious   Fixed
       steps and finishes while the neighbour, which started                any DISTANCE leaves the exchange, a link that comes
       its own recomputation, waits for ever, and so does the               UP from DOWN in the changeover is sent TABLES_READY
       tile's changeover (Tile Interface, 3.3)                              again, and retirement waits for a link in training
-                                                                           from DOWN (Tile Interface, 3.3 and 4.4)
+                                                                           from DOWN. A FAULT is taken against the tile's
+                                                                           exchange epoch: a neighbour one epoch ahead leaves
+                                                                           the exchange and its DISTANCEs wait for the next, one
+                                                                           epoch behind has its DISTANCEs dropped up to its
+                                                                           TABLES_READY, and one further apart takes no part. A
+                                                                           mesh input that is not UP at any time in a changeover
+                                                                           takes the old table as not valid (Tile Interface, 3.3
+                                                                           and 4.4)
 ====  =========================================================  ========  =====================================================  ==========================================

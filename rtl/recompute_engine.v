@@ -190,7 +190,9 @@ module recompute_engine (
     // A link that is not UP at any time in the changeover may bring flits
     // of the old epoch from a neighbour that is still in it. Its input takes
     // the old table as not valid until the retirement, so that they are
-    // discarded before any output that has sent the new parity.
+    // discarded before any output that has sent the new parity. The flag
+    // reaches the ports with the table's valid bits, which it masks from
+    // the write on; outside a changeover the other slot is not valid.
     always @(posedge clk) begin
         if (!rst_n) begin
             closed_q <= 4'b0000;
@@ -508,7 +510,7 @@ module recompute_engine (
     assign inject_epoch  = epoch_q[0];
     assign change_active = in_changeover;
     assign turn_old      = valid_q[~epoch_q[0]] ? (epoch_q[0] ? turn_slot0_q : turn_slot1_q) & ~UTURN : 25'd0;
-    assign old_closed    = closed_q;
+    assign old_closed    = closed_q | training_q | link_dead;
     assign peer_ready    = peer_ready_q | ~built_q;
     assign local_ready   = valid_q[epoch_q[0]];
     assign fresh         = fresh_q;

@@ -145,8 +145,10 @@ eco-router_tile: route-router_tile
 
 final-router_tile: route-router_tile
 	$(stage) $(TILE_STAMPS)/final.hash $(TILE_STAMPS)/route.hash $(TILE_LATE_IN) \
+	  flow/router_tile/fill_done.tcl flow/common/route_repair.tcl flow/common/route_extract.tcl \
+	  flow/common/sizing.tcl \
 	  flow/router_tile/merge_gds.py build/router_port/out/final.gds build/router_switch/out/final.gds -- \
-	  "$(TILE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-klayout_tech do-klayout && \
+	  "$(TILE_ORFS) POST_DENSITY_FILL_TCL=$(PROJECT)/flow/router_tile/fill_done.tcl do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-klayout_tech do-klayout && \
 	   (cd $(TILE_RESULTS)/base && $(TILE_PYTHON) $(PROJECT)/flow/router_tile/merge_gds.py \
 	     $(PROJECT)/$(TILE_OBJECTS)/klayout.lyt '' 6_final.def router_tile 6_final.gds 'fake.*' \
 	     --kit $(TILE_KIT_GDS) \
