@@ -21,6 +21,14 @@ package router_tb_env;
     localparam int TXQ          = 0;
     localparam int FLOWQ        = 10;
     localparam int SBQ          = 60;
+    localparam int TAGQ         = 64;
+    localparam int QUEUES       = 68;
+
+    // States of a neighbour's engine
+    localparam int ENGINE_IDLE   = 0;
+    localparam int ENGINE_WAIT   = 1;
+    localparam int ENGINE_RUN    = 2;
+    localparam int ENGINE_CHANGE = 3;
 
     localparam logic [31:0] BASE = 32'h4001_0000;
 
@@ -107,6 +115,8 @@ package router_tb_env;
         logic [24:0] turn_reg [2];
         logic [2:0]  irq_enable;
         int          node_id_cfg;
+        int          dest_count_cfg;
+        int          mesh_width;
         int          rounds_cfg;
         int          hb_period_cfg;
         int          hb_miss_cfg;
@@ -144,9 +154,9 @@ package router_tb_env;
         int          settled_upto;
 
         // Ring buffers: sending queues per input VC, flows per input VC and output, sideband messages
-        int q_data [64][QCAP];
-        int q_head [64];
-        int q_tail [64];
+        int q_data [QUEUES][QCAP];
+        int q_head [QUEUES];
+        int q_tail [QUEUES];
 
         // Link models, index 4 is the NI
         int          nb_state     [4];
@@ -323,6 +333,46 @@ package router_tb_env;
         bit          peer_done    [4];
         bit          peer_ready   [4];
 
+        // Engine of a neighbour at another point of the epoch sequence
+        bit          remote_on            [4];
+        int          remote_epoch         [4];
+        int          remote_state         [4];
+        int          remote_target        [4];
+        bit          remote_member        [4];
+        bit          remote_outside       [4];
+        bit          remote_quiet         [4];
+        bit          remote_drop          [4];
+        int          remote_held          [4];
+        bit          remote_pending       [4];
+        bit          remote_pending_quiet [4];
+        int          remote_sent          [4];
+        int          remote_got           [4];
+        int          remote_ready_epoch   [4];
+        bit          remote_ready_due     [4];
+        bit          remote_write_hold    [4];
+        int          remote_release_delay [4];
+        longint      remote_release_at    [4];
+        int          remote_others_time   [4];
+        longint      remote_others_at     [4];
+        bit          remote_was_up        [4];
+        int          remote_vector        [4][2][256];
+        int          remote_moved_epoch   [4];
+        int          remote_moved_count   [4];
+        int          remote_fault_epoch   [4];
+        int          remote_tile_steps    [4];
+        bit          remote_no_flood      [4];
+        bit          remote_deaf          [4];
+        longint      remote_listen_at     [4];
+
+        // Marker of a neighbour: the parity it changes to, and whether it first waits for the tile's
+        // marker on the same VC. That marker reaches the neighbour's own output to the tile through
+        // its part of the mesh, which the model takes as 24 cycles.
+        int          flip_value      [4];
+        bit          flip_after_tile [4];
+
+        // Inputs whose old table is not valid until the old epoch retires
+        bit          old_void     [4];
+
         // Pins as sampled at the last edge, and values to drive
         logic         s_out_valid  [5];
         logic         s_out_vc     [5];
@@ -452,18 +502,18 @@ package router_tb_env;
         function int mesh_next(input int n, input int d);
             int x;
             int y;
-            x = n % MESH_W;
-            y = n / MESH_W;
+            x = n % mesh_width;
+            y = n / mesh_width;
             case (d)
                 0: y = y - 1;
                 1: x = x + 1;
                 2: y = y + 1;
                 default: x = x - 1;
             endcase
-            if (x < 0 || x >= MESH_W || y < 0 || y >= MESH_H) begin
+            if (x < 0 || x >= mesh_width || y < 0 || y >= MESH_H) begin
                 return -1;
             end
-            return y * MESH_W + x;
+            return y * mesh_width + x;
         endfunction
 
         // Distances of the virtual mesh, every tile with the same turn matrix
@@ -753,6 +803,11 @@ package router_tb_env;
                     route_commit(src, m0);
                     all = m0;
                 end
+            end else if (chg_pending && old_void[src] && p_epoch[id] == cur_par) begin
+                // Old head on an input that was not UP in the changeover
+                p_mask[id][0] = DROP;
+                p_mask[id][1] = DROP;
+                all = DROP;
             end else begin
                 m0 = route_options(src, p_epoch[id], p_dest[id]);
                 p_mask[id][0] = m0;
@@ -1137,7 +1192,7 @@ package router_tb_env;
                                 fail($sformatf("output %0d VC %0d marker %0d at link up", d, v, f[268+v]));
                             end
                         end else if (f[268+v] != out_mark[d][v]) begin
-                            if (!(chg_pending && f[268+v] == new_par[0] && (nb_tr_sent[d] || peer_engine[d]))) begin
+                            if (!(chg_pending && f[268+v] == new_par[0] && (nb_tr_sent[d] || peer_engine[d] || !rec_live[d]))) begin
                                 fail($sformatf("output %0d VC %0d marker changed to %0d (changeover %0d, TABLES_READY sent %0d)",
                                                d, v, f[268+v], chg_pending, nb_tr_sent[d]));
                             end
@@ -1299,13 +1354,20 @@ package router_tb_env;
                 flip_at[d] = cyc;
             end
             if (d < 4 && flip_req[d] && cyc >= flip_at[d] && !flip_hold[d] && flip_after[d] < 0) begin
-                bit all;
+                bit   all;
+                logic target;
                 all = 1;
+                target = flip_value[d] >= 0 ? flip_value[d][0] : new_par[0];
                 for (int v = 0; v < NV; v++) begin
-                    if (tx_cur[d][v] < 0) begin
-                        nb_mark[d][v] = new_par[0];
+                    bit ready;
+                    ready = tx_cur[d][v] < 0;
+                    if (flip_after_tile[d]) begin
+                        ready = ready && mark_known[d] && out_mark[d][v] == target && cyc >= mark_cyc[d][v] + 24;
                     end
-                    if (nb_mark[d][v] != new_par[0]) begin
+                    if (ready) begin
+                        nb_mark[d][v] = target;
+                    end
+                    if (nb_mark[d][v] != target) begin
                         all = 0;
                     end
                 end
@@ -1591,6 +1653,9 @@ package router_tb_env;
             close_rx(d);
             if (state == DOWN) begin
                 mark_free[d] = 1;
+                if (chg_pending && rec_rounds_done) begin
+                    old_void[d] = 1;
+                end
             end
             for (int v = 0; v < NV; v++) begin
                 tx_cur[d][v] = -1;
@@ -1639,9 +1704,103 @@ package router_tb_env;
 
         function void rounds_complete();
             rec_rounds_done = 1;
+            for (int d = 0; d < 4; d++) begin
+                old_void[d] = nb_state[d] == DOWN || nb_from_down[d] || nb_dead[d];
+            end
             build_table(rec_epoch & 1);
             inj_unsure = 1;
             inj_switch_at = 0;
+        endfunction
+
+        // Checks of a FAULT from the tile
+        function void tile_fault(input int d, input logic [11:0] arg);
+            if (!rec_active) begin
+                fail($sformatf("FAULT %0d on link %0d outside a recomputation", arg[7:0], d));
+                return;
+            end
+            if (rec_epoch_loose && (arg[7:0] == ((rec_epoch + 1) & 255))) begin
+                rec_epoch = arg[7:0];
+                new_par = rec_epoch & 1;
+            end
+            rec_epoch_loose = 0;
+            if (arg[7:0] != (rec_epoch & 255)) begin
+                fail($sformatf("FAULT for epoch %0d on link %0d, expected %0d", arg[7:0], d, rec_epoch));
+            end
+            if (!fault_exp[d] || fault_got[d]) begin
+                fail($sformatf("FAULT on link %0d not expected (origin %0d)", d, rec_origin));
+            end
+            if (dist_cnt[d] != 0) begin
+                fail($sformatf("FAULT on link %0d after DISTANCE", d));
+            end
+            fault_got[d] = 1;
+        endfunction
+
+        // Checks of a TABLES_READY from the tile; 1 when it is the one for the epoch being built
+        function bit tile_ready(input int d, input logic [11:0] arg);
+            if (!rec_active || !rec_rounds_done) begin
+                fail($sformatf("TABLES_READY on link %0d before the rounds ended", d));
+                return 0;
+            end
+            if (arg[7:0] != (rec_epoch & 255)) begin
+                fail($sformatf("TABLES_READY for epoch %0d on link %0d, expected %0d", arg[7:0], d, rec_epoch));
+            end
+            if (tile_tr_seen[d]) begin
+                fail($sformatf("second TABLES_READY on link %0d", d));
+            end
+            tile_tr_seen[d] = 1;
+            if (rec_live[d]) begin
+                tile_tr_count++;
+            end
+            if (inj_switch_at == 0) begin
+                inj_switch_at = cyc + 40;
+            end
+            tile_had_table = 1;
+            return 1;
+        endfunction
+
+        // Checks of a DISTANCE from the tile; 1 when it is a step of the exchange
+        function bit tile_step(input int d, input logic [11:0] arg);
+            int want;
+            if (!rec_active || !rec_live[d]) begin
+                fail($sformatf("DISTANCE on link %0d outside the rounds", d));
+                return 0;
+            end
+            if (dist_cnt[d] >= rounds * dest_count) begin
+                fail($sformatf("extra DISTANCE on link %0d", d));
+                return 0;
+            end
+            want = expected_distance(d, dist_cnt[d]);
+
+            // Each step waits for one DISTANCE from every neighbour that is not DOWN
+            for (int n = 0; n < 4; n++) begin
+                if (rec_live[n] && nb_state[n] != DOWN && !nb_dead[n] && dist_moved[n] < dist_cnt[d]) begin
+                    fail($sformatf("DISTANCE %0d on link %0d before DISTANCE %0d from link %0d",
+                                   dist_cnt[d], d, dist_cnt[d] - 1, n));
+                end
+            end
+            if (fault_exp[d] && !fault_got[d]) begin
+                fail($sformatf("DISTANCE on link %0d before FAULT", d));
+                fault_got[d] = 1;
+            end
+            if (arg[7:0] != want && !dist_loose) begin
+                fail($sformatf("DISTANCE %0d on link %0d for destination %0d round %0d, expected %0d",
+                               arg[7:0], d, dist_cnt[d] % dest_count, dist_cnt[d] / dest_count, want));
+            end
+            return 1;
+        endfunction
+
+        function void step_taken(input int d);
+            bit done;
+            dist_cnt[d]++;
+            done = 1;
+            for (int n = 0; n < 4; n++) begin
+                if (rec_live[n] && dist_cnt[n] < rounds * dest_count) begin
+                    done = 0;
+                end
+            end
+            if (done) begin
+                rounds_complete();
+            end
         endfunction
 
         function void tile_message(input int d, input logic [15:0] m);
@@ -1657,6 +1816,10 @@ package router_tb_env;
             end
             if (peer_engine[d] && (kind == M_FAULT || kind == M_DISTANCE || kind == M_READY)) begin
                 peer_message(d, kind, arg);
+                return;
+            end
+            if (remote_on[d] && (kind == M_FAULT || kind == M_DISTANCE || kind == M_READY)) begin
+                remote_message(d, kind, arg);
                 return;
             end
             // The neighbour stays UP through a retrain that its early TRAIN_ACK ends, and the tile's
@@ -1751,42 +1914,10 @@ package router_tb_env;
                     end
                 end
                 M_FAULT: begin
-                    if (!rec_active) begin
-                        fail($sformatf("FAULT %0d on link %0d outside a recomputation", arg[7:0], d));
-                    end else begin
-                        if (rec_epoch_loose && (arg[7:0] == ((rec_epoch + 1) & 255))) begin
-                            rec_epoch = arg[7:0];
-                            new_par = rec_epoch & 1;
-                        end
-                        rec_epoch_loose = 0;
-                        if (arg[7:0] != (rec_epoch & 255)) begin
-                            fail($sformatf("FAULT for epoch %0d on link %0d, expected %0d", arg[7:0], d, rec_epoch));
-                        end
-                        if (!fault_exp[d] || fault_got[d]) begin
-                            fail($sformatf("FAULT on link %0d not expected (origin %0d)", d, rec_origin));
-                        end
-                        if (dist_cnt[d] != 0) begin
-                            fail($sformatf("FAULT on link %0d after DISTANCE", d));
-                        end
-                        fault_got[d] = 1;
-                    end
+                    tile_fault(d, arg);
                 end
                 M_READY: begin
-                    if (!rec_active || !rec_rounds_done) begin
-                        fail($sformatf("TABLES_READY on link %0d before the rounds ended", d));
-                    end else begin
-                        if (arg[7:0] != (rec_epoch & 255)) begin
-                            fail($sformatf("TABLES_READY for epoch %0d on link %0d, expected %0d", arg[7:0], d, rec_epoch));
-                        end
-                        if (tile_tr_seen[d]) begin
-                            fail($sformatf("second TABLES_READY on link %0d", d));
-                        end
-                        tile_tr_seen[d] = 1;
-                        tile_tr_count++;
-                        if (inj_switch_at == 0) begin
-                            inj_switch_at = cyc + 40;
-                        end
-                        tile_had_table = 1;
+                    if (tile_ready(d, arg)) begin
                         if (!nb_eager[d]) begin
                             nb_tr_pend[d] = 1;
                             nb_tr_due[d] = sb_cyc + tr_delay[d];
@@ -1796,31 +1927,10 @@ package router_tb_env;
                     end
                 end
                 M_DISTANCE: begin
-                    if (!rec_active || !rec_live[d]) begin
-                        fail($sformatf("DISTANCE on link %0d outside the rounds", d));
-                    end else if (dist_cnt[d] >= rounds * dest_count) begin
-                        fail($sformatf("extra DISTANCE on link %0d", d));
-                    end else begin
-                        int want;
+                    if (tile_step(d, arg)) begin
                         int dd;
-                        want = expected_distance(d, dist_cnt[d]);
                         dd = dist_cnt[d] % dest_count;
 
-                        // Each step waits for one DISTANCE from every neighbour that is not DOWN
-                        for (int n = 0; n < 4; n++) begin
-                            if (rec_live[n] && nb_state[n] != DOWN && !nb_dead[n] && dist_moved[n] < dist_cnt[d]) begin
-                                fail($sformatf("DISTANCE %0d on link %0d before DISTANCE %0d from link %0d",
-                                               dist_cnt[d], d, dist_cnt[d] - 1, n));
-                            end
-                        end
-                        if (fault_exp[d] && !fault_got[d]) begin
-                            fail($sformatf("DISTANCE on link %0d before FAULT", d));
-                            fault_got[d] = 1;
-                        end
-                        if (arg[7:0] != want && !dist_loose) begin
-                            fail($sformatf("DISTANCE %0d on link %0d for destination %0d round %0d, expected %0d",
-                                           arg[7:0], d, dd, dist_cnt[d] / dest_count, want));
-                        end
                         // An eager neighbour sends each DISTANCE before the tile's for the same step, a
                         // slow one waits before its reply, and only the eager one has its tables ready
                         // as soon as it has the tile's last DISTANCE
@@ -1850,19 +1960,7 @@ package router_tb_env;
                             q_push(SBQ + (d), {M_DISTANCE, 4'h0, 8'(reply[d][dd])});
                         end
                         nb_hold_until[d] = sb_cyc + nb_slow[d];
-                        dist_cnt[d]++;
-                        begin
-                            bit done;
-                            done = 1;
-                            for (int n = 0; n < 4; n++) begin
-                                if (rec_live[n] && dist_cnt[n] < rounds * dest_count) begin
-                                    done = 0;
-                                end
-                            end
-                            if (done) begin
-                                rounds_complete();
-                            end
-                        end
+                        step_taken(d);
                     end
                 end
                 default: begin
@@ -1878,7 +1976,16 @@ package router_tb_env;
             nb_last_tx[d] = sb_cyc;
             case (m[15:12])
                 M_DISTANCE: begin
-                    dist_moved[d]++;
+                    if (remote_on[d]) begin
+                        remote_moved(d);
+                    end else begin
+                        dist_moved[d]++;
+                    end
+                end
+                M_FAULT: begin
+                    if (remote_on[d]) begin
+                        remote_fault_epoch[d] = m[7:0];
+                    end
                 end
                 M_TRAIN_ACK: begin
                     if (nb_state[d] == ACKED) begin
@@ -1988,6 +2095,9 @@ package router_tb_env;
                 if (peer_engine[d] && !peer_started[d] && nb_state[d] == UP) begin
                     peer_start(d);
                 end
+                if (remote_on[d]) begin
+                    remote_step(d);
+                end
                 if (done_pend[d] && sb_cyc >= done_due[d]) begin
                     done_pend[d] = 0;
                     q_push(SBQ + d, {M_TRAIN_DONE, 12'h000});
@@ -2018,6 +2128,279 @@ package router_tb_env;
                     d_sbo_ready[d] = 1'b1;
                 end
             end
+        endfunction
+
+        // ------------------------------------------------------------------------
+        // Engine of a neighbour at another point of the epoch sequence
+        // ------------------------------------------------------------------------
+        // The neighbour behind link d keeps its own epoch and exchange. A FAULT from the tile one epoch
+        // ahead of its exchange takes the tile out of it and holds the tile's DISTANCEs for the next
+        // one, a FAULT one epoch behind drops them up to the tile's next TABLES_READY. Its other
+        // neighbours end each of its exchanges remote_others_time sideband cycles after its release,
+        // and its changeover ends once its marker and the tile's marker on the link show the new parity.
+        function void remote_begin(input int d, input int epoch);
+            remote_on[d] = 1;
+            remote_epoch[d] = epoch;
+            remote_state[d] = ENGINE_IDLE;
+            remote_target[d] = epoch;
+            remote_member[d] = 0;
+            remote_outside[d] = 0;
+            remote_quiet[d] = 0;
+            remote_drop[d] = 0;
+            remote_held[d] = 0;
+            remote_pending[d] = 0;
+            remote_pending_quiet[d] = 0;
+            remote_sent[d] = 0;
+            remote_got[d] = 0;
+            remote_ready_epoch[d] = -1;
+            remote_ready_due[d] = 0;
+            remote_write_hold[d] = 0;
+            remote_release_delay[d] = 4;
+            remote_release_at[d] = -1;
+            remote_others_time[d] = 40;
+            remote_others_at[d] = 0;
+            remote_was_up[d] = nb_state[d] == UP;
+            remote_moved_epoch[d] = -1;
+            remote_moved_count[d] = 0;
+            remote_fault_epoch[d] = -1;
+            remote_tile_steps[d] = 0;
+            remote_no_flood[d] = 0;
+            remote_deaf[d] = 0;
+            remote_listen_at[d] = -1;
+            nb_mark[d] = {2{epoch[0]}};
+            q_clear(TAGQ + d);
+        endfunction
+
+        // Its distances for a flit from the tile in the exchange of epoch, with the links of dead out
+        function void remote_vector_fill(input int d, input int epoch, input logic [3:0] dead);
+            int nb_node;
+            nb_node = mesh_next(node_id, d);
+            mesh_distances(turn_reg[epoch & 1], dead[0], dead[1], dead[2], dead[3]);
+            for (int dd = 0; dd < 256; dd++) begin
+                remote_vector[d][epoch & 1][dd] = (nb_node >= 0 && dd < dest_count) ? vdist[nb_node][opposite(d)][dd] : 255;
+            end
+        endfunction
+
+        function void remote_push(input int d, input logic [15:0] m, input int epoch);
+            if (trace) begin
+                $display("%0d remote %0d queues %h (epoch %0d, state %0d)", cyc, d, m, remote_epoch[d], remote_state[d]);
+            end
+            q_push(SBQ + d, m);
+            if (m[15:12] == M_DISTANCE) begin
+                q_push(TAGQ + d, epoch);
+            end
+        endfunction
+
+        // One of its DISTANCE beats moved into the tile
+        function void remote_moved(input int d);
+            int epoch;
+            epoch = q_pop(TAGQ + d);
+            if (epoch == remote_moved_epoch[d]) begin
+                remote_moved_count[d]++;
+            end else begin
+                remote_moved_epoch[d] = epoch;
+                remote_moved_count[d] = 1;
+            end
+            if (rec_active && epoch == rec_epoch) begin
+                dist_moved[d]++;
+            end
+        endfunction
+
+        // Interrupt raised; its own software releases after remote_release_delay sideband cycles
+        function void remote_start(input int d, input int target, input bit quiet);
+            remote_state[d] = ENGINE_WAIT;
+            remote_target[d] = target & 255;
+            remote_quiet[d] = quiet;
+            remote_release_at[d] = remote_release_delay[d] >= 0 ? sb_cyc + remote_release_delay[d] : -1;
+        endfunction
+
+        function void remote_advance(input int d);
+            if (remote_member[d] && remote_got[d] == remote_sent[d] && remote_sent[d] < rounds * dest_count) begin
+                remote_push(d, {M_DISTANCE, 4'h0, 8'(remote_vector[d][remote_target[d] & 1][remote_sent[d] % dest_count])},
+                            remote_target[d]);
+                remote_sent[d]++;
+            end
+        endfunction
+
+        function void remote_flood(input int d);
+            remote_state[d] = ENGINE_RUN;
+            remote_member[d] = nb_state[d] != DOWN && !nb_dead[d] && !remote_outside[d]
+                               && remote_ready_epoch[d] != remote_target[d];
+            remote_outside[d] = 0;
+            remote_sent[d] = 0;
+            remote_got[d] = 0;
+            remote_others_at[d] = sb_cyc + remote_others_time[d];
+            if (remote_member[d]) begin
+                if (!remote_quiet[d]) begin
+                    remote_push(d, {M_FAULT, 4'h0, 8'(remote_target[d])}, 0);
+                end
+                remote_advance(d);
+                while (remote_held[d] > 0 && remote_got[d] < rounds * dest_count) begin
+                    remote_held[d]--;
+                    remote_got[d]++;
+                    remote_advance(d);
+                end
+            end
+        endfunction
+
+        function void remote_flip(input int d);
+            remote_ready_due[d] = 0;
+            flip_value[d] = remote_epoch[d] & 1;
+            flip_req[d] = 1;
+            flip_at[d] = cyc + 5;
+        endfunction
+
+        function void remote_write(input int d);
+            remote_push(d, {M_READY, 4'h0, 8'(remote_target[d])}, 0);
+            remote_epoch[d] = remote_target[d];
+            remote_state[d] = ENGINE_CHANGE;
+            if (!remote_member[d] || remote_ready_epoch[d] == remote_target[d]) begin
+                remote_flip(d);
+            end else begin
+                remote_ready_due[d] = 1;
+            end
+        endfunction
+
+        function void remote_step(input int d);
+            bit   up;
+            logic parity;
+            up = nb_state[d] == UP;
+
+            // Link event. A deaf neighbour takes no message until two sideband cycles after its release.
+            if (up && !remote_was_up[d]) begin
+                if (remote_deaf[d] && remote_release_delay[d] >= 0) begin
+                    sb_stall[d] = 1;
+                    remote_listen_at[d] = sb_cyc + remote_release_delay[d] + 2;
+                end
+                if (remote_state[d] == ENGINE_IDLE) begin
+                    remote_start(d, remote_epoch[d] + 1, 0);
+                end else if (remote_state[d] == ENGINE_WAIT) begin
+                    remote_quiet[d] = 0;
+                end else begin
+                    remote_pending_quiet[d] = 0;
+                    remote_pending[d] = 1;
+                end
+            end
+            remote_was_up[d] = up;
+            if (remote_listen_at[d] >= 0 && sb_cyc >= remote_listen_at[d]) begin
+                sb_stall[d] = 0;
+                remote_listen_at[d] = -1;
+            end
+
+            parity = remote_epoch[d][0];
+            case (remote_state[d])
+                ENGINE_WAIT: begin
+                    if (remote_release_at[d] >= 0 && sb_cyc >= remote_release_at[d]) begin
+                        remote_flood(d);
+                    end
+                end
+                ENGINE_RUN: begin
+                    if ((!remote_member[d] || remote_got[d] >= rounds * dest_count) && sb_cyc >= remote_others_at[d]
+                        && !remote_write_hold[d]) begin
+                        remote_write(d);
+                    end
+                end
+                ENGINE_CHANGE: begin
+                    if (!remote_ready_due[d] && !flip_req[d] && nb_mark[d] == {2{parity}}
+                        && (!mark_known[d] || out_mark[d] == {2{parity}})) begin
+                        remote_state[d] = ENGINE_IDLE;
+                        if (remote_pending[d]) begin
+                            remote_pending[d] = 0;
+                            remote_start(d, remote_epoch[d] + 1, remote_pending_quiet[d]);
+                        end
+                    end
+                end
+                default: begin
+                end
+            endcase
+        endfunction
+
+        // A message from the tile: the checks of the tile's exchange, then the neighbour's rules
+        function void remote_message(input int d, input logic [3:0] kind, input logic [11:0] arg);
+            int x;
+            int exchange;
+            x = arg[7:0];
+            exchange = remote_state[d] == ENGINE_IDLE ? (remote_epoch[d] + 1) & 255 : remote_target[d];
+            if (trace) begin
+                $display("%0d tile -> remote %0d: type %0d epoch or distance %0d (neighbour state %0d, exchange %0d)",
+                         cyc, d, kind, x, remote_state[d], exchange);
+            end
+            case (kind)
+                M_FAULT: begin
+                    if (rec_live[d]) begin
+                        tile_fault(d, arg);
+                    end else if (!rec_active || x != (rec_epoch & 255)) begin
+                        fail($sformatf("FAULT %0d on link %0d, the tile builds %0d", x, d, rec_epoch));
+                    end else if (remote_no_flood[d]) begin
+                        fail($sformatf("FAULT %0d on link %0d after its neighbour's FAULT %0d", x, d, remote_fault_epoch[d]));
+                    end
+                    if (x == exchange) begin
+                        if (remote_state[d] == ENGINE_IDLE) begin
+                            remote_start(d, x, 1);
+                        end else if (remote_state[d] != ENGINE_WAIT && !remote_member[d]) begin
+                            remote_drop[d] = 1;
+                        end
+                    end else if (x == ((exchange + 1) & 255)) begin
+                        // The tile is one epoch ahead
+                        remote_member[d] = 0;
+                        remote_pending_quiet[d] = !remote_pending[d] || remote_pending_quiet[d];
+                        remote_pending[d] = 1;
+                        if (remote_state[d] == ENGINE_IDLE) begin
+                            remote_start(d, exchange, 0);
+                        end
+                        if (remote_state[d] == ENGINE_WAIT) begin
+                            remote_outside[d] = 1;
+                        end
+                    end else if (x == ((exchange + 255) & 255)) begin
+                        remote_drop[d] = 1;
+                    end else begin
+                        fail($sformatf("FAULT %0d on link %0d, whose neighbour exchanges epoch %0d", x, d, exchange));
+                    end
+                end
+                M_DISTANCE: begin
+                    if (rec_active && !rec_rounds_done && rec_live[d]) begin
+                        if (tile_step(d, arg)) begin
+                            step_taken(d);
+                        end
+                    end else if (rec_active && !rec_rounds_done) begin
+                        if (remote_no_flood[d] || remote_tile_steps[d] > 0) begin
+                            fail($sformatf("DISTANCE %0d of exchange %0d on link %0d, whose neighbour sent FAULT %0d",
+                                           remote_tile_steps[d], rec_epoch, d, remote_fault_epoch[d]));
+                        end
+                    end else begin
+                        fail($sformatf("DISTANCE on link %0d outside the rounds", d));
+                    end
+                    remote_tile_steps[d]++;
+                    if (remote_state[d] == ENGINE_RUN && remote_member[d] && !remote_drop[d]) begin
+                        if (remote_got[d] >= rounds * dest_count) begin
+                            fail($sformatf("extra DISTANCE on link %0d in its neighbour's exchange %0d", d, remote_target[d]));
+                        end
+                        remote_got[d]++;
+                        remote_advance(d);
+                    end else if (remote_state[d] == ENGINE_IDLE && !remote_pending[d] && !remote_drop[d]) begin
+                        fail($sformatf("DISTANCE on link %0d, whose neighbour has no recomputation", d));
+                    end else if (!remote_drop[d]) begin
+                        remote_held[d]++;
+                    end
+                end
+                M_READY: begin
+                    if (rec_live[d]) begin
+                        void'(tile_ready(d, arg));
+                    end else if (!rec_active || !rec_rounds_done || x != (rec_epoch & 255)) begin
+                        fail($sformatf("TABLES_READY %0d on link %0d, the tile builds %0d", x, d, rec_epoch));
+                    end
+                    remote_drop[d] = 0;
+                    remote_ready_epoch[d] = x;
+                    if (remote_state[d] == ENGINE_RUN && x == remote_target[d] && remote_got[d] == 0) begin
+                        remote_member[d] = 0;
+                    end
+                    if (remote_state[d] == ENGINE_CHANGE && remote_ready_due[d] && x == remote_epoch[d]) begin
+                        remote_flip(d);
+                    end
+                end
+                default: begin
+                end
+            endcase
         endfunction
 
         // ------------------------------------------------------------------------
@@ -2064,8 +2447,19 @@ package router_tb_env;
             return status[16 + 2*d +: 2];
         endfunction
 
-        function void prepare_recompute(input int origin);
+        // Distances that the neighbours send, from the tile's links in the exchange
+        function void fill_replies();
             int nb_node;
+            mesh_distances(turn_reg[new_par], !rec_live[0], !rec_live[1], !rec_live[2], !rec_live[3]);
+            for (int d = 0; d < 4; d++) begin
+                nb_node = mesh_next(node_id, d);
+                for (int dd = 0; dd < 256; dd++) begin
+                    reply[d][dd] = (nb_node >= 0 && dd < dest_count) ? vdist[nb_node][opposite(d)][dd] : 255;
+                end
+            end
+        endfunction
+
+        function void prepare_recompute(input int origin);
             rec_active = 1;
             rec_epoch = (epoch_num + 1) & 255;
             new_par = rec_epoch & 1;
@@ -2084,15 +2478,14 @@ package router_tb_env;
                 tile_tr_seen[d] = 0;
                 nb_tr_sent[d] = 0;
                 nb_tr_pend[d] = 0;
-                flip_req[d] = 0;
-            end
-            mesh_distances(turn_reg[new_par], !rec_live[0], !rec_live[1], !rec_live[2], !rec_live[3]);
-            for (int d = 0; d < 4; d++) begin
-                nb_node = mesh_next(node_id, d);
-                for (int dd = 0; dd < 256; dd++) begin
-                    reply[d][dd] = (nb_node >= 0 && dd < dest_count) ? vdist[nb_node][opposite(d)][dd] : 255;
+                remote_tile_steps[d] = 0;
+                if (remote_on[d]) begin
+                    dist_moved[d] = remote_moved_epoch[d] == rec_epoch ? remote_moved_count[d] : 0;
+                end else begin
+                    flip_req[d] = 0;
                 end
             end
+            fill_replies();
             tbl_valid[new_par] = 0;
             chg_pending = 1;
             if (!rec_live[0] && !rec_live[1] && !rec_live[2] && !rec_live[3]) begin
@@ -2120,6 +2513,7 @@ package router_tb_env;
                 flip_req[d] = 0;
                 nb_tr_pend[d] = 0;
                 expect_req[d] = 0;
+                old_void[d] = 0;
                 in_lost[d] = 0;
                 mark_known[d] = 0;
                 out_dying[d] = 0;
@@ -2214,13 +2608,13 @@ package router_tb_env;
         function int dest_towards(input int o);
             int x;
             int y;
-            x = node_id % MESH_W;
-            y = node_id / MESH_W;
+            x = node_id % mesh_width;
+            y = node_id / mesh_width;
             case (o)
-                0: return (y - 1) * MESH_W + x;
-                1: return y * MESH_W + x + 1 + $urandom_range(MESH_W - x - 2);
-                2: return (y + 1) * MESH_W + x;
-                3: return y * MESH_W + $urandom_range(x - 1);
+                0: return (y - 1) * mesh_width + x;
+                1: return y * mesh_width + x + 1 + $urandom_range(mesh_width - x - 2);
+                2: return (y + 1) * mesh_width + x;
+                3: return y * mesh_width + $urandom_range(x - 1);
                 default: return node_id;
             endcase
         endfunction
@@ -2258,7 +2652,7 @@ package router_tb_env;
             for (int k = 0; k < 1024; k++) begin
                 blip_lost[k] = 0;
             end
-            for (int q = 0; q < 64; q++) begin
+            for (int q = 0; q < QUEUES; q++) begin
                 q_head[q] = 0;
                 q_tail[q] = 0;
             end
@@ -2285,6 +2679,8 @@ package router_tb_env;
             tile_tr_count = 0;
             inj_switch_at = 0;
             node_id_cfg = 8;
+            dest_count_cfg = 16;
+            mesh_width = MESH_W;
             rounds_cfg = 1;
             hb_period_cfg = 64;
             hb_miss_cfg = 4;
@@ -2409,6 +2805,10 @@ package router_tb_env;
                 peer_got[d] = 0;
                 peer_done[d] = 0;
                 peer_ready[d] = 0;
+                remote_on[d] = 0;
+                flip_value[d] = -1;
+                flip_after_tile[d] = 0;
+                old_void[d] = 0;
             end
             bench_fabric_reset();
         endfunction
@@ -2594,6 +2994,9 @@ package router_tb_env;
             tbl_valid[1 - cur_par] = 0;
             chg_pending = 0;
             rec_active = 0;
+            for (int d = 0; d < 4; d++) begin
+                old_void[d] = 0;
+            end
             if (inj_unsure) begin
                 inj_unsure = 0;
             end
@@ -2635,7 +3038,7 @@ package router_tb_env;
 
         task program_tile(input logic [24:0] turn0, input logic [24:0] turn1);
             ahb_write(R_NODE_ID, node_id_cfg);
-            ahb_write(R_DEST_COUNT, 16);
+            ahb_write(R_DEST_COUNT, dest_count_cfg);
             ahb_write(R_ROUNDS, rounds_cfg);
             ahb_write(R_HB_PERIOD, hb_period_cfg);
             ahb_write(R_HB_MISS_LIMIT, hb_miss_cfg);
