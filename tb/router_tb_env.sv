@@ -5885,6 +5885,302 @@ package router_tb_env;
         endtask
 
         // ------------------------------------------------------------------------
+        // Changeover faults
+        // ------------------------------------------------------------------------
+        // Fresh tile at epoch 1, node 4 in the middle of a mesh three nodes wide, with the links of
+        // links UP and the others DOWN
+        task changeover_setup(input logic [24:0] turn, input logic [3:0] links);
+            pulse_reset(1'b1, 1'b1, 60.0, 0.0);
+            wait_cycles(30);
+            clear_queues();
+            for (int d = 0; d < 4; d++) begin
+                remote_on[d] = 0;
+                peer_engine[d] = 0;
+                flip_value[d] = -1;
+                flip_after_tile[d] = 0;
+                flip_hold[d] = 0;
+                flip_after[d] = -1;
+                nb_dead[d] = 0;
+                nb_no_reply[d] = 0;
+                nb_eager[d] = 0;
+                nb_tr_early[d] = 0;
+                nb_ahead[d] = 0;
+                nb_bulk[d] = 0;
+                nb_slow[d] = 0;
+                sb_stall[d] = 0;
+                credit_budget[d] = -1;
+                tr_delay[d] = 2 + d;
+                nb_last_tx[d] = sb_cyc;
+                q_clear(TAGQ + d);
+            end
+            for (int src = 0; src < 5; src++) begin
+                tx_rate[src] = 100;
+            end
+            retire_to_wait = 0;
+            dist_loose = 0;
+            proto_loose = 0;
+            counters_loose = 0;
+            mesh_width = 3;
+            node_id_cfg = 4;
+            dest_count_cfg = 4;
+            rounds_cfg = 1;
+            hb_period_cfg = 64;
+            hb_miss_cfg = 4;
+            program_tile(turn, turn);
+            bring_up(links);
+            wait_local_up();
+        endtask
+
+        // Waits until the engine has left the changeover to the epoch being built, then takes the
+        // retirement as wait_retired does; ok is 0 after limit cycles
+        task wait_rest(input int limit, output bit ok);
+            longint start;
+            start = cyc;
+            ok = 0;
+            while (cyc < start + limit) begin
+                read_status();
+                if (status[6:4] <= 3'd1 && !status[3] && status[15:8] == 8'(rec_epoch)) begin
+                    ok = 1;
+                    break;
+                end
+                wait_cycles(30);
+            end
+            if (!ok) begin
+                fail($sformatf("changeover to epoch %0d did not end within %0d cycles, STATUS %h", rec_epoch, limit, status));
+                return;
+            end
+            retire_to_wait = 1;
+            wait_retired(4000);
+            retire_to_wait = 0;
+        endtask
+
+        // Link d takes no part in the exchange that has just been prepared
+        function void exclude_from_exchange(input int d);
+            rec_live[d] = 0;
+            fault_exp[d] = 0;
+            mark_free[d] = 1;
+            fill_replies();
+        endfunction
+
+        // Two packets per VC for every destination from every UP input, W only when asked
+        task route_every_destination(input string what, input bit from_west);
+            for (int src = 0; src < 5; src++) begin
+                if ((src == 3 && !from_west) || (src < 4 && nb_state[src] != UP)) begin
+                    continue;
+                end
+                for (int dest = 0; dest < dest_count; dest++) begin
+                    if (src == LOCAL && dest == node_id) begin
+                        continue;
+                    end
+                    for (int v = 0; v < NV; v++) begin
+                        void'(new_packet(src, v, dest, 2));
+                    end
+                end
+            end
+            drain(20000, 1);
+            checkpoint(what);
+        endtask
+
+        task expect_rest(input int epoch, input string what);
+            read_status();
+            if (status[6:4] != 3'd0 || status[3] || status[15:8] != 8'(epoch)) begin
+                fail($sformatf("%0s: STATUS %h, expected IDLE at epoch %0d", what, status, epoch));
+            end
+            if (remote_on[3] && (remote_epoch[3] != epoch || remote_state[3] != ENGINE_IDLE)) begin
+                fail($sformatf("%0s: W's neighbour at epoch %0d in state %0d, expected IDLE at epoch %0d",
+                               what, remote_epoch[3], remote_state[3], epoch));
+            end
+        endtask
+
+        // Mesh split heals with the tiles one epoch apart. W's neighbour built epoch 2 without the tile,
+        // and both ends start a recomputation as the link comes UP. Its FAULT 3 reaches the tile
+        // before the tile's release when ahead is set, else in the tile's rounds of epoch 2.
+        task split_heals(input bit ahead);
+            int first_error;
+            int t;
+            bit ok;
+            changeover_setup(TURN_ADAPTIVE, 4'b0111);
+            first_error = errors;
+            remote_begin(3, 2);
+            remote_vector_fill(3, 3, 4'b0000);
+            remote_release_delay[3] = ahead ? 4 : -1;
+            ahb_write(R_IRQ_STATUS, 32'h7);
+            ahb_write(R_CMD, 32'h80);
+            wait_links(4'b1000, UP, 4000);
+            wait_irq(2000, "link W up");
+            ahb_write(R_IRQ_STATUS, 32'h7);
+            if (ahead) begin
+                t = 0;
+                while (remote_fault_epoch[3] != 3 && t < 2000) begin
+                    wait_cycles(2);
+                    t += 2;
+                end
+                if (remote_fault_epoch[3] != 3) begin
+                    fail("bench: W's neighbour sent no FAULT 3");
+                end
+                wait_cycles(100);
+                remote_no_flood[3] = 1;
+            end
+
+            // Epoch 2 without W
+            prepare_recompute(-1);
+            exclude_from_exchange(3);
+            ahb_write(R_CMD, 32'h1);
+            if (!ahead) begin
+                t = 0;
+                while (remote_tile_steps[3] == 0 && t < 3000) begin
+                    wait_cycles(2);
+                    t += 2;
+                end
+                if (remote_tile_steps[3] == 0) begin
+                    fail("bench: the tile sent no DISTANCE of epoch 2 to W");
+                end
+                remote_release_at[3] = sb_cyc;
+            end
+            wait_rest(6000, ok);
+            if (!ok || errors > first_error) begin
+                return;
+            end
+            read_status();
+            if (status[6:4] != 3'd1) begin
+                fail($sformatf("engine not in WAIT for epoch 3 after FAULT 3 from W, STATUS %h", status));
+            end
+            wait_irq(2000, "FAULT 3 kept over epoch 2");
+            ahb_write(R_IRQ_STATUS, 32'h7);
+            route_every_destination("epoch 2 without W", 1'b0);
+
+            // Epoch 3 with W, whose FAULT started it
+            remote_no_flood[3] = 0;
+            release_recompute(3);
+            wait_rest(6000, ok);
+            if (!ok || errors > first_error) begin
+                return;
+            end
+            wait_cycles(200);
+            expect_rest(3, "tiles one epoch apart");
+            route_every_destination("epoch 3 with W", 1'b1);
+        endtask
+
+        // W comes UP around the retirement of epoch 2, which N's late TABLES_READY holds. Its neighbour,
+        // still at epoch 1, releases delay sideband cycles after its link is UP. Sets in_change when
+        // the link left DOWN in the changeover, retired when the tile had retired before.
+        task late_fault(input int offset, input int delay, output bit in_change, output bit retired);
+            int first_error;
+            int t;
+            bit ok;
+            changeover_setup(TURN_ADAPTIVE, 4'b0111);
+            first_error = errors;
+            remote_begin(3, 1);
+            remote_vector_fill(3, 2, 4'b1000);
+            remote_vector_fill(3, 3, 4'b0000);
+            remote_release_delay[3] = delay;
+            tr_delay[0] = 1000000;
+
+            // W's neighbour holds its sideband ready low from UP until just after its release, so that
+            // its FAULT 2 leaves before the tile's repeated TABLES_READY reaches it
+            remote_deaf[3] = 1;
+            in_change = 0;
+            retired = 0;
+            release_recompute(-1);
+            t = 0;
+            while (!(rec_rounds_done && nb_tr_sent[1] && nb_tr_sent[2] && nb_tr_pend[0] && mark_known[1] && mark_known[2]
+                     && out_mark[1] == {2{new_par[0]}} && out_mark[2] == {2{new_par[0]}}) && t < 4000) begin
+                wait_cycles(4);
+                t += 4;
+            end
+            if (t >= 4000) begin
+                fail("bench: outputs E and S did not take the new parity");
+                return;
+            end
+            wait_cycles(40);
+
+            // N's TABLES_READY and the bring-up, offset cycles apart
+            if (offset < 0) begin
+                read_status();
+                in_change = status[6:4] == 3'd5;
+                ahb_write(R_CMD, 32'h80);
+                wait_cycles(-offset);
+                nb_tr_due[0] = sb_cyc;
+                retired = !in_change;
+            end else begin
+                nb_tr_due[0] = sb_cyc;
+                wait_cycles(offset < 4 ? 0 : offset - 4);
+                read_status();
+                in_change = status[6:4] == 3'd5;
+                ahb_write(R_CMD, 32'h80);
+                read_status();
+                retired = status[6:4] != 3'd5;
+                in_change = in_change && !retired;
+            end
+            tr_delay[0] = 2;
+            wait_links(4'b1000, UP, 4000);
+            wait_rest(8000, ok);
+            if (!ok || errors > first_error) begin
+                return;
+            end
+            wait_irq(2000, "link W up");
+
+            // The neighbour's messages of its own release are in the tile
+            t = 0;
+            while ((remote_state[3] <= ENGINE_WAIT || q_size(SBQ + 3) > 0) && t < 3000) begin
+                wait_cycles(4);
+                t += 4;
+            end
+            wait_cycles(60);
+            $display("[%0s] bring-up %0d cycles from N's TABLES_READY, release %0d sideband cycles after UP: link left DOWN %0s; FAULT %0d from W, %0d DISTANCE of W's neighbour moved for epoch %0d",
+                     test_name, offset, delay, in_change ? "in the changeover" : (retired ? "after retirement" : "at retirement"),
+                     remote_fault_epoch[3], remote_moved_count[3], remote_moved_epoch[3]);
+            ahb_write(R_IRQ_STATUS, 32'h7);
+            release_recompute(-1);
+            wait_rest(8000, ok);
+            if (!ok || errors > first_error) begin
+                return;
+            end
+            wait_cycles(200);
+            expect_rest(3, "link W up at the retirement of epoch 2");
+            route_every_destination($sformatf("epoch 3 after W came up %0d cycles from N's TABLES_READY", offset), 1'b1);
+        endtask
+
+        task late_fault_sweep();
+            int  offsets [6];
+            bit  in_change;
+            bit  retired;
+            int  seen_change;
+            int  seen_retired;
+            offsets = '{-20, 0, 12, 15, 18, 60};
+            seen_change = 0;
+            seen_retired = 0;
+            for (int k = 0; k < 6; k++) begin
+                late_fault(offsets[k], 2 + k % 3, in_change, retired);
+                seen_change += in_change;
+                seen_retired += retired;
+            end
+            if (seen_change == 0 || seen_retired == 0) begin
+                fail($sformatf("bench: W left DOWN in the changeover %0d times and after retirement %0d times",
+                               seen_change, seen_retired));
+            end
+        endtask
+
+        task test_changeover();
+            string which;
+            string base;
+            base = test_name;
+            if (!$value$plusargs("case=%s", which)) begin
+                which = "all";
+            end
+            if (which == "all" || which == "split_heals") begin
+                test_name = {base, ".split_heals"};
+                split_heals(1'b1);
+                split_heals(1'b0);
+            end
+            if (which == "all" || which == "late_fault") begin
+                test_name = {base, ".late_fault"};
+                late_fault_sweep();
+            end
+            test_name = base;
+        endtask
+
+        // ------------------------------------------------------------------------
         // Main sequence
         // ------------------------------------------------------------------------
         task run();
@@ -5919,7 +6215,11 @@ package router_tb_env;
                 "queued":       test_queued();
                 "crc_errors":   test_crc_errors();
                 "link_down":    test_link_down();
-                "epochs":       test_epochs();
+                "epochs": begin
+                    test_epochs();
+                    test_changeover();
+                end
+                "changeover":   test_changeover();
                 "fabric_reset": test_fabric_reset();
                 "sb_reset":     test_sb_reset();
                 "resets":       test_resets();
