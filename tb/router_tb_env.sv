@@ -6161,6 +6161,42 @@ package router_tb_env;
             end
         endtask
 
+        // Every turn bit set on the tile and its neighbours. E's neighbour changes its marker only after
+        // the tile's marker to it, as its own outputs feed back to it through its part of the mesh.
+        task uturn_changeover();
+            int first_error;
+            bit ok;
+            changeover_setup(TURN_ALL, 4'b1111);
+            first_error = errors;
+            flip_after_tile[1] = 1;
+            for (int src = 0; src < 5; src++) begin
+                tx_rate[src] = 60;
+                for (int n = 0; n < 30; n++) begin
+                    void'(new_packet(src, $urandom_range(NV - 1), random_dest(src), 1 + $urandom_range(4)));
+                end
+            end
+            wait_cycles(150);
+            release_recompute(-1);
+            wait_rest(20000, ok);
+            if (!ok || errors > first_error) begin
+                flip_after_tile[1] = 0;
+                return;
+            end
+            for (int src = 0; src < 5; src++) begin
+                tx_rate[src] = 100;
+            end
+            drain(20000, 1);
+            checkpoint("changeover with every turn bit set");
+            release_recompute(-1);
+            wait_rest(20000, ok);
+            flip_after_tile[1] = 0;
+            if (!ok) begin
+                return;
+            end
+            expect_rest(3, "second changeover with every turn bit set");
+            small_traffic("after two changeovers with every turn bit set");
+        endtask
+
         task test_changeover();
             string which;
             string base;
@@ -6176,6 +6212,10 @@ package router_tb_env;
             if (which == "all" || which == "late_fault") begin
                 test_name = {base, ".late_fault"};
                 late_fault_sweep();
+            end
+            if (which == "all" || which == "uturn") begin
+                test_name = {base, ".uturn"};
+                uturn_changeover();
             end
             test_name = base;
         endtask
