@@ -6197,6 +6197,87 @@ package router_tb_env;
             small_traffic("after two changeovers with every turn bit set");
         endtask
 
+        // W comes UP in the changeover to epoch 2, after outputs E and S took parity 0, while N's
+        // TABLES_READY is late. W's neighbour has not written epoch 2 yet, so its packets are of
+        // epoch 1, for destinations that epoch 1 routes through E or S.
+        task old_heads();
+            int first_error;
+            bit ok;
+            int first;
+            int t;
+            int left;
+            changeover_setup(TURN_ADAPTIVE, 4'b0111);
+            first_error = errors;
+            remote_begin(3, 1);
+            remote_state[3] = ENGINE_RUN;
+            remote_target[3] = 2;
+            remote_write_hold[3] = 1;
+            remote_release_delay[3] = -1;
+            tr_delay[0] = 1000000;
+            for (int src = 0; src < 5; src++) begin
+                if (src == 3) begin
+                    continue;
+                end
+                tx_rate[src] = 25;
+                for (int n = 0; n < 50; n++) begin
+                    void'(new_packet(src, $urandom_range(NV - 1), random_dest(src), 1 + $urandom_range(3)));
+                end
+            end
+            wait_cycles(100);
+            release_recompute(-1);
+            t = 0;
+            while (!(mark_known[1] && mark_known[2] && out_mark[1] == {2{new_par[0]}} && out_mark[2] == {2{new_par[0]}})
+                   && t < 4000) begin
+                wait_cycles(4);
+                t += 4;
+            end
+            read_status();
+            if (t >= 4000 || status[6:4] != 3'd5) begin
+                fail($sformatf("bench: outputs E and S did not take the new parity in the changeover, STATUS %h", status));
+                return;
+            end
+            if (tbl_allowed[cur_par][3][2] != 5'b00011 || tbl_allowed[cur_par][3][3] != 5'b00101) begin
+                fail($sformatf("bench: epoch 1 routes W's heads for 2 and 3 to %b and %b", tbl_allowed[cur_par][3][2],
+                               tbl_allowed[cur_par][3][3]));
+            end
+
+            // Old heads from W
+            first = n_pkts;
+            for (int k = 0; k < 6; k++) begin
+                void'(new_packet(3, k % NV, 2, 2));
+                void'(new_packet(3, k % NV, 3, 2));
+            end
+            ahb_write(R_CMD, 32'h80);
+            wait_links(4'b1000, UP, 4000);
+            t = 0;
+            while (queued(3) > 0 && t < 3000) begin
+                wait_cycles(4);
+                t += 4;
+            end
+            wait_cycles(100);
+
+            // Its write, then N's TABLES_READY
+            remote_write_hold[3] = 0;
+            nb_tr_due[0] = sb_cyc;
+            tr_delay[0] = 2;
+            wait_rest(8000, ok);
+            if (!ok) begin
+                return;
+            end
+            for (int src = 0; src < 5; src++) begin
+                tx_rate[src] = 100;
+            end
+            drain(20000, 1);
+            left = 0;
+            for (int id = first; id < first + 12; id++) begin
+                if (p_out[id] >= 0) begin
+                    left++;
+                end
+            end
+            $display("[%0s] W's heads of epoch 1: %0d of 12 left the tile", test_name, left);
+            checkpoint("old heads on W, which came UP in the changeover");
+        endtask
+
         task test_changeover();
             string which;
             string base;
@@ -6216,6 +6297,10 @@ package router_tb_env;
             if (which == "all" || which == "uturn") begin
                 test_name = {base, ".uturn"};
                 uturn_changeover();
+            end
+            if (which == "all" || which == "old_heads") begin
+                test_name = {base, ".old_heads"};
+                old_heads();
             end
             test_name = base;
         endtask
