@@ -155,10 +155,10 @@ D2    A link event and ``CMD.release`` in one cycle give two     minor     The s
       recomputations, one cycle apart one                                  the resulting tables are the same
 D3    ``IRQ_STATUS.recompute`` rose one cycle before the engine  serious   The interrupt takes its events through a register,     Tile bench, run on the change
       entered WAIT, so STATUS read just after it showed IDLE               so it rises as the engine enters WAIT
-D4    A link brought up during ROUNDS counts as live at once,    serious   Fixed: the set of neighbours is fixed when FLOOD       Tile bench, ``epochs`` run 
-      so the tile takes the neighbour's DISTANCE as its own                starts. A neighbour whose TABLES_READY comes before
-      steps and finishes while the neighbour, which started                any DISTANCE leaves the exchange, a link that comes
-      its own recomputation, waits for ever, and so does the               UP from DOWN in the changeover is sent TABLES_READY
+D4    A link brought up during ROUNDS counts as live at once,    serious   Fixed: the set of neighbours is fixed when FLOOD       Tile bench, ``epochs`` run, with its
+      so the tile takes the neighbour's DISTANCE as its own                starts. A neighbour whose TABLES_READY comes before    cases ``split_heals``, ``late_fault``,
+      steps and finishes while the neighbour, which started                any DISTANCE leaves the exchange, a link that comes    ``uturn`` and ``old_heads`` (alone:
+      its own recomputation, waits for ever, and so does the               UP from DOWN in the changeover is sent TABLES_READY    ``+test=changeover``)
       tile's changeover (Tile Interface, 3.3)                              again, and retirement waits for a link in training
                                                                            from DOWN. A FAULT is taken against the tile's
                                                                            exchange epoch: a neighbour one epoch ahead leaves
