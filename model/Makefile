@@ -15,9 +15,13 @@ MESH     := -e 's/^\(  MESH  *:\) *0;/\1 1;/' \
             -e 's/^\(  CREDIT_WORDS  *:\) *1;/\1 0;/' \
             -e 's/^\(  MESSAGES  *:\) *1;/\1 0;/'
 
-.PHONY: model link mesh pipeline counterexamples clean
+# Bring-up runs, a-b DOWN at the start
+TWO      := -e 's/^\(  BRINGUP  *:\) *0;/\1 1;/'
+THREE    := -e 's/^\(  BRINGUP  *:\) *0;/\1 2;/'
 
-model: link mesh pipeline
+.PHONY: model link mesh bringup pipeline counterexamples clean
+
+model: link mesh bringup pipeline
 
 # ----------------------------------------------------------------------------
 # Verifiers
@@ -43,6 +47,10 @@ link:
 
 mesh:
 	$(call check,link_protocol.m,$(MESH),link_mesh)
+
+bringup:
+	$(call check,link_protocol.m,$(TWO),link_bringup_two)
+	$(call check,link_protocol.m,$(THREE),link_bringup_three)
 
 pipeline:
 	$(call check,tile_pipeline.m,-e '',tile_pipeline)
@@ -73,6 +81,9 @@ counterexamples:
 	$(call expect_failure,link_protocol.m,-e '',cx_leave_acked,LEAVE_ACKED)
 	$(call expect_failure,link_protocol.m,-e '',cx_train_is_live,TRAIN_IS_LIVE)
 	$(call expect_failure,link_protocol.m,$(MESH),cx_marker_wait,MARKER_WAIT)
+	$(call expect_failure,link_protocol.m,$(TWO),cx_fault_by_epoch,FAULT_BY_EPOCH)
+	$(call expect_failure,link_protocol.m,$(TWO),cx_marker_no_uturn,MARKER_NO_UTURN)
+	$(call expect_failure,link_protocol.m,$(TWO),cx_down_drops_old,DOWN_DROPS_OLD)
 	$(call expect_failure,tile_pipeline.m,-e '',cx_marker_at_tx,MARKER_AT_TX)
 	$(call expect_failure,tile_pipeline.m,-e '',cx_local_mark_delay,LOCAL_MARK_DELAY)
 

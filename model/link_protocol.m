@@ -9,6 +9,10 @@
 const
   -- 0 for a line of three tiles, 1 for the 2x3 mesh
   MESH             : 0;
+
+  -- 1 for a line of two tiles, 2 for a line of three, in which a-b starts
+  -- DOWN and is brought up and every turn is allowed (0x1FFFFFF)
+  BRINGUP          : 0;
   VCS              : 1;
   DEPTH            : 1;
 
@@ -26,11 +30,17 @@ const
   LEAVE_ACKED      : 1;
   TRAIN_IS_LIVE    : 1;
 
+  -- rule changes of the epoch changeover, 0 keeps the earlier rule
+  FAULT_BY_EPOCH   : 1;
+  MARKER_NO_UTURN  : 1;
+  DOWN_DROPS_OLD   : 1;
+
   ROWS             : (MESH = 0) ? 1 : 2;
-  COLS             : 3;
+  COLS             : (BRINGUP = 1) ? 2 : 3;
   NODES            : ROWS * COLS;
-  PACKETS          : (MESH = 0) ? 3 : 4;
-  RUNS             : (MESH = 0) ? 5 : 1;
+  PACKETS          : (BRINGUP > 0) ? 1 : ((MESH = 0) ? 3 : 4);
+  RUNS             : (MESH = 0 & BRINGUP = 0) ? 5 : 1;
+  FIRST_RUN        : (BRINGUP > 0) ? 5 + BRINGUP : 5 * MESH;
   MAXLEN           : 2;
   EPOCHS           : 4;
   WCAP             : 2 * DEPTH * VCS + 1;
@@ -109,7 +119,10 @@ type
   link_state_t : enum { DOWN, TRAIN, ACKED, UP };
 
   link_t : record
-    state : link_state_t;
+    state       : link_state_t;
+    bringup     : boolean;
+    hold        : boolean;
+    old_invalid : boolean;
   end;
 
   msg_kind_t : enum { TRAIN_REQ, TRAIN_ACK, TRAIN_DONE, FAULT, TABLES_READY, DISTANCE };
@@ -120,6 +133,7 @@ type
   end;
 
   engine_state_t : enum { IDLE, WAIT, ROUNDS_WAIT, CHANGEOVER };
+  exchange_t     : 0..EPOCHS;
 
   engine_t : record
     state           : engine_state_t;
@@ -132,6 +146,12 @@ type
     pending_trigger : code_t;
     distance        : array[mport_t] of boolean;
     ready           : array[mport_t] of epoch_t;
+    member          : array[mport_t] of boolean;
+    ahead           : array[mport_t] of boolean;
+    skip            : array[mport_t] of boolean;
+
+    -- exchange epoch of each held DISTANCE, for the checks only
+    distance_epoch  : array[mport_t] of epoch_t;
   end;
 
 -- ----------------------------------------------------------------------------
@@ -171,6 +191,7 @@ var
   auto_release : boolean;
   rounds       : boolean;
   link_faults  : boolean;
+  bringup_run  : boolean;
 
 -- ----------------------------------------------------------------------------
 -- Topology and traffic
@@ -215,8 +236,12 @@ end;
 
 -- Line of three: packets 1 and 3 form one flow, 1 and 2 meet at b.E and c.L.
 -- 2x3 mesh: 1 and 2 use the XY turns of the cycle a-b-e-d, 3 and 4 the YX turns.
+-- Bring-up runs: packet 1 goes from a to the last tile.
 function source(p: pkt_t): node_t;
 begin
+  if BRINGUP > 0 then
+    return 0;
+  end;
   if MESH = 0 then
     switch p case 2: return 1; else return 0; end;
   end;
@@ -225,6 +250,9 @@ end;
 
 function destination(p: pkt_t): node_t;
 begin
+  if BRINGUP > 0 then
+    return NODES - 1;
+  end;
   if MESH = 0 then
     return 2;
   end;
@@ -233,7 +261,7 @@ end;
 
 function length(p: pkt_t): len_t;
 begin
-  if p = 1 & MESH = 0 then
+  if p = 1 & MESH = 0 & BRINGUP = 0 then
     return 2;
   end;
   return 1;
@@ -253,6 +281,11 @@ begin
     return (n = 2 & p = W & hb_ends != 2) | (n = 0 & p = E & hb_ends != 1);
   end;
   return (n = 1 & p = W) | (n = 0 & p = E);
+end;
+
+function starts_down(n: node_t; p: port_t): boolean;
+begin
+  return BRINGUP > 0 & ((n = 0 & p = E) | (n = 1 & p = W));
 end;
 
 -- In the mesh, packets 1 and 2 are injected before the release and 3 and 4
@@ -284,6 +317,15 @@ begin
     return i = E | i = W | o = N | o = S;
   end;
   return i = N | i = S | o = E | o = W;
+end;
+
+-- Turn matrix of the old epoch as the outputs' markers read it
+function feeds(epoch: epoch_t; i: port_t; o: port_t): boolean;
+begin
+  if BRINGUP = 0 then
+    return turn_allowed(epoch, i, o);
+  end;
+  return i != o | MARKER_NO_UTURN = 0;
 end;
 
 function route_data(n: node_t; d: node_t; epoch: epoch_t): port_t;
@@ -434,7 +476,13 @@ begin
           engine[peer(n, q)].ready[opposite(q)] := g.epoch;
         end;
       end;
-      g.distance[q] := false;
+      if !g.ahead[q] then
+        g.distance[q] := false;
+        undefine g.distance_epoch[q];
+      end;
+      alias k: link[endx(n, q)] do
+        k.old_invalid := has_port(n, q) & (k.state = DOWN | k.bringup);
+      end;
     end;
     g.inject := g.epoch;
     g.state := CHANGEOVER;
@@ -447,8 +495,15 @@ begin
     write_tables(n);
     return;
   end;
+  -- neighbours of the exchange
+  alias g: engine[n] do
+    for q: mport_t do
+      g.member[q] := g.member[q] & live(n, q) & (g.ready[q] != g.epoch | g.distance[q]);
+    end;
+  end;
+
   for q: mport_t do
-    if live(n, q) & q != engine[n].trigger then
+    if engine[n].member[q] & q != engine[n].trigger then
       send_message(n, q, FAULT, engine[n].epoch, true);
     end;
   end;
@@ -456,15 +511,16 @@ begin
     write_tables(n);
   else
     for q: mport_t do
-      if live(n, q) then
-        send_message(n, q, DISTANCE, 0, false);
+      if engine[n].member[q] then
+        send_message(n, q, DISTANCE, engine[n].epoch, true);
       end;
     end;
     engine[n].state := ROUNDS_WAIT;
   end;
 end;
 
-procedure start_recompute(n: node_t; from: code_t);
+-- A neighbour one epoch ahead (outside) takes no part in this exchange.
+procedure start_recompute(n: node_t; from: code_t; outside: code_t);
 begin
   alias g: engine[n] do
     assert g.epoch + 1 < EPOCHS "epoch count of the model exceeded";
@@ -472,6 +528,10 @@ begin
     assert !g.valid[g.epoch % 2] "next epoch's table slot is still in use";
     g.state := WAIT;
     g.trigger := from;
+    for q: mport_t do
+      g.member[q] := q != outside;
+      g.ahead[q] := q = outside;
+    end;
   end;
   if auto_release | MESSAGES = 0 then
     release(n);
@@ -482,7 +542,7 @@ procedure trigger_recompute(n: node_t; from: code_t);
 begin
   alias g: engine[n] do
     if g.state = IDLE then
-      start_recompute(n, from);
+      start_recompute(n, from, NONE);
     elsif !g.pending then
       g.pending := true;
       g.pending_trigger := from;
@@ -538,10 +598,21 @@ function lookup(n: node_t; i: port_t; p: pkt_t): code_t;
 var epoch: epoch_t; o: port_t;
 begin
   epoch := packet_epoch[p];
-  assert engine[n].valid[epoch % 2] "head meets no valid table of its epoch";
+  if i != L & DOWN_DROPS_OLD = 1 then
+    if link[endx(n, i)].old_invalid & epoch != engine[n].epoch then
+      return NONE;
+    end;
+  end;
+
+  -- Only a link brought up between tiles of different epochs lets a head
+  -- meet an invalid table, so any other run takes it as an error.
+  if !engine[n].valid[epoch % 2] then
+    assert bringup_run "head meets no valid table of its epoch";
+    return NONE;
+  end;
   assert engine[n].slot_epoch[epoch % 2] = epoch "head reads the table of another epoch";
   o := route_data(n, destination(p), epoch);
-  assert o != i & turn_allowed(epoch, i, o) "table data breaks the turn matrix";
+  assert o != i & (BRINGUP > 0 | turn_allowed(epoch, i, o)) "table data breaks the turn matrix";
   if o != L then
     if link[endx(n, o)].state = DOWN then
       return NONE;
@@ -772,7 +843,26 @@ begin
     leave_up(n, p);
   end;
   link[endx(n, p)].state := DOWN;
+  if engine[n].state = CHANGEOVER then
+    link[endx(n, p)].old_invalid := true;
+  end;
   trigger_recompute(n, NONE);
+end;
+
+-- Link up from DOWN: TABLES_READY again during a changeover, retirement
+-- hold, and a recomputation.
+procedure came_up(n: node_t; p: mport_t);
+begin
+  alias k: link[endx(n, p)] do
+    if k.bringup then
+      k.bringup := false;
+      k.hold := true;
+      if engine[n].state = CHANGEOVER then
+        send_message(n, p, TABLES_READY, engine[n].epoch, true);
+      end;
+      trigger_recompute(n, NONE);
+    end;
+  end;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -823,12 +913,12 @@ begin
     if link[endx(n, o)].state = DOWN then
       return true;
     end;
-    if engine[n].ready[o] != engine[n].epoch then
+    if engine[n].ready[o] != engine[n].epoch & engine[n].member[o] then
       return false;
     end;
   end;
   for i: port_t do
-    if has_port(n, i) & turn_allowed(engine[n].epoch - 1, i, o) then
+    if has_port(n, i) & feeds(engine[n].epoch - 1, i, o) then
       if !delivered_marker(n, i, v) then
         return false;
       end;
@@ -839,6 +929,13 @@ end;
 
 function can_retire(n: node_t): boolean;
 begin
+  for q: mport_t do
+    alias k: link[endx(n, q)] do
+      if k.hold | (k.bringup & k.state != DOWN) then
+        return false;
+      end;
+    end;
+  end;
   for p: port_t do
     if has_port(n, p) then
       for v: vc_t do
@@ -889,6 +986,7 @@ end;
 -- ----------------------------------------------------------------------------
 
 procedure receive_message(n: node_t; p: mport_t; m: msg_t);
+var x: exchange_t;
 begin
   alias k: link[endx(n, p)] do
   alias g: engine[n] do
@@ -896,7 +994,10 @@ begin
     case TRAIN_REQ:
       switch k.state
       case DOWN:
-        -- no bring-up is pending in this model
+        if k.bringup then
+          k.state := ACKED;
+          send_message(n, p, TRAIN_ACK, 0, false);
+        end;
       case UP:
         leave_up(n, p);
         k.state := ACKED;
@@ -914,12 +1015,14 @@ begin
       case TRAIN:
         enter_up(n, p);
         send_message(n, p, TRAIN_DONE, 0, false);
+        came_up(n, p);
       else
         if CROSSING_ACK = 0 then
           error "TRAIN_ACK on an ACKED link";
         end;
         enter_up(n, p);
         send_message(n, p, TRAIN_DONE, 0, false);
+        came_up(n, p);
       end;
 
     case TRAIN_DONE:
@@ -928,43 +1031,92 @@ begin
       case DOWN, UP, TRAIN:
       else
         enter_up(n, p);
+        came_up(n, p);
       end;
 
     case FAULT:
       if k.state = DOWN then
         return;
       end;
-      if m.arg = g.epoch then
+
+      -- earlier rule, other epochs counted and dropped
+      if FAULT_BY_EPOCH = 0 then
+        if g.state = IDLE then
+          if m.arg = g.epoch + 1 then
+            start_recompute(n, p, NONE);
+          end;
+        elsif m.arg = g.epoch then
+          if !g.member[p] then
+            g.skip[p] := true;
+          end;
+        elsif m.arg = g.epoch + 1 & g.state = CHANGEOVER then
+          trigger_recompute(n, p);
+        end;
         return;
       end;
-      if m.arg = g.epoch + 1 then
-        if g.state = IDLE | g.state = CHANGEOVER then
-          trigger_recompute(n, p);
-          return;
-        end;
+
+      -- same, ahead, behind or apart of the exchange epoch
+      if g.state = IDLE then
+        x := g.epoch + 1;
+      else
+        x := g.epoch;
       end;
-      error "FAULT for an unexpected epoch";
+      if m.arg = x then
+        if g.state = IDLE then
+          start_recompute(n, p, NONE);
+        elsif !g.member[p] then
+          g.skip[p] := true;
+        end;
+      elsif m.arg = x + 1 then
+        if g.state = IDLE then
+          start_recompute(n, NONE, p);
+          g.pending := true;
+          g.pending_trigger := p;
+        else
+          if g.state != CHANGEOVER then
+            g.member[p] := false;
+            g.ahead[p] := true;
+          end;
+          trigger_recompute(n, p);
+        end;
+      elsif m.arg + 1 = x then
+        g.skip[p] := true;
+      else
+        error "FAULT from a tile two or more epochs apart";
+      end;
 
     case TABLES_READY:
       if k.state = DOWN then
         return;
       end;
-      if m.arg = g.epoch | m.arg = g.epoch + 1 then
+      g.skip[p] := false;
+      if m.arg = g.epoch | m.arg = g.epoch + 1 | (m.arg + 1 = g.epoch & g.state != IDLE) then
         g.ready[p] := m.arg;
+        if m.arg = g.epoch & !g.distance[p] & (g.state = WAIT | g.state = ROUNDS_WAIT) then
+          g.member[p] := false;
+        end;
         return;
       end;
-      error "TABLES_READY for an unexpected epoch";
+      if FAULT_BY_EPOCH = 1 then
+        error "TABLES_READY for an unexpected epoch";
+      end;
 
     case DISTANCE:
-      if k.state = DOWN then
+      if k.state = DOWN | g.skip[p] then
         return;
       end;
       if g.state = WAIT | g.state = ROUNDS_WAIT | (g.state = CHANGEOVER & g.pending) then
         assert !g.distance[p] "second DISTANCE in one round";
         g.distance[p] := true;
+        g.distance_epoch[p] := m.arg;
         return;
       end;
-      error "DISTANCE outside a recomputation";
+      -- A DISTANCE sent while this end was DOWN can follow its FAULT,
+      -- which was dropped, onto a link in bring-up. It is counted in
+      -- PROTOCOL_ERRORS and dropped.
+      if FAULT_BY_EPOCH = 1 & !k.bringup then
+        error "DISTANCE outside a recomputation";
+      end;
     end;
   end;
   end;
@@ -991,6 +1143,25 @@ begin
     for q: mport_t do
       if msg_count[endx(n, q)] != 0 | link[endx(n, q)].state = TRAIN | link[endx(n, q)].state = ACKED then
         return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+-- Every tile idle on one epoch, every link up and no message on its way
+function settled(): boolean;
+begin
+  for n: node_t do
+    if engine[n].state != IDLE | engine[n].pending then
+      return false;
+    end;
+    for q: mport_t do
+      if has_port(n, q) then
+        if link[endx(n, q)].state != UP | msg_count[endx(n, q)] != 0
+           | engine[peer(n, q)].epoch != engine[n].epoch then
+          return false;
+        end;
       end;
     end;
   end;
@@ -1026,7 +1197,9 @@ end;
 -- Line runs: 0 a retrain, 1 a software recomputation, 2 a fault and a second
 -- fault, 3 a retrain of a-b during a recomputation for b-c, 4 a retrain of a-b
 -- and a fault of a-b. The mesh has one run, a software recomputation with the
--- four packets of the cycle a-b-e-d.
+-- four packets of the cycle a-b-e-d. Runs 6 (two tiles) and 7 (three) start
+-- with a-b DOWN. b may be released once, and either end of a-b may write its
+-- bring-up bit at any time.
 ruleset run: 0..RUNS-1 do
 startstate "links up, epoch 0"
 begin
@@ -1046,13 +1219,16 @@ begin
         input[vcx(n, p, v)].debt := false;
         input[vcx(n, p, v)].mode := VC_IDLE;
         output[vcx(n, p, v)].owner := NONE;
-        output[vcx(n, p, v)].credits := (p = L) ? 0 : DEPTH;
+        output[vcx(n, p, v)].credits := (p = L | starts_down(n, p)) ? 0 : DEPTH;
         output[vcx(n, p, v)].mark := 0;
         output[vcx(n, p, v)].epoch := 0;
       end;
     end;
     for q: mport_t do
-      link[endx(n, q)].state := has_port(n, q) ? UP : DOWN;
+      link[endx(n, q)].state := (has_port(n, q) & !starts_down(n, q)) ? UP : DOWN;
+      link[endx(n, q)].bringup := false;
+      link[endx(n, q)].hold := false;
+      link[endx(n, q)].old_invalid := false;
       word_count[endx(n, q)] := 0;
       for v: vc_t do
         flight[vcx(n, q, v)] := 0;
@@ -1073,6 +1249,9 @@ begin
       for q: mport_t do
         g.distance[q] := false;
         g.ready[q] := 0;
+        g.member[q] := true;
+        g.ahead[q] := false;
+        g.skip[q] := false;
       end;
     end;
     for v: vc_t do
@@ -1089,7 +1268,8 @@ begin
   auto_release := false;
   rounds := true;
   link_faults := true;
-  switch run + 5 * MESH
+  bringup_run := false;
+  switch run + FIRST_RUN
   case 0:
     crc_left := 1;
   case 1:
@@ -1114,6 +1294,10 @@ begin
   case 5:
     release_left := 1;
     link_faults := false;
+  case 6, 7:
+    release_left := 1;
+    link_faults := false;
+    bringup_run := true;
   end;
 
   -- packets that a run leaves out count as done
@@ -1300,6 +1484,22 @@ ruleset n: node_t; p: mport_t do
     receive_message(n, p, m);
     check_credits(n, p);
   end;
+
+  rule "bring-up"
+    bringup_run & has_port(n, p) & link[endx(n, p)].state = DOWN & !link[endx(n, p)].bringup
+  ==>
+  begin
+    link[endx(n, p)].bringup := true;
+    link[endx(n, p)].state := TRAIN;
+    send_message(n, p, TRAIN_REQ, 0, false);
+  end;
+
+  rule "retirement hold ends"
+    link[endx(n, p)].hold
+  ==>
+  begin
+    link[endx(n, p)].hold := false;
+  end;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -1313,7 +1513,7 @@ ruleset n: node_t do
   ==>
   begin
     release_left := release_left - 1;
-    start_recompute(n, NONE);
+    start_recompute(n, NONE, NONE);
   end;
 
   rule "release"
@@ -1340,9 +1540,14 @@ ruleset n: node_t do
 
   rule "rounds done"
     engine[n].state = ROUNDS_WAIT
-    & (forall q: mport_t do live(n, q) -> engine[n].distance[q] end)
+    & (forall q: mport_t do engine[n].member[q] & live(n, q) -> engine[n].distance[q] end)
   ==>
   begin
+    for q: mport_t do
+      if engine[n].member[q] & live(n, q) then
+        assert engine[n].distance_epoch[q] = engine[n].epoch "DISTANCE of one epoch used in another epoch's exchange";
+      end;
+    end;
     write_tables(n);
   end;
 
@@ -1373,9 +1578,12 @@ ruleset n: node_t do
     check_retire(n);
     engine[n].valid[(engine[n].epoch + 1) % 2] := false;
     engine[n].state := IDLE;
+    for q: mport_t do
+      link[endx(n, q)].old_invalid := false;
+    end;
     if engine[n].pending then
       engine[n].pending := false;
-      start_recompute(n, engine[n].pending_trigger);
+      start_recompute(n, engine[n].pending_trigger, NONE);
     end;
   end;
 end;
@@ -1387,4 +1595,16 @@ begin
   for p: pkt_t do
     assert delivered[p] = length(p) | counted[p] | crc_lost[p] "packet lost without a count";
   end;
+  for n: node_t do
+    for q: mport_t do
+      if has_port(n, q) then
+        if link[endx(n, q)].state = UP & link[endx(peer(n, q), opposite(q))].state = UP then
+          assert engine[n].epoch = engine[peer(n, q)].epoch "tiles at rest on different epochs";
+        end;
+      end;
+    end;
+  end;
 end;
+
+liveness "traffic drains and every tile settles on one epoch, links up"
+  !bringup_run | (settled() & all_quiet());
