@@ -15,11 +15,12 @@ messages, epochs and markers between tiles. The pipeline model
 registers. Both are checked with Rumur (Debian package ``rumur``), whose C
 output is compiled with ``cc -O2 -mcx16 -pthread`` and run on two threads.
 
-Each rule change found in section 3 is a constant of its model. These
-changes and the decisions of section 4 are now rules of the interface and the
-specification. The models apply every one of them, and ``make model`` passes.
-Setting a constant to 0 puts the earlier rule back, and ``make -C model
-counterexamples`` checks that each such run fails.
+Each rule change found in section 3 is a constant of its model. The changes
+of sections 3.1 to 3.6 and the decisions of section 4 are now rules of the
+interface and the specification. Sections 3.7 to 3.9 check the rules of the
+epoch changeover of issue 31. The models apply every one of them, and ``make
+model`` passes. Setting a constant to 0 puts the earlier rule back, and
+``make -C model counterexamples`` checks that each such run fails.
 
 1. Message model
 ================
@@ -27,10 +28,11 @@ counterexamples`` checks that each such run fails.
 1.1 Contents
 ------------
 
-The model holds a line of three tiles (a, b, c) or the 2x3 mesh (a b c over
-d e f). Each tile has the input units, outputs, link managers and engine of
-the specification, and each link carries link words one way and sideband
-messages the other, both in order.
+The model holds a line of three tiles (a, b, c), the 2x3 mesh (a b c over
+d e f), or for the bring-up runs a line of two or three tiles in which link
+a-b starts DOWN. Each tile has the input units, outputs, link managers and
+engine of the specification, and each link carries link words one way and
+sideband messages the other, both in order.
 
 * A flit is a packet number, its place in the packet, a tail bit and a poison
   bit. The epoch is stamped on the packet at injection. A link word holds a
@@ -40,18 +42,35 @@ messages the other, both in order.
   marker. Every output VC has its owner, credit counter and marker.
 * Link states are DOWN, TRAIN, ACKED and UP with ``TRAIN_REQ``, ``TRAIN_ACK``
   and ``TRAIN_DONE``. A link in DOWN or TRAIN sends idle words that fail the
-  CRC, so an UP neighbour sees an error.
+  CRC, so an UP neighbour sees an error. A write of the link's bit in
+  ``CMD.bringup`` takes a DOWN link to TRAIN and sends ``TRAIN_REQ``. A DOWN
+  end answers ``TRAIN_REQ`` only while its own bring-up is pending.
 * The engine has the states IDLE, WAIT, ROUNDS and CHANGEOVER. FLOOD and
   WRITE are single steps. A recomputation that is asked for while the engine
-  is busy is kept and starts when the old epoch retires.
-* Even epochs use XY turns and odd epochs YX turns. The table of an epoch is
-  data (dimension-order routing under its turns) with one allowed output per
-  entry. A DOWN output removes that entry, so the packet is discarded.
+  is busy is kept and starts when the old epoch retires. One ``DISTANCE`` per
+  neighbour stands for all rounds. It carries its sender's exchange epoch,
+  which only the checks read.
+* The neighbours of an exchange are those that are live at the release, less
+  those whose ``TABLES_READY`` for its epoch came before any ``DISTANCE``.
+  For each neighbour the engine also keeps whether it is one epoch ahead, in
+  which case its ``DISTANCE`` is held for the next exchange, and whether its
+  ``DISTANCE`` messages are dropped up to its next ``TABLES_READY``.
+* A link that comes UP from DOWN starts a recomputation at both ends. An end
+  in CHANGEOVER sends ``TABLES_READY`` on it again. Retirement waits while
+  the link is between DOWN and UP, and after that until the hold ends, which
+  is a step of its own.
+* Even epochs use XY turns and odd epochs YX turns. The bring-up runs allow
+  every turn (``TURN0`` = ``TURN1`` = 0x1FFFFFF), which in a line adds only
+  the U-turn bits. The table of an epoch is data (dimension-order routing
+  under its turns) with one allowed output per entry. A DOWN output removes
+  that entry, so the packet is discarded.
 
 The faults are a CRC error (the next word, or an idle word, is lost at an UP
 receiver), a heartbeat loss at one end of a link, and a software release. A
 link in TRAIN or ACKED times out only when its neighbour is DOWN, because
-only then can no answer come. A sideband message is taken only after every
+only then can no answer come. The bring-up runs have no link faults. Their
+software writes ``CMD.bringup`` at either end of a-b at any time, and may
+release b once. A sideband message is taken only after every
 link word that its sender sent before it, because the link path is a few
 cycles long and the sideband crossing is tens of cycles.
 
@@ -62,25 +81,34 @@ The line of three carries packet 1 (a to c, two flits), packet 2 (b to c) and
 packet 3 (a to c), so 1 and 2 meet at b's east output and at c's local
 output, and 1 and 3 form one flow. The mesh carries the packets of the cycle
 a-b-e-d. Packets 1 (a to e) and 2 (e to a) are injected in epoch 0, and
-packets 3 (b to d) and 4 (d to b) in epoch 1. The table gives each run, its
-faults and its size with one VC and a depth of one.
+packets 3 (b to d) and 4 (d to b) in epoch 1. The bring-up runs carry packet
+1 (a to the last tile, one flit). The table gives each run, its faults and
+its size with one VC and a depth of one.
 
 ===  =====  ================================================  =======  =========  =======
 Run  Tiles  Faults and traffic                                Packets  States     Time
 ===  =====  ================================================  =======  =========  =======
 0    line   one CRC error at any end                          1, 2, 3     23,376  1 s
-1    line   software release at b, engine waits in WAIT       1, 2, 3     77,654  4 s
-2    line   heartbeats lost at c (from b) and at a (from b)   1          744,244  38 s
+1    line   software release at b, engine waits in WAIT       1, 2, 3     77,654  3 s
+2    line   heartbeats lost at c (from b) and at a (from b)   1          747,592  27 s
 3    line   CRC error at a, heartbeats lost at c              none        10,038  1 s
-4    line   CRC error at a, heartbeats lost at a              1          160,586  9 s
-5    2x3    software release at b                             1 to 4     948,977  129 s
+4    line   CRC error at a, heartbeats lost at a              1          160,586  7 s
+5    2x3    software release at b                             1 to 4     948,977  92 s
+6    1x2    a-b DOWN, bring-up at a and b, release at b       1           64,047  5 s
+7    line   a-b DOWN, bring-up at a and b, release at b       1          803,538  111 s
 ===  =====  ================================================  =======  =========  =======
 
-Runs 0 to 4 are the start states of one verifier (1,015,898 states, 54 s),
-and run 5 is a second one. Runs 2 to 4 release the engine at once, and run 2
-sends no ``DISTANCE``. With two VCs the line verifier reaches 1,461,359
-states in 101 s, and with a depth of two 1,790,110 states in 102 s. Both pass
-and are left out of ``make model`` for time.
+Runs 0 to 4 are the start states of one verifier (1,019,246 states, 36 s),
+and runs 5, 6 and 7 are a verifier each. Runs 2 to 4 release the engine at
+once, and run 2 sends no ``DISTANCE``. With two VCs the line verifier reaches
+1,464,707 states in 75 s, and with a depth of two 1,794,070 states in 74 s.
+The liveness check takes 140 s for runs 0 to 4 and 453 s for run 5. All of
+these pass and are left out of ``make model`` for time.
+
+In runs 6 and 7 a release of b before the bring-up leaves a one epoch behind
+b, and a-b can come UP during b's recomputation, in its changeover or after
+it retires. Every tile ends on epoch 1 or 2. The times of runs 6 and 7
+include their liveness check.
 
 1.3 Checks
 ----------
@@ -97,29 +125,41 @@ A check that fails stops the run with its trace.
   injection order, and a head never arrives inside an open packet.
 * Every flit sent on an output VC belongs to the epoch that the VC's
   marker stands for, so old flits, the marker and new flits leave in that
-  order. A head that reads its table finds it valid and holding its own epoch.
+  order, and no head of an older epoch arrives for an output VC whose marker
+  has moved on. A head that reads its table finds it valid and holding its
+  own epoch. In the bring-up runs a head whose epoch's table is not valid is
+  discarded and counted instead (interface, section 2.5).
+* Every ``DISTANCE`` that an exchange uses was sent in the exchange of the
+  same epoch.
 * When a tile retires an epoch, no head of that epoch waits unless
   it is to be discarded, no packet of it is in progress, and none is on its
   way on an UP link.
 * When the traffic has drained and every engine is idle, every packet
   has reached its NI whole, or has been counted in ``DISCARDS`` or
-  ``POISONED``, or its head was in the word that failed the CRC.
+  ``POISONED``, or its head was in the word that failed the CRC. The tiles
+  at the two ends of every UP link are then on one epoch.
 * A message that its receiver's state does not expect is an error.
   Section 4 lists the messages that the model drops instead.
 * A state in which no step is possible while the traffic has not
   drained is an error. Faults are limited and traffic is finite, so this is
-  the deadlock check. A liveness check (from every state, a state with the
-  traffic drained and every engine idle can be reached) was run once on every
-  run and passed, in about 3 minutes for runs 0 to 4 and 9 minutes for run 5.
-  It is not part of ``make model`` for time.
+  the deadlock check, and a changeover that never ends shows as a deadlock.
+* From every state, a state with the traffic drained and every engine idle
+  can be reached (liveness). In the bring-up runs that state must also have
+  every tile on one epoch, every link UP and no message on its way. Only the
+  bring-up runs check liveness in ``make model``. For runs 0 to 5 it is left
+  out for time, and section 1.2 gives its one run.
 
 1.4 What it leaves out
 ----------------------
 
-Resets and link bring-up are not modelled, so the fresh bit is always 0 and a
-DOWN link stays DOWN. ``RETRAIN_LIMIT``, heartbeat messages and their timing,
-distance vectors (one ``DISTANCE`` per neighbour stands for all rounds and
-destinations) and tables that follow the faults are left out. Every table
+Resets are not modelled, so the fresh bit is always 0. Only the bring-up runs
+take a DOWN link up, and they have no CRC errors, heartbeat losses or training
+time-outs. While a link is UP, its receiver sees the marks of the words in
+flight or else the sender's present marks, so the stale mark that the
+retirement hold covers is not modelled. A ``FAULT`` from a tile two or more
+epochs apart is an error in the model, and no run reaches it.
+``RETRAIN_LIMIT``, heartbeat messages and their timing, distance vectors and
+tables that follow the faults are left out. Every table
 entry allows one output, so the selection pointer is not modelled. The local
 port is always up and its NI takes every flit. The mesh run returns credits
 directly rather than in link words, and an engine there sees a neighbour's
@@ -328,8 +368,94 @@ its marker two cycles after the injection epoch switches, so that the last
 head stamped with the old epoch has its route queued first. A received
 ``mark`` bit already takes the same two registers as the flit before it.
 
-3.7 What the models confirm
----------------------------
+3.7 A DISTANCE of one epoch in another epoch's exchange
+--------------------------------------------------------
+
+Constant ``FAULT_BY_EPOCH``, message model, run 6.
+
+#. a-b is DOWN. b is released, builds epoch 1 alone and retires epoch 0.
+#. a-b is brought up. Each end starts a recomputation, a towards epoch 1 and
+   b towards epoch 2, and both are released.
+#. b drops a's ``FAULT`` for epoch 1 as one for its current epoch. a counts
+   b's ``FAULT`` for epoch 2 in ``PROTOCOL_ERRORS`` and drops it. Each stays a
+   neighbour of the other's exchange.
+#. a ends its rounds for epoch 1 with b's ``DISTANCE`` of the exchange for
+   epoch 2.
+
+With the checks of the ``DISTANCE`` epoch, of the received marker and of a
+second ``DISTANCE`` taken out, the same run ends in a deadlock, in which a
+changeover never ends.
+
+The rule now compares a ``FAULT``'s epoch with the tile's exchange epoch X,
+which is the next epoch in IDLE and the epoch being built from WAIT on. A
+``FAULT`` on a DOWN link is still dropped, and a fresh tile still takes any
+epoch. The table gives the rule.
+
+===========  ==================================================================
+Epoch        Effect
+===========  ==================================================================
+X            In IDLE it starts the recomputation. Otherwise it is dropped, and
+             if the sender is outside the exchange its ``DISTANCE`` messages
+             are dropped up to its next ``TABLES_READY``.
+X + 1        The sender leaves the exchange and is no longer awaited. Its
+             ``DISTANCE`` messages are held for the next exchange, and a
+             recomputation towards X + 1 is kept pending with the sender as
+             its source. In IDLE the tile first starts the recomputation
+             towards X without the sender.
+X - 1        The sender stays in the exchange. Its ``DISTANCE`` messages are
+             dropped up to its next ``TABLES_READY``.
+Other        Counted in ``PROTOCOL_ERRORS``. The sender is sent the tile's
+             ``FAULT`` but takes no part in the exchange, and its ``DISTANCE``
+             messages are dropped up to its next ``TABLES_READY``. This holds
+             until it sends a ``FAULT`` within one epoch of X or its link goes
+             DOWN. The model takes this case as an error.
+===========  ==================================================================
+
+With this rule the tile that is behind builds its next epoch without the
+other, and the two then build the later epoch together. Tiles two or more
+epochs apart do not converge.
+
+3.8 U-turn bits hold the markers
+--------------------------------
+
+Constant ``MARKER_NO_UTURN``, message model, run 6.
+
+#. Every turn is allowed on both tiles, so the old epoch's matrix lets the
+   east input of a feed a's east output, and the west input of b feed b's
+   west output.
+#. a-b is brought up, and a and b build epoch 1 together. Both reach
+   CHANGEOVER with the other's ``TABLES_READY``.
+#. a's east output waits for the marker of a's east input, which b sends on
+   its west output. That output waits for the marker of b's west input, which
+   a sends on its east output. Neither marker changes, and the changeover
+   never ends.
+
+No flit takes a U-turn (interface, section 2.5), so the rule now leaves the
+U-turn bits (bit 5i+i) out of the old epoch's matrix as the markers read it.
+
+3.9 An old head from a link brought up passes the new marker
+------------------------------------------------------------
+
+Constant ``DOWN_DROPS_OLD``, message model, run 6.
+
+#. a-b is DOWN. b is released and builds epoch 1 alone. Its west output is
+   DOWN, and the only other feeder of its local output is the local input, so
+   both outputs take the new parity at once.
+#. a-b is brought up during b's changeover. b sends ``TABLES_READY`` for
+   epoch 1 again and holds its retirement.
+#. a, still on epoch 0, sends packet 1 of epoch 0 to b. b's table of epoch 0
+   is still valid and routes the head to the local output, whose marker
+   already stands for epoch 1.
+
+The rule now takes the old epoch's table as not valid for an input whose link
+is not UP at any time during a changeover, from then until the old epoch
+retires. An old head from that input is discarded and counted in
+``DISCARDS``, and heads of the new epoch from it are routed as usual.
+Retirement still waits for the input's received marker, or for its link to
+be DOWN.
+
+3.10 What the models confirm
+----------------------------
 
 The rules below hold in every run. The first was also checked by taking it
 away.
@@ -346,13 +472,23 @@ away.
   failing idle words make it retrain and its training times out.
 * The old epoch retires after a fault and after a second fault, with the
   second recomputation kept until the first has retired.
+* With the rules of sections 3.7 to 3.9, a link brought up between tiles one
+  epoch apart ends with the tiles on one epoch and the link UP, whether it
+  comes UP during b's recomputation, in its changeover or after it
+  retires (runs 6 and 7). No ``DISTANCE`` is used in another epoch's
+  exchange.
+* Without the ``TABLES_READY`` sent again on a link that comes UP in a
+  changeover, runs 6 and 7 deadlock. b waits in CHANGEOVER for a's marker,
+  and a waits for a ``DISTANCE`` from b, which b never sends because it built
+  epoch 1 without a. Without the retirement hold both runs still pass, because
+  the model has no stale received marks (section 1.4).
 
 4. Decisions
 ============
 
 The documents left the points below open. The models decided them as
 follows, and sections 3, 3.3, 4.3 and 4.4 of the interface now state the
-decisions.
+decisions. The last point comes from the bring-up runs and is still open.
 
 * Messages on a DOWN link are dropped and do not stop the model, because the
   neighbour cannot yet know. Section 3 of the interface counted
@@ -379,12 +515,19 @@ decisions.
   once.
 * A poisoned tail that finds its VC full takes the first slot that is read,
   and that slot returns no credit.
+* A ``DISTANCE`` that reaches a tile outside a recomputation is counted in
+  ``PROTOCOL_ERRORS`` and dropped (interface, section 3), and the model stops
+  on it. The bring-up runs meet it without a fault when a link end is already
+  in TRAIN while the other is still DOWN. The live end sends ``FAULT`` and
+  ``DISTANCE``, the DOWN end drops the ``FAULT``, and the ``DISTANCE``
+  arrives after that end's own bring-up. The model drops this one without
+  stopping, so a normal bring-up can raise ``PROTOCOL_ERRORS``.
 
 5. Testbench cases
 ==================
 
-Each finding gives a case for the tile testbench, in which the testbench
-plays the neighbours and the NI. The expected results follow the rules of
+Each finding of sections 3.1 to 3.6 and 3.10 gives a case for the tile
+testbench, in which the testbench plays the neighbours and the NI. The expected results follow the rules of
 section 3 as the interface and the specification now give them.
 
 ===  ========  ===================================================================  ===================================================================
@@ -409,28 +552,32 @@ No.  Finding   Stimulus                                                         
 6    3.6       Take W DOWN (missed heartbeats). Let the NI send heads for E in      The head accepted in the switch cycle leaves E before the new parity
                every cycle around the engine's write, with ``TABLES_READY``         on E, reads a valid table, and is not counted in ``DISCARDS``. The
                already received.                                                    old epoch retires after it.
-7    3.7       Hold E without credits so that an old packet from W waits for E,     The new head leaves E only after the old tail and the new parity,
+7    3.10      Hold E without credits so that an old packet from W waits for E,     The new head leaves E only after the old tail and the new parity,
                then switch the epoch and let the NI send a new packet for E.        whatever the order in which the credits return.
 ===  ========  ===================================================================  ===================================================================
 
 6. Running the models
 =====================
 
-``make model`` (or ``make -C model model``) builds and checks the line and
-mesh verifiers of the message model and the pipeline verifier, each with a
-limit of 300 s, and fails on any error, deadlock, liveness failure, time-out
-or build failure. The logs and traces are in ``build/model``. The table gives
-the times of one run, compile time included.
+``make model`` (or ``make -C model model``) builds and checks the line, mesh
+and two bring-up verifiers of the message model and the pipeline verifier,
+each with a limit of 300 s, and fails on any error, deadlock, liveness
+failure, time-out or build failure. The logs and traces are in
+``build/model``. The table gives the times of one run on two threads, compile
+time included.
 
-==================  =========  ==========  ===========
-Verifier            States     Check       With build
-==================  =========  ==========  ===========
-Message, line       1,015,898  54 s        91 s
-Message, mesh         948,977  129 s       166 s
-Pipeline               34,210  32 s        40 s
-==================  =========  ==========  ===========
+==========================  =========  ==========  ===========
+Verifier                    States     Check       With build
+==========================  =========  ==========  ===========
+Message, line               1,019,246  36 s        60 s
+Message, mesh                 948,977  92 s        119 s
+Message, bring-up, 1x2         64,047  5 s         24 s
+Message, bring-up, line       803,538  111 s       129 s
+Pipeline                       34,210  25 s        29 s
+==========================  =========  ==========  ===========
 
 ``make -C model counterexamples`` undoes each rule change of section 3, and
-the marker wait of section 3.7, one at a time. Each run must end in its
-counterexample, and its trace is kept in ``build/model``. The seven runs take
-about nine minutes.
+the marker wait of section 3.10, one at a time. Each run must end in its
+counterexample, and its trace is kept in ``build/model``. The ten runs take
+about eight minutes. The rule changes of sections 3.7 to 3.9 are undone in
+run 6, where each fails in less than a second of checking.
