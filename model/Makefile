@@ -19,7 +19,7 @@ MESH     := -e 's/^\(  MESH  *:\) *0;/\1 1;/' \
 TWO      := -e 's/^\(  BRINGUP  *:\) *0;/\1 1;/'
 THREE    := -e 's/^\(  BRINGUP  *:\) *0;/\1 2;/'
 
-.PHONY: model link mesh bringup pipeline counterexamples clean
+.PHONY: model link mesh bringup pipeline counterexamples ci clean
 
 model: link mesh bringup pipeline
 
@@ -86,6 +86,16 @@ counterexamples:
 	$(call expect_failure,link_protocol.m,$(TWO),cx_down_drops_old,DOWN_DROPS_OLD)
 	$(call expect_failure,tile_pipeline.m,-e '',cx_marker_at_tx,MARKER_AT_TX)
 	$(call expect_failure,tile_pipeline.m,-e '',cx_local_mark_delay,LOCAL_MARK_DELAY)
+
+# ----------------------------------------------------------------------------
+# CI subset
+# ----------------------------------------------------------------------------
+# The two-tile bring-up run and its three counterexamples, about a minute
+ci:
+	$(call check,link_protocol.m,$(TWO),link_bringup_two)
+	$(call expect_failure,link_protocol.m,$(TWO),cx_fault_by_epoch,FAULT_BY_EPOCH)
+	$(call expect_failure,link_protocol.m,$(TWO),cx_marker_no_uturn,MARKER_NO_UTURN)
+	$(call expect_failure,link_protocol.m,$(TWO),cx_down_drops_old,DOWN_DROPS_OLD)
 
 clean:
 	rm -rf $(BUILD)

@@ -38,6 +38,10 @@ tail -n 1 "$log/vcs3.log"
 python3 scripts/partition_params.py > "$log/partition-params.log" 2>&1 || failed="$failed partition-params"
 tail -n 1 "$log/partition-params.log"
 
+# Message model: two-tile bring-up run and its counterexamples
+make -C model ci BUILD="$PWD/$log/model" > "$log/model.log" 2>&1 || failed="$failed model"
+tail -n 1 "$log/model.log"
+
 # Proofs behind the tile's unreachable mutants
 scripts/formal.sh > "$log/formal.log" 2>&1 || failed="$failed formal"
 tail -n 1 "$log/formal.log"
