@@ -23,7 +23,8 @@
 # -19.0 ps (trials of run r39 on run r36's switch).
 #
 # Environment: REPAIR_SETUP_MARGIN and REPAIR_HOLD_MARGIN (ps),
-# REPAIR_ROUNDS, REPAIR_ROUTE_ITERATIONS, REPAIR_ROUTE_ATTEMPTS, and the
+# REPAIR_ROUNDS, REPAIR_SIZE (0 keeps every footprint, so that nothing is
+# routed again; 1 if unset), REPAIR_ROUTE_ITERATIONS, REPAIR_ROUTE_ATTEMPTS, and the
 # flow's DONT_USE_CELLS, CORNERS, NUM_CORES, PLATFORM_DIR, RESULTS_DIR and
 # REPORTS_DIR.
 
@@ -226,9 +227,10 @@ proc worst_setup {} {
 # filler cells give it room. Sized cells that made their neighbours move
 # left the switch's dense pin areas with 33 markers after 20 rounds of
 # detailed routing (trial of run r39), so no other cell moves.
+set size_rounds [expr {[info exists ::env(REPAIR_SIZE)] && !$::env(REPAIR_SIZE) ? 0 : $::env(REPAIR_ROUNDS)}]
 set sized [dict create]
 set sizes_undone 0
-for {set round 0} {$round < $::env(REPAIR_ROUNDS)} {incr round} {
+for {set round 0} {$round < $size_rounds} {incr round} {
     set batch [dict create]
     foreach inst [path_cells max $setup_margin] {
         set name [$inst getName]
@@ -309,7 +311,7 @@ foreach inst [slew_drivers] {
         }
         $inst swapMaster $old
     }
-    foreach candidate [larger_drives $old] {
+    foreach candidate [expr {$size_rounds > 0 ? [larger_drives $old] : {}}] {
         if {[fillers_covered $inst $candidate] eq "none"} continue
         $inst swapMaster $candidate
         if {[lsearch -exact [slew_drivers] $inst] < 0} {
