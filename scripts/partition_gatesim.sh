@@ -15,6 +15,7 @@ tile=rtl/router_tile.v
 plusargs=()
 ones=1
 seed=1
+saif=""
 run_timeout=${GATESIM_TIMEOUT:-600}
 build_timeout=${GATESIM_BUILD_TIMEOUT:-3600}
 design=signoff/designs/router_tile.json
@@ -33,6 +34,7 @@ while [ $# -gt 0 ]; do
         --no-ones) ones=0; shift ;;
         --seed)    seed=$2; shift 2 ;;
         --timeout) run_timeout=$2; shift 2 ;;
+        --saif)    saif=$2; shift 2 ;;
         *)         echo "partition_gatesim: FAIL (unknown option $1)"; exit 1 ;;
     esac
 done
@@ -63,6 +65,9 @@ case $level in
     router_port|router_switch) ;;
     *) fail "level '$level' is not router_port or router_switch" ;;
 esac
+if [ -n "$saif" ] && { [ ${#plusargs[@]} -ne 1 ] || [ $ones -ne 0 ]; }; then
+    fail "--saif needs exactly one run (one --test and --no-ones)"
+fi
 if [ -n "$netlist" ] && [ -n "$odb" ]; then
     fail "give --netlist or --odb, not both"
 fi
@@ -134,12 +139,35 @@ helper cells --netlist "$netlist" $(printf -- '--macro %s ' $macros) --own "$own
 # netlist, which has no reset on most of them.
 bench_top=$(python3 -c "import json; print(json.load(open('$design'))['bench']['top'])")
 bench_files=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['bench']['files']))")
+
+# Activity of the partition's bench instance
+# The bench cannot be edited, so a wrapper around it opens the dump and a
+# configuration file keeps the trace to the one instance.
+trace=()
+if [ -n "$saif" ]; then
+    instance=$(python3 -c "import json; print(json.load(open('signoff/designs/$level.json'))['bench']['instance'])") \
+        || fail "no bench instance in signoff/designs/$level.json"
+    trace_scope=partition_activity.bench.$instance
+    printf '`verilator_config\ntracing_off -scope "*"\ntracing_on -scope "%s"\ntracing_on -scope "%s.*"\n' \
+        "$trace_scope" "$trace_scope" > "$work/activity.vlt"
+    cat > "$work/activity_top.sv" << EOF
+module partition_activity;
+    $bench_top bench ();
+    initial begin
+        \$dumpfile("$work/activity.saif");
+        \$dumpvars;
+    end
+endmodule
+EOF
+    trace=(--trace-saif --trace-underscore "$work/activity.vlt" "$work/activity_top.sv")
+    bench_top=partition_activity
+fi
 rm -rf "$work/obj"
 started=$SECONDS
 # shellcheck disable=SC2046
 timeout "$build_timeout" verilator --binary --timing -j 2 --timescale 1ns/1ps --x-initial unique \
     -Wno-fatal -Wno-lint -Wno-style -Wwarn-WIDTH -Wwarn-PINMISSING \
-    --top-module "$bench_top" --Mdir "$work/obj" -o bench \
+    --top-module "$bench_top" --Mdir "$work/obj" -o bench "${trace[@]}" \
     $macros "$own_cells" "$work/cells.v" "$netlist" $(cat "$work/rtl_files.txt") $bench_files \
     > "$work/build.log" 2>&1
 status=$?
@@ -198,6 +226,7 @@ if [ ${#plusargs[@]} -eq 0 ]; then
 print('\n'.join(json.load(open('$design'))['bench']['plusargs']))")
 fi
 [ ${#plusargs[@]} -gt 0 ] || fail "no bench runs listed in $design"
+rm -f "$work/activity.saif"
 
 rm -rf "$work/runs"
 mkdir -p "$work/runs"
@@ -239,5 +268,11 @@ done
 figures="$passed of ${#names[@]} runs passed, build $build_seconds s, runs $run_seconds s"
 if [ $passed -ne ${#names[@]} ]; then
     fail "$figures, logs $work/runs"
+fi
+if [ -n "$saif" ]; then
+    grep -q "(INSTANCE ${instance##*.}\$" "$work/activity.saif" 2> /dev/null \
+        || fail "no activity of $instance in $work/activity.saif"
+    cp "$work/activity.saif" "$saif" || fail "could not write $saif"
+    figures="$figures, activity of $instance in $saif"
 fi
 echo "$label: PASS ($figures)"
