@@ -161,4 +161,11 @@ r44   router_tile    clock tree  -4.0      -0.01     +15.0                      
 r44   router_tile    global rte  -645.6    -5.57     -43.8      25                2,405 (74.0%)  make, r44 views
 r44   router_tile    detail rte                                           238                    9 rounds, make
 r44   router_tile    final       -599.4    -6.89     -41.9      25        238     2,405 (74.0%)  make, no sign-off
+r45   router_port    global rte  +0.4      0.00      +13.2      0                 1,827 (62.9%)  as r44, r44 placement
+r45   router_port    final       +10.4     0.00      +11.6      0         0       1,827 (62.9%)  sign-off OPEN, tool rows
+r45   router_switch  clock tree  +8.4      0.00      -22.4                        5,131 (54.6%)  root stage taken out
+r45   router_switch  global rte  +13.9     0.00      +10.0      0                 5,131 (54.6%)
+r45   router_switch  final       -4.3      -0.01     +8.2       0         0       5,131 (54.6%)  sign-off OPEN, tool rows
+r45   router_tile    clock tree  -3.8      -0.00     +15.0                        2,311 (73.8%)  mended RTL, r45 views
+r45   router_tile    global rte  -336.8                -21.7                                       before the hook's repair
 ====  =============  ==========  ========  ========  =========  ========  ======  =============  ====================
