@@ -168,4 +168,7 @@ r45   router_switch  global rte  +13.9     0.00      +10.0      0               
 r45   router_switch  final       -4.3      -0.01     +8.2       0         0       5,131 (54.6%)  sign-off OPEN, tool rows
 r45   router_tile    clock tree  -3.8      -0.00     +15.0                        2,311 (73.8%)  mended RTL, r45 views
 r45   router_tile    global rte  -336.8                -21.7                                       before the hook's repair
+r45   router_tile    global rte  -174.0    -4.41     -21.7                        2,383 (73.9%)  after the hook's repair
+r45   router_tile    detail rte                                           186                    make
+r45   router_tile    final       -117.6    -1.85     -46.7                186     2,383 (73.9%)  swaps only, no sign-off
 ====  =============  ==========  ========  ========  =========  ========  ======  =============  ====================

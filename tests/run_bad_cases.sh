@@ -80,6 +80,11 @@ expect_failure partition_gatesim_missing "partition_gatesim .*: FAIL \(netlist .
 power_odb=${POWER_BAD_ODB:-build/router_port/out/final.odb}
 power_spef=${POWER_BAD_SPEF:-build/router_port/out/final.spef}
 
+# These three need a laid-out port, which CI does not build; without one
+# they are named as not run in the last line, and make check-bad-cases
+# after the port's layout runs them.
+not_run=""
+if [ -f "$power_odb" ] && [ -f "$power_spef" ]; then
 expect_failure partition_power "^power router_port: FAIL \([0-9.]+% of pins annotated, at least 95%" \
     python3 scripts/partition_power.py --level router_port --odb $power_odb --spef $power_spef \
     --saif $cases/partition_power_bad/router_port.saif --work "$work/partition_power"
@@ -96,6 +101,10 @@ expect_failure partition_ir "^ir router_port: FAIL \(VDD [0-9.]+% over 0.1%" \
 expect_failure partition_ir_missing "ir router_port: FAIL \(activity .*/no_such_activity.saif is missing\)" \
     python3 scripts/partition_ir.py --level router_port --odb $power_odb --spef $power_spef \
     --saif $cases/no_such_activity.saif --work "$work/partition_ir_missing"
+else
+    not_run=" partition_power partition_ir partition_ir_missing (no $power_odb or $power_spef)"
+    echo "not run  partition_power, partition_ir, partition_ir_missing: no $power_odb or $power_spef"
+fi
 
 expect_failure partition_mutants "^partition_mutants router_port: FAIL \(any [0-9] of 4 killed \([0-9]+%, at least 85%\)" \
     python3 scripts/partition_mutants.py --level router_port --file rtl/router_port.v --file rtl/input_unit.v \
@@ -206,4 +215,8 @@ if [ -n "$failed" ]; then
     echo "run_bad_cases: FAIL (passed or failed for another reason:$failed)"
     exit 1
 fi
-echo "run_bad_cases: PASS (every check rejected its bad input)"
+if [ -n "$not_run" ]; then
+    echo "run_bad_cases: PASS (every case run rejected its bad input; not run:$not_run)"
+else
+    echo "run_bad_cases: PASS (every check rejected its bad input)"
+fi

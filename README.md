@@ -10,123 +10,74 @@ and change routing epoch without draining traffic. The tile is built in three
 levels: `router_port` (placed four times), `router_switch` and the top,
 `router_tile`.
 
-![Routed port partition, run r44](doc/images/router_port.png)
+![Routed port partition, run r45](doc/images/router_port.png)
 
-![Routed switch partition, run r44](doc/images/router_switch.png)
+![Routed switch partition, run r45](doc/images/router_switch.png)
 
 ![Tile built by make to GDS over the final partitions (run r27)](doc/images/router_tile.png)
 
-**Status: no level is signed off on the committed scripts.** This round
-mended eight RTL faults found at the tile's ports (CRC errors while UP,
-packets cut at an output, short drops of `local_in_up`, `NUM_VCS` passed to
-the partitions, the engine's turn matrix, its count of `TABLES_READY`, its
-neighbour set during the rounds, and link events of a link that times out
-before UP), each with a bench check that failed before the mend. The
-macros' derate now reaches their setup and hold checks. Both macros have a
-typical timing view only, so every slack and power figure of a path
-through a macro is an estimate (Kemmerer-RTR Mesh Router Tile, section 2).
+**Status: no level is signed off.**
 
-- `router_port` and `router_switch` were laid out again by make (run r44)
-  and their `signoff run` ends OPEN with only `tool:` rows open. The port
-  reads setup +9.0 ps at SS, hold +11.6 ps at FF, port skew 8.1 ps and
-  clock slew 36.2 ps at TT; the switch +1.2 ps, +8.6 ps, 16.4 ps and 44.2
-  ps (estimates where a path crosses a macro). Routing, LVS, DRC on the
-  windows drawn, equivalence, crossings, clocks, slack and slew pass at
-  both. The open rows are `design` (`bench/parameters`) and sign-off's
-  gate-level builds (`gatesim`, `mutants`, `power`, `ir`), which put the
-  partition's netlist under the tile's instances with their `NUM_VCS`
-  pass-through, which a netlist has no parameter for. The own gate-level
-  check stands in for `gatesim` (see Own checks); nothing stands in for
-  the partitions' mutants, power and drop. Run r41, on the RTL before the
-  mends, had SIGNOFF PASS at the port. The clock balance's change that
-  takes out a root stage which overshoots (switch insertion 285.1 ps
-  against 252 ps in run r44) came after run r44 and was run at the
-  switch's tree stage alone.
-- `router_tile` figures are run r27's. Its grid (run r31), clock trunk (runs
-  r33 and r37), port buffers and fences (run r35) were tried in copies of
-  the project, the last on run r32's partition views (run r37), where the
-  tile went through its clock tree (partition pins 5.8 ps apart, setup
-  -19.4 ps) and, with a fence for the switch's east-pin registers, its
-  global route (no overflow). On the committed scripts and run r36's
-  views, make took the tile to its clock tree (run r38: partition pins
-  within 0.2 ps, registers spread over 39.9 ps at SS, setup -54.2 ps at
-  SS, hold +15.1 ps at FF). Its global route then spread the top's
-  registers over 124.9 ps at SS, since rip-up pushed clock nets out of
-  crowded channels (the north registers' feed ran round the die's top
-  edge on M2). With the clock nets routed again after the route, the
-  spread was 66.9 ps and hold positive at both corners (run r40, in a
-  copy), and 70.1 ps with hold -15.0 ps at FF by make. With the route
-  hook's repair buffers kept near the place repair chose them, make took
-  the tile, in a copy on run r39's switch views, through its global route
-  at -10.0 ps of setup at SS (run r42), its detailed route to 178 markers
-  and its final stage to -71.5 ps of setup at SS and -10.3 ps of hold at
-  FF; it was not signed off, nor laid out on run r41's views. One DRC
-  rule there, M4.W.3, is a `tool:` row (see Own checks). On run r44's
-  views, with the fabric reset synchronizer placed in the channel below
-  the switch, make took the tile through its tree at -4.0 ps of setup at
-  SS. Its global route lost that again (-418.5 ps before repair, the
-  registers spread over 115.9 ps at SS), and its final stage read -599.4
-  ps of setup at SS and -41.9 ps of hold at FF with 238 routing markers.
-  Sign-off's timing group alone read the same slack, and slew up to
-  1.536 ns at SS on 235 pins; the whole sign-off was not run.
+- RTL: the epoch changeover was mended for tiles one epoch apart whose link
+  comes UP, for U-turn bits in the markers' matrix, and for a link that
+  comes UP in a changeover while its neighbour is in the old epoch
+  (Kemmerer-RTR Tile Interface, sections 3.3 and 4.4). The tile bench
+  passes its 16 items, coverage and the tile's mutants pass, and the
+  message model holds the new rules (CI). Both SRAM macros have a typical
+  view only, so every slack and power figure of a path through a macro is
+  an estimate (Kemmerer-RTR Mesh Router Tile, section 2).
+- `router_port` and `router_switch` (run r45, laid out by make): each
+  `signoff run` ends OPEN with only `tool:` rows open: `design`
+  (`bench/parameters`) and the gate-level builds of `gatesim`, `mutants`,
+  `power` and `ir`, which stop on the tile's `NUM_VCS` pass-through
+  (signoff 1.6d). Routing, LVS, DRC on the windows drawn, equivalence,
+  crossings, clocks, slack and slew pass at both. The own stand-ins for
+  the four gate-level checks pass at both, except the port's static drop
+  (VDD 0.505% against 0.5%) and the switch's mutants (99 of 120, 82%,
+  against 85%); see Own checks.
+- `router_tile` (run r45, laid out by make on the mended RTL and run r45's
+  views): its final stage reads setup -117.6 ps at SS and hold -46.7 ps at FF
+  by the flow's report, with 186 routing markers and 100 drivers over the
+  slew limit (global route -174.0 ps after its repair; -599.4 ps at the
+  final stage of run r44). It was not signed off in this session, so its
+  pending rows keep run r27's figures.
+- The ECO revision was not built again on run r45's base: its last build and sign-off are those of runs r34 and
+  r30 on earlier bases.
 
 RTL freeze is declared with the outlines of the specification, section 9
 (port 85.05 x 66.69 um, switch 163.80 x 77.22 um, tile 210.114 x 245.7 um).
-The changes since came from reports: the tile's joining of the partitions'
-scan chains (run r15), and the STATUS copies and the link event register
-(run r27).
-
-`make signoff` rebuilds every level from a clean checkout: in run r28 it
-laid out the three levels to GDS and views in a fresh clone, signed each
-off in both modes and ran the checks across the levels, with the figures
-of runs r18, r24 and r27. The scripts committed since have not been through
-it.
-
-The tile's global route has no overflow in either pin plan when placed (run
-r14) and in the base plan after its clock tree and repair (runs r22, r23,
-r25 and r27, 50 rounds of rip-up), so review item R2 is met. After that
-route the tile's clock still spreads, from 64.9 ps after the tree to
-203.2 ps at SS in run r27 with no clock cell moved (357.5 ps in run r25,
-whose legalization moved them): the clock nets' routes are longer than the
-tree builder's estimate for some leaves.
 
 ## Targets and results
 
 The table compares the specification's targets with the figures measured so
-far. Each figure names the run that made it (see `runs/`). Runs r18, r24
-and r27 are the port, the switch and the tile as built by make; run r27
-used the tile flow of commit "Tile stage hashes no longer hold the thread
-count", and run r28 rebuilt all three from a clean clone with the same
-figures.
-Runs r19 to r23 come from the commits that carry their records or from
-trials in a copy of the project, and run r15 from the plan before run
-r14.
+far. Each figure names the run that made it (see `runs/`); run r45 is the
+latest layout of every level by make.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Payload throughput, workload run | >= 1.4 Tb/s | 1.4081 Tb/s | bench `test=workload` |
 | Head latency, empty buffers | <= 7 cycles | 7 cycles | bench `test=latency` |
-| Port partition cells (planned 21,000) | <= 63,000 (1.5 x lock) | 8,872 at synthesis, 13,774 routed | r44 |
-| Switch partition cells (planned 22,000) | <= 66,000 (1.5 x lock) | 32,637 at synthesis, 38,979 routed | r44 |
+| Port partition cells (planned 21,000) | <= 63,000 (1.5 x lock) | 8,872 at synthesis, 13,774 routed | r45 |
+| Switch partition cells (planned 22,000) | <= 66,000 (1.5 x lock) | 32,637 at synthesis, 38,924 routed | r45 |
 | Tile cells, four ports, switch and top (estimate 116,000) | - | 106,466 routed (4 x 13,099 + 40,355 + 13,715) | r18, r24, r27 |
 | Placed WNS at SS, func | >= -45 ps (trial) | port -1.0 ps, switch -11.8 ps (ideal clocks), tile -14.7 ps (base) and -13.4 ps (ECO) | r13, r19, r14 |
-| Setup WNS at SS, sign-off (estimates through the macros) | >= 0 | port +9.0 ps; switch +1.2 ps, outputs included; tile -89.0 ps | r44, r44, r27 |
-| Hold WNS, sign-off (estimates through the macros) | >= 0 | port +11.6 ps at FF; switch +8.6 ps at FF; tile -67.9 ps at SS, -75.5 ps at FF | r44, r44, r27 |
-| Port skew at SS | <= 45.5 ps | port 8.1 ps; switch 16.4 ps; tile 71.6 ps | r44, r44, r27 |
-| Utilization, port / switch | 56% / 48% | 62.9% / 54.7% with macros, routed (flow's report) | r44 |
-| SLVT share | <= 32% of cells | port 17.0%, switch 19.2% (flow's report), tile 12.1% | r44, r44, r27 |
+| Setup WNS at SS, sign-off (estimates through the macros) | >= 0 | port +9.0 ps; switch +2.3 ps, outputs included; tile -89.0 ps (-117.6 ps by the flow, r45) | r45, r45, r27 |
+| Hold WNS, sign-off (estimates through the macros) | >= 0 | port +11.6 ps at FF; switch +8.2 ps at FF; tile -75.5 ps at FF (-46.7 ps by the flow, r45) | r45, r45, r27 |
+| Port skew at SS | <= 45.5 ps | port 8.1 ps; switch 18.2 ps; tile 71.6 ps | r45, r45, r27 |
+| Utilization, port / switch | 56% / 48% | 63.8% / 55.3% with macros (sign-off) | r45 |
+| SLVT share | <= 32% of cells | port 17.0%, switch 18.9%, tile 15.2% (flow's report) | r45 |
 | Top global route, base / ECO pin plan | no overflow (R2) | 0 / 0 placed; 0 / not run after the tree and repair | r14, r22, r23, r25, r27 |
-| Detailed routing | no open or short | port clean; switch clean; tile 541 after 9 (178 in a copy on run r39's views) | r44, r44, r27 (r42) |
-| DRC (kit deck) | clean | port and switch clean in the windows drawn; tile 854 markers in 13 rules, 765 of them M4.W.3 on the partitions' memories (`tool:` row) | r44, r44, r27 |
-| Static IR drop, partition | <= 0.5% per rail | port 0.28%; switch 0.38% (worst rail) | r41 |
+| Detailed routing | no open or short | port clean; switch clean; tile 186 markers after the routing stage | r45 |
+| DRC (kit deck) | clean | port and switch clean in the windows drawn; tile 854 markers in 13 rules, 765 of them M4.W.3 on the partitions' memories (`tool:` row) | r45, r45, r27 |
+| Static IR drop, partition | <= 0.5% per rail | own stand-in: port 0.505% VDD (fails), switch 0.481% VDD; sign-off 0.28% and 0.38% in run r41 | r45, r41 |
 | Static IR drop, top | <= 2.5% per rail | 3.82% VDD, 3.55% VSS; 2.17% and 2.02% on run r27's database with the committed grid | r27, r31 |
-| Clock slew at TT | <= 60 ps | port 36.2 ps; switch 44.2 ps; tile 219.1 ps | r44, r44, r27 |
-| Mutants caught (all / control) | >= 26 of 30 / >= 14 of 20 | tile 26 / 20; port 28 / 20, switch 28 / 20 in run r32, not built in runs r43 and r44 (`tool:` rows) | CI bench, r32 |
-| Line and branch coverage | >= 90% | 99.0% / 97.7% | CI bench |
-| Power, workload (estimates) | - | port 45.3 mW, switch 58.9 mW, tile 246.0 mW; not measured in runs r43 and r44 | r41, r41, r27 |
+| Clock slew at TT | <= 60 ps | port 36.2 ps; switch 51.9 ps; tile 219.1 ps | r45, r45, r27 |
+| Mutants caught (all / control) | >= 26 of 30 / >= 14 of 20 | tile 26 of 30 / 20 of 20 (sign-off); own stand-in at 85% / 70%: port 106 of 120 / 40 of 40, switch 99 of 120 (fails) / 38 of 40 | CI bench, r45 |
+| Line and branch coverage | >= 90% | 99.1% / 97.8% | CI bench |
+| Power, workload (estimates) | - | own stand-in at TT: port 44.8 mW, switch 58.4 mW; tile 246.0 mW (sign-off) | r45, r45, r27 |
 | Fabric skew across the hierarchy | <= 100 ps | 411.8 ps at SS (tile over the routed partitions) | r25 |
-| Partition clock spread at SS (specification, section 7.1) | <= 40 ps | port 27.4 ps routed; switch 30.4 ps routed | r44 |
-| Partition insertion at SS, pin undriven | one target, 252 ps | port 253.5 ps, switch 285.1 ps at the tree stage (one root stage at its shortest); 258.5 ps with the stage taken out, tree stage alone | r44 |
+| Partition clock spread at SS (specification, section 7.1) | <= 40 ps | port 27.4 ps; switch 34.3 ps (sign-off's clock skew) | r45 |
+| Partition insertion at SS, pin undriven | one target, 252 ps | port 253.5 ps, switch 258.5 ps at the tree stage | r45 |
 | Static IR drop (top + partition) | <= 3% per rail | 4.21% VDD, 4.18% VSS (tile + switch) | r18, r24, r25 |
 
 ## Layout of the repository
@@ -150,19 +101,20 @@ r14.
 The project needs the installed tools: the `signoff` sign-off command,
 OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`) and its ASAP7 platform,
 OpenSTA (`sta`), Yosys, Verilator, Icarus Verilog, KLayout for the pictures
-and, for `make model`, the Debian package `rumur`.
+and the Debian package `rumur` for the protocol models (`.ci/run` installs
+it).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function checks at every level (bench, coverage and mutants at the tile), reset check, bad inputs of the own checks, switch flow through global placement with the floorplan check, early sign-off of every level, the ECO revision's configurations read |
+| `make ci` | The test command: function checks at every level (bench, coverage and mutants at the tile), reset check, the message model's bring-up run and its three counterexamples, bad inputs of the own checks, switch flow through global placement with the floorplan check, early sign-off of every level, the ECO revision's configurations read |
 | `make bench` | The tile testbench through `signoff` |
 | `make xcheck` | Four-state reset simulation in Icarus |
 | `make formal` | Proofs behind the tile's unreachable mutants (SymbiYosys); part of `make ci` |
-| `make model` | Murphi protocol models (outside CI) |
+| `make model` | Murphi protocol models, all runs (`make -C model counterexamples` for every rule's counterexample); a subset runs in CI |
 | `make place-router_port` | Synthesis, floorplan and placement of a level (likewise `cts-`, `grt-`, `route-`, `final-`, and `views-` for the partitions) |
-| `make eco-router_tile` | Trial ECO round on the routed tile (slew, setup, hold at registers, routed again); not yet used by `final-router_tile` |
+| `make eco-router_tile` | Trial ECO round on the routed tile of run r30 (slew, setup, hold at registers, routed again); outside `final-router_tile`, `make signoff` and CI |
 | `make study-router_tile` | Top-level global route study of the base pin plan (`study-router_tile-eco` for the ECO plan) |
-| `make checks` | Checks across the levels on the sign-off outputs: scan shift, flat timing, skew, utilization, channels, SLVT share, IR sum, and the tile's M4.W.3 markers on the partitions' memories |
+| `make checks` | Checks across the levels on the sign-off outputs: scan shift, flat timing, skew, utilization, channels, SLVT share, IR sum, the tile's M4.W.3 markers on the partitions' memories, and the partitions' gate simulation, power, static drop and mutants |
 | `make check-bad-cases` | Each of those checks on its bad input, where it must fail |
 | `make eco-final` | ECO revision on the base's final databases: the local port moved to the east half of the south edge, its 554 nets and the S link nets in their way routed again with every other wire held, the partitions unchanged; outputs in `build/LEVEL/eco` |
 | `make handoff` | Hand-off views of every level from its final database: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode; outputs in `build/handoff/base/LEVEL` (`handoff-eco` for the ECO revision, `handoff-LEVEL` and `handoff-eco-LEVEL` for one level) |
@@ -176,45 +128,50 @@ and, for `make model`, the Debian package `rumur`.
 
 `signoff` judges each level on its own. The checks across the levels are the
 project's scripts in `scripts/` (`make checks`), each seen to fail on its bad
-input in `tests/cases/` at every CI run. On the routed levels of runs r18
-(port), r24 (switch) and r27 (tile): scan shift passes at every level (the
-tile's 56 chains through all three levels), utilization, channels (widest
-10.000 um) and SLVT share (tile 12.1%) pass, and flat timing (setup
--116.2 ps at SS, hold -67.9 ps at SS and -75.5 ps at FF, shift hold
--52.0 ps at FF), fabric skew (247.8 ps at SS) and the IR sum (4.21% VDD, 4.18%
-VSS) fail. None of these are sign-off figures.
+input in `tests/cases/` at every CI run (`make check-bad-cases`). Flat
+timing, fabric skew and the IR sum last ran on the routed levels of runs
+r18, r24 and r27 and failed there (setup -116.2 ps at SS, hold -75.5 ps at
+FF, skew 247.8 ps at SS, IR sum 4.21% VDD); scan shift, utilization,
+channels and SLVT share passed. None of these are sign-off figures.
 
-The ECO revision adds one check of its own: `scripts/eco_changes.tcl`
-(`make check-eco-changes`) counts the instances that the ECO added,
-removed, resized or moved between the base's and the revision's final
-databases, fill aside, and fails above 3% of a partition's or 10% of the
-tile's. Its bad input is `tests/cases/eco_changes_bad`.
+Four scripts stand in for sign-off's gate-level checks of the partitions,
+which do not build (`tool:` rows in `signoff/pending`). Each builds the tile
+bench over a partition with the `NUM_VCS` pass-through taken out of a build
+copy of the tile, after checking that both defaults are 2:
 
-`scripts/partition_gatesim.sh` (`make check-gatesim-router_port`,
-`check-gatesim-router_switch`) stands in for sign-off's gate-level
-simulation of the partitions, which does not build (`tool:` rows). It runs
-the tile bench's 12 runs over a partition's synthesis netlist and over the
-netlist written from its final database, each from a random start and
-from all ones, with cell models from the kit's Liberty and
-`model/cells/asap7_cells.v` for the clock gates and physical cells. A build
-copy of the tile drops the `NUM_VCS` pass-through, after checking that the
-tile's and the partition's defaults are both 2. Both partitions of run r44
-pass (48 runs each). It is zero-delay and two-state, and holds `scan_en`
-low. Its bad inputs (an inverted link flit bit in the port's netlist, a
-tile whose `NUM_VCS` default is 3, a missing netlist) are in
-`tests/cases/partition_gatesim_bad`.
+- `scripts/partition_gatesim.sh` (`make check-gatesim-LEVEL`): the bench's
+  12 runs over the synthesis netlist and the netlist written from the final
+  database, each from a random start and from all ones, zero-delay and
+  two-state, `scan_en` low. Run r45: both partitions pass (48 runs each).
+- `scripts/partition_power.py` (`make check-power-LEVEL`): the workload run
+  over the final netlist traced to SAIF for the partition's instance, then
+  `report_power` on the final database with the flow's SPEF at TT, and each
+  macro's `macro_mw` added. Run r45: port 44.84 mW, switch 58.39 mW, with
+  99.9% and 99.7% of pins annotated. The limits give no power ceiling, so it
+  passes on annotation, period and macro figures.
+- `scripts/partition_ir.py` (`make check-ir-LEVEL`): `analyze_power_grid`
+  with that power, fed at the partition's own supply pins, against
+  `ir_drop_pct`. Run r45: port VDD 0.505% (fails against 0.5%) and VSS
+  0.384% at the register-file macros; switch VDD 0.481% and VSS 0.473%.
+  It uses OpenROAD's resistances and feed points, not sign-off's.
+- `scripts/partition_mutants.py` (`make check-mutants-LEVEL`): 120 mutants
+  drawn over the partition's RTL and 40 in its control logic (seed 1), each
+  run in the tile bench's 12 runs, against 85% and 70%. Run r45: port 106 of
+  120 and 40 of 40; switch 99 of 120 (fails) and 38 of 40. It has no proof
+  of unreachable mutants, so survivors that only change a reset value which
+  the bench overwrites count against it.
 
-One check stands in for a sign-off rule where the command cannot serve the
-design: at the tile, `signoff` draws no pins for the 30 memories inside the
+`scripts/eco_changes.tcl` (`make check-eco-changes`) counts the instances
+that the ECO added, removed, resized or moved between the base's and the
+revision's final databases, fill aside, and fails above 3% of a partition's
+or 10% of the tile's.
+
+At the tile, `signoff` draws no pins for the 30 memories inside the
 partitions, so the partitions' supply vias on their M4 pin bars break
-M4.W.3 there (765 markers in run r27, 732 in run r25) while the same GDS
-passes each partition's run. That item stands in `signoff/pending` as a
-`tool:` row, and `scripts/nested_pins.py` (`make check-nested-pins`) checks
-that every such marker lies on a supply pin of a memory inside a
-partition; it passes on the markers of runs r25, r27 and r28, and on the
-797 of run r30's first ECO round. Run r30 tried the command again on run
-r27's GDS and met the same 765 markers, and so did run r38. On the GDS
-of run r42 it gave 747, each on such a pin.
+M4.W.3 there while the same GDS passes each partition's run (`tool:` row).
+`scripts/nested_pins.py` (`make check-nested-pins`) checks that every such
+marker lies on a supply pin of a memory inside a partition; it passed on the
+markers of runs r25, r27, r28, r30 and r42.
 
 Four of the tile's 30 drawn mutants survive the bench, and `make formal`
 proves what it can of them. The request synchronizer of the heartbeat
@@ -228,89 +185,55 @@ proves that the engine never computes a table entry that allows this, and
 the bench fails any flit that leaves on the link it came in on. A table
 word that the engine has not written since power-up can still allow it,
 and a head reads such a word when its destination is at or above
-`DEST_COUNT` (Tile Interface, section 2.5). The last survivor, the fabric-side reset of
-the settings request, delays the programmed heartbeat settings by two to
-three `sb_clk` cycles after a sideband reset, which no bound in the
-specification covers. Each proof was seen to fail once on a broken
-assumption (resets of one edge, a copy with its clock stuck, no zero start,
-and an input N that offers output E), and those variants are not kept.
+`DEST_COUNT` (Tile Interface, section 2.5). The last survivor, the
+fabric-side reset of the settings request, delays the programmed heartbeat
+settings by two to three `sb_clk` cycles after a sideband reset, which no
+bound in the specification covers. Each proof was seen to fail once on a
+broken assumption (resets of one edge, a copy with its clock stuck, no zero
+start, and an input N that offers output E), and those variants are not
+kept.
 
 ## Open items
 
+- The tile (run r45): not signed off; setup -117.6 ps at SS and hold -46.7
+  ps at FF by the flow, 186 routing markers, 100 drivers over the slew
+  limit that the final repair, which keeps every footprint, cannot size.
+- The ECO revision was not built on run r45's base. It moves the local port's pins and not their
+  554 buffers (`signoff/pending`, `eco-local-buffers`); moving them with
+  their pins would route 1,108 nets again, against the ECO revision's own
+  goal of 774 rerouted nets (trial of run r44 on a placed tile).
 - `NUM_VCS` passed to the partitions: sign-off's gate-level builds of a
-  partition keep the tile's parameter pass-through on the partition's
-  netlist, so the partitions' gate simulation, mutants, power and drop do
-  not run, and its `bench/parameters` item counts the pass-through as an
-  override (`tool:` rows). `scripts/partition_gatesim.sh` stands in for the
-  gate simulation only. `scripts/partition_params.py` (CI) holds the
-  pass-through to `NUM_VCS` alone with equal defaults, and
-  `scripts/vcs3.sh` (CI) runs the 3-VC tile's reset word and credits.
-  Tile synthesis names the derived partitions after their masters
-  (`flow/router_tile/partition_cells.sh`); the netlist equals the one
-  without the pass-through.
-- The tile was laid out on the mended RTL to its final stage (run r44,
-  setup -599.4 ps at SS, 238 markers) and not signed off. Its sign-off
-  figures stay run r27's.
-- The ECO revision moves the local port's pins and not their 554
-  buffers (`signoff/pending`, `eco-local-buffers`). Moving them with their
-  pins would route 1,108 nets again, against the ECO revision's own goal
-  of 774 rerouted nets (trial of run r44 on a placed tile).
-- The engine: a link that comes UP after one end has retired an epoch,
-  while the other end is one epoch behind, still hangs both engines, as
-  it did before this round's mend (a three-tile simulation outside the
-  bench). The changeover now waits while a link that left DOWN trains,
-  up to `TRAIN_TIMEOUT`, and 15 cycles after it comes UP, a margin over
-  about 7 cycles measured in that simulation. `turn_old` includes the
-  U-turn bits, so two neighbours with U-turns allowed in the old matrix
-  would each wait for the other's marker (not simulated).
-- The tile on the new views (runs r37 and r40, on its tree database of run
-  r38): its global route ends with no overflow, and with the clock nets
-  routed again after it the registers spread over 66.9 ps at SS (39.9 ps
-  after the tree), hold is +1.7 ps at FF and setup -144.0 ps at SS in the
-  copy (70.1 ps, -15.0 ps and -184.2 ps by make). The
-  east chain still runs partly on M2 and M3, and the partitions' clock
-  branches route as leaf nets outside the clock's layers. The long top
-  nets go round the partitions through the 10 um channels and the die's
-  edges, largely on M2 and M3, which the tree stage's estimate does not
-  see (run r42). With the route hook's fence joins limited to buffers
-  within 5 um of their fence, the global route ends at -10.0 ps of setup
-  at SS by make (-184.2 ps in run r40), and the routed tile at -71.5 ps
-  with 178 markers at the partitions' edges and in the edge strips. Clock
-  slew reached 84.9 ps at TT at a south leaf at the tree stage.
-- The ECO round of `flow/common/eco.tcl` (run r29 on the switch, run r30
-  on the tile) routes every signal net again, globally and in detail,
-  since the detailed router lays every net along its guides again, also
-  over the wires that it keeps.
-- The tile's ECO round (`make eco-router_tile`, run r30) is a trial
-  stage: `final-router_tile` does not use it yet. It repairs slew, setup
-  (-89.0 ps to -55.3 ps before routing) and hold at the registers (578
-  buffers), drops the fences for legalization and routes the whole tile
-  again from a whole global route on the partitions' routing views. Its
-  first routed round, with 16 clock nets split, was signed off in run
-  r30: 22 routing markers (541 in run r27), 7 LVS shorts (49), one output
-  port missing hold at FF (644), clock slew 181.8 ps at TT on 8 pins (219.1
-  ps on 82); but setup -258.6 ps at SS and hold -84.9 ps at FF, both
-  through a clock buffer that the split added below a table-write leaf,
-  93 pins over the slew limit (76), 74 nets on M8, and four nets near the
-  engine, where 278 of the new hold buffers stand, routed up to five
-  times their length. Its second round, with the clock nets left
-  as they were, stopped at the detailed router on a deprecated argument.
-  The stage now moves a slow leaf's far half to a copy of its driver, so
-  that no clock gets a level more, and keeps the detailed router off M8
-  with a blockage; that version has been run through the global route
-  (no overflow) and three detailed rounds (8,019, 2,864 and 2,605
-  markers, against 8,011, 2,765 and 2,287 in the first round), not yet
-  to a routed database or sign-off.
-- The tile (run r27): the clock spreads from 64.9 ps after the tree to
-  175.1 ps at SS after routing with no clock cell moved, and the tile's flow
-  repairs no hold after its tree: hold -67.9 ps at SS and -75.5 ps at FF
-  (262 endpoints), port skew 71.6 ps. Setup -89.0 ps at SS, 541 routing
-  markers (most at the west column's turn and around the engine) with 49
-  shorted groups in LVS, 89 DRC markers at them, clock slew 219.1 ps at TT,
-  top-level drop 3.82% and 3.55%.
-- Checks across the levels (runs r18, r24, r27): fabric skew 247.8 ps at SS
-  against 100 ps, flat timing (setup -116.2 ps, hold -75.5 ps) and the IR
-  sum (4.21% and 4.18% against 3%) fail.
+  partition keep the tile's pass-through on the partition's netlist, and
+  its `bench/parameters` item counts the pass-through as an override
+  (`tool:` rows). The own stand-ins above take their place, and two of them
+  fail: the port's static drop (0.505% against 0.5%, fed at the partition's
+  own pins) and the switch's mutants (82% against 85%; its 23 survivors have
+  no better test yet). `scripts/partition_params.py` (CI) holds the
+  pass-through to `NUM_VCS` alone with equal defaults, and `scripts/vcs3.sh`
+  (CI) runs the 3-VC tile's reset word and credits.
+- The engine (Kemmerer-RTR Tile Interface, section 3.3): tiles two or more
+  epochs apart whose link comes UP do not end on one epoch; each builds its
+  tables without the other, and no model run or bench case reaches that
+  case, nor a `FAULT` two epochs ahead in IDLE. With every turn but the
+  U-turns allowed in a mesh, outputs around a 2x2 block wait on each
+  other's markers in a cycle, so a changeover ends only where the old turn
+  matrix has no such cycle (found in writing the bench's `uturn` case, not
+  simulated in a mesh). In the message model a normal bring-up, one end in
+  TRAIN while the other is DOWN, can count one `DISTANCE` in
+  `PROTOCOL_ERRORS` (Kemmerer-RTR Protocol Models, section 4). The
+  changeover waits 15 cycles after a link comes UP from DOWN, a margin over
+  about 7 cycles measured in a three-tile simulation outside the bench; the
+  model has no stale received mark, so it does not exercise that wait.
+  Design review D1 (a link DOWN in the last CHANGEOVER cycle) is not fixed.
+- The bench's neighbours send converged distances, not those of a tile with
+  `ROUNDS` = 1, and its `uturn` case fails on the earlier RTL only with a
+  neighbour whose marker waits for the tile's.
+- The routed-database repair (`flow/common/route_repair.tcl`) gained
+  `REPAIR_SIZE` after the partitions' final stages of run r45, which leave
+  it unset and so run as before; make runs those stages again.
+- `make eco-router_tile` (`flow/common/eco.tcl`), the tile's trial ECO round
+  of run r30, is not used by `final-router_tile`, `make signoff` or CI; it
+  last ran at commit 24e57b4.
 - `ctl_crc_error` of the port also carries heads that arrive while the link
   is neither ACKED nor UP (Integration Notes, section 1.1), to avoid a new
   partition pin.
