@@ -39,8 +39,8 @@ levels: `router_port` (placed four times), `router_switch` and the top,
   views): its final stage reads setup -117.6 ps at SS and hold -46.7 ps at FF
   by the flow's report, with 186 routing markers and 100 drivers over the
   slew limit (global route -174.0 ps after its repair; -599.4 ps at the
-  final stage of run r44). It was not signed off in this session, so its
-  pending rows keep run r27's figures.
+  final stage of run r44). It is not signed off, and its pending rows
+  keep run r27's figures.
 - The ECO revision was not built again on run r45's base: its last build and sign-off are those of runs r34 and
   r30 on earlier bases.
 
@@ -128,7 +128,10 @@ it).
 
 `signoff` judges each level on its own. The checks across the levels are the
 project's scripts in `scripts/` (`make checks`), each seen to fail on its bad
-input in `tests/cases/` at every CI run (`make check-bad-cases`). Flat
+input in `tests/cases/` at every CI run (`make check-bad-cases`). The bad
+cases of the partitions' power and drop need a laid-out port, which CI does
+not build: there they are named as not run, and they run after the port's
+layout. Flat
 timing, fabric skew and the IR sum last ran on the routed levels of runs
 r18, r24 and r27 and failed there (setup -116.2 ps at SS, hold -75.5 ps at
 FF, skew 247.8 ps at SS, IR sum 4.21% VDD); scan shift, utilization,
