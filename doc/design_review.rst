@@ -99,8 +99,7 @@ S8    A tile reset for less than the heartbeat timeout           serious   A lin
 
 The plan's new clock distribution (section 7.1 of the specification), output
 hold budget, port buffers, fences, read-back path and M7 straps were reviewed
-against the requirements before any of them was laid out. The reviewer had
-no part in the plan and read only the requirements and the plan. The table
+against the requirements and the plan before any of them was laid out. The table
 gives each finding with its fix, which is in the specification, and its
 cover. Covers that name a run not yet made are open in ``signoff/pending``.
 
@@ -141,9 +140,9 @@ C13   Drop along a partition's M6 pins between M7 landings is    minor     M7 la
 =============================================
 
 The register on the engine's link events and the STATUS copies (section 9
-of the specification) were reviewed by a second reviewer with no part in
-them, who read the requirements, the plan, the Tile Interface, the record
-of the protocol models and the change. The table gives each finding.
+of the specification) were reviewed against the requirements, the plan, the
+Tile Interface, the record of the protocol models and the change. The table
+gives each finding.
 
 ====  =========================================================  ========  =====================================================  ==========================================
 ID    Failing case                                               Severity  Fix                                                    Cover
