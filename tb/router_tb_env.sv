@@ -211,6 +211,7 @@ package router_tb_env;
         bit          nb_bulk      [4];
         int          done_seen    [4];
         longint      mark_cyc     [4][2];
+        longint      new_mark_at  [4][2];
         bit          expect_req   [4];
         int          rx_occ       [5][2];
         int          rx_owed      [5][2];
@@ -1199,6 +1200,9 @@ package router_tb_env;
                         end
                         if (mark_known[d] && f[268+v] != out_mark[d][v]) begin
                             mark_cyc[d][v] = cyc;
+                        end
+                        if (chg_pending && f[268+v] == new_par[0] && new_mark_at[d][v] < 0) begin
+                            new_mark_at[d][v] = cyc;
                         end
 
                         // The new parity needs the marker of every UP input that the old turn matrix
@@ -2354,7 +2358,9 @@ package router_tb_env;
                     end else if (x == ((exchange + 255) & 255)) begin
                         remote_drop[d] = 1;
                     end else begin
-                        fail($sformatf("FAULT %0d on link %0d, whose neighbour exchanges epoch %0d", x, d, exchange));
+                        // The tile is apart
+                        remote_member[d] = 0;
+                        remote_drop[d] = 1;
                     end
                 end
                 M_DISTANCE: begin
@@ -2471,6 +2477,8 @@ package router_tb_env;
                 mark_free[d] = !rec_live[d];
                 mark_rx_cyc[d][0] = -1;
                 mark_rx_cyc[d][1] = -1;
+                new_mark_at[d][0] = -1;
+                new_mark_at[d][1] = -1;
                 fault_exp[d] = rec_live[d] && d != origin;
                 fault_got[d] = 0;
                 dist_cnt[d] = 0;
@@ -2781,6 +2789,8 @@ package router_tb_env;
                 mark_cyc[d][1] = 0;
                 mark_rx_cyc[d][0] = -1;
                 mark_rx_cyc[d][1] = -1;
+                new_mark_at[d][0] = -1;
+                new_mark_at[d][1] = -1;
                 expect_req[d] = 0;
                 out_mark[d] = 2'b00;
                 mark_known[d] = 0;
@@ -5893,6 +5903,13 @@ package router_tb_env;
         // Fresh tile at epoch 1, node 4 in the middle of a mesh three nodes wide, with the links of
         // links UP and the others DOWN
         task changeover_setup(input logic [24:0] turn, input logic [3:0] links);
+            changeover_program(turn);
+            bring_up(links);
+            wait_local_up();
+        endtask
+
+        // Fresh tile and link models, programmed, with every link DOWN
+        task changeover_program(input logic [24:0] turn);
             pulse_reset(1'b1, 1'b1, 60.0, 0.0);
             wait_cycles(30);
             clear_queues();
@@ -5930,8 +5947,6 @@ package router_tb_env;
             hb_period_cfg = 64;
             hb_miss_cfg = 4;
             program_tile(turn, turn);
-            bring_up(links);
-            wait_local_up();
         endtask
 
         // Waits until the engine has left the changeover to the epoch being built, then takes the
@@ -6281,6 +6296,222 @@ package router_tb_env;
             checkpoint("old heads on W, which came UP in the changeover");
         endtask
 
+        // W's neighbour is at epoch 4 when the link comes UP. It is released first, sends FAULT 5 and
+        // builds epoch 5 without the tile, so its marker takes parity 1, which the tile's epoch 2 never
+        // has. The tile holds W apart, so its changeover to epoch 2 must end without W's marker, and
+        // W's heads of parity 1 in the changeover are discarded.
+        task apart_marker();
+            int          first_error;
+            int          first;
+            int          t;
+            bit          ok;
+            logic [31:0] r;
+            changeover_setup(TURN_ADAPTIVE, 4'b0111);
+            first_error = errors;
+            remote_begin(3, 4);
+            remote_release_delay[3] = -1;
+            ahb_write(R_IRQ_STATUS, 32'h7);
+            ahb_write(R_CMD, 32'h80);
+            wait_links(4'b1000, UP, 4000);
+            wait_irq(2000, "link W up");
+            ahb_write(R_IRQ_STATUS, 32'h7);
+            t = 0;
+            while (remote_state[3] != ENGINE_WAIT && t < 2000) begin
+                wait_cycles(4);
+                t += 4;
+            end
+            if (remote_state[3] != ENGINE_WAIT || remote_target[3] != 5) begin
+                fail($sformatf("bench: W's neighbour in state %0d towards epoch %0d after the link came UP",
+                               remote_state[3], remote_target[3]));
+                return;
+            end
+
+            // Its release: FAULT 5, then epoch 5 without the tile
+            remote_push(3, {M_FAULT, 4'h0, 8'd5}, 0);
+            remote_member[3] = 0;
+            remote_sent[3] = 0;
+            remote_got[3] = 0;
+            remote_others_at[3] = sb_cyc + remote_others_time[3];
+            remote_state[3] = ENGINE_RUN;
+            t = 0;
+            while (!(remote_state[3] == ENGINE_IDLE && remote_epoch[3] == 5 && nb_mark[3] == 2'b11
+                     && q_size(SBQ + 3) == 0) && t < 4000) begin
+                wait_cycles(4);
+                t += 4;
+            end
+            if (t >= 4000) begin
+                fail($sformatf("bench: W's neighbour did not reach epoch 5 with marker 11, state %0d epoch %0d marker %b",
+                               remote_state[3], remote_epoch[3], nb_mark[3]));
+                return;
+            end
+            wait_cycles(100);
+            ahb_read(R_PROTOCOL, r);
+            if (r[15:0] == 0) begin
+                fail("FAULT 5 from W, three epochs ahead of the exchange, not counted in PROTOCOL_ERRORS");
+            end
+            ahb_write(R_PROTOCOL, 0);
+
+            // Epoch 2 with N, E and S, and old traffic from them in the changeover
+            for (int src = 0; src < 5; src++) begin
+                if (src == 3) begin
+                    continue;
+                end
+                tx_rate[src] = 25;
+                for (int n = 0; n < 30; n++) begin
+                    void'(new_packet(src, $urandom_range(NV - 1), random_dest(src), 1 + $urandom_range(3)));
+                end
+            end
+            wait_cycles(100);
+            flip_hold[0] = 1;
+            prepare_recompute(-1);
+            exclude_from_exchange(3);
+            ahb_write(R_CMD, 32'h1);
+
+            // Heads of parity 1 from W while N's marker holds the changeover open
+            wait_switched(20000);
+            read_status();
+            if (status[6:4] != 3'd5) begin
+                fail($sformatf("bench: changeover to epoch 2 not active with N's marker held, STATUS %h", status));
+            end
+            old_void[3] = 1;
+            first = n_pkts;
+            for (int k = 0; k < 12; k++) begin
+                void'(new_packet(3, k % NV, k % dest_count, 2));
+            end
+            t = 0;
+            while (queued(3) > 0 && t < 3000) begin
+                wait_cycles(4);
+                t += 4;
+            end
+            wait_cycles(100);
+            for (int id = first; id < first + 12; id++) begin
+                if (p_sent[id] != p_len[id] || p_epoch[id] != 1) begin
+                    fail($sformatf("bench: W's packet %0d of epoch parity %0d sent %0d of %0d flits", id, p_epoch[id],
+                                   p_sent[id], p_len[id]));
+                end
+            end
+            flip_hold[0] = 0;
+
+            // 20000 cycles, over twice the bound of any other changeover here
+            wait_rest(20000, ok);
+            for (int src = 0; src < 5; src++) begin
+                tx_rate[src] = 100;
+            end
+            if (!ok) begin
+                return;
+            end
+            for (int id = first; id < first + 12; id++) begin
+                if (p_out[id] >= 0) begin
+                    fail($sformatf("head %0d of parity 1 from W, which is apart, left on output %0d", id, p_out[id]));
+                end
+            end
+            if (remote_tile_steps[3] != 0) begin
+                fail($sformatf("%0d DISTANCE of epoch 2 sent to W, which is apart", remote_tile_steps[3]));
+            end
+            read_status();
+            if (status[6:4] != 3'd0 || status[3] || status[15:8] != 8'd2) begin
+                fail($sformatf("STATUS %h after the changeover with W apart, expected IDLE at epoch 2", status));
+            end
+            if (nb_mark[3] != 2'b11) begin
+                fail($sformatf("bench: W's neighbour changed its marker to %b", nb_mark[3]));
+            end
+            if (errors > first_error) begin
+                return;
+            end
+            route_every_destination("epoch 2 with W apart", 1'b0);
+        endtask
+
+        // Epoch 1 routes every destination to W. W goes DOWN, epoch 2 is built without it, and W comes
+        // UP in the changeover while N still holds the marker of epoch 1. N's old packets then leave
+        // on W, and each must leave before W's marker takes parity 0.
+        task down_output();
+            int first_error;
+            int first;
+            bit ok;
+            changeover_program(TURN_ADAPTIVE);
+            first_error = errors;
+
+            // Epoch 1, with W's neighbour at distance 0 from every destination and the others at 200
+            ahb_write(R_CMD, 32'hF0);
+            wait_links(4'hF, UP, 20000);
+            ahb_write(R_IRQ_STATUS, 32'h7);
+            prepare_recompute(-1);
+            for (int dest = 0; dest < dest_count; dest++) begin
+                for (int d = 0; d < 4; d++) begin
+                    reply[d][dest] = d == 3 ? 0 : 200;
+                end
+            end
+            ahb_write(R_CMD, 32'h1);
+            wait_retired(60000);
+            wait_local_up();
+            for (int src = 0; src < 5; src++) begin
+                for (int dest = 0; dest < dest_count; dest++) begin
+                    if (src != 3 && tbl_allowed[cur_par][src][dest] != 5'b01000) begin
+                        fail($sformatf("bench: epoch 1 routes input %0d's heads for %0d to %b", src, dest,
+                                       tbl_allowed[cur_par][src][dest]));
+                    end
+                end
+            end
+            if (errors > first_error) begin
+                return;
+            end
+
+            // W DOWN, then the release once the tile has drained
+            silence(3);
+            wait_irq(6000, "link W down");
+            wait_links(4'b1000, DOWN, 4000);
+            set_live(3, 0, 10);
+            nb_leave(3, DOWN);
+            ahb_write(R_IRQ_STATUS, 32'h7);
+            drain(20000, 1);
+            checkpoint("W DOWN before the changeover");
+            flip_hold[0] = 1;
+            release_recompute(-1);
+            wait_switched(20000);
+            wait_cycles(100);
+            read_status();
+            if (status[6:4] != 3'd5) begin
+                fail($sformatf("bench: changeover to epoch 2 not active with N's marker held, STATUS %h", status));
+                flip_hold[0] = 0;
+                return;
+            end
+
+            // W UP in the changeover, then twenty old packets from N
+            revive(3);
+            first = n_pkts;
+            for (int k = 0; k < 20; k++) begin
+                void'(new_packet(0, k % NV, k % dest_count, 1 + k % 4));
+            end
+            drain(20000, 1);
+            for (int id = first; id < first + 20; id++) begin
+                if (p_out[id] != 3 || !p_closed[id] || p_dlv[id] != p_len[id]) begin
+                    fail($sformatf("packet %0d of epoch 1 from N: %0d of %0d flits left on output %0d, expected all on W",
+                                   id, p_dlv[id], p_len[id], p_out[id]));
+                end else if (new_mark_at[3][p_vc[id]] >= 0 && p_t_tail[id] >= new_mark_at[3][p_vc[id]]) begin
+                    fail($sformatf("packet %0d of epoch 1 from N left W VC %0d at cycle %0d, after W's marker took parity %0d at %0d",
+                                   id, p_vc[id], p_t_tail[id], new_par, new_mark_at[3][p_vc[id]]));
+                end
+            end
+
+            // The changeover waits for N's marker, then ends
+            read_status();
+            if (status[6:4] != 3'd5 || !status[3]) begin
+                fail($sformatf("changeover to epoch 2 ended while N still held the marker of epoch 1, STATUS %h", status));
+            end
+            flip_hold[0] = 0;
+            wait_rest(8000, ok);
+            if (!ok) begin
+                return;
+            end
+            for (int v = 0; v < NV; v++) begin
+                if (new_mark_at[3][v] < 0 || mark_rx_cyc[0][v] < 0 || new_mark_at[3][v] < mark_rx_cyc[0][v]) begin
+                    fail($sformatf("output W VC %0d took parity %0d at cycle %0d, N delivered its marker at %0d",
+                                   v, cur_par, new_mark_at[3][v], mark_rx_cyc[0][v]));
+                end
+            end
+            checkpoint("old packets on W, which came UP in the changeover");
+        endtask
+
         task test_changeover();
             string which;
             string base;
@@ -6304,6 +6535,14 @@ package router_tb_env;
             if (which == "all" || which == "old_heads") begin
                 test_name = {base, ".old_heads"};
                 old_heads();
+            end
+            if (which == "all" || which == "apart_marker") begin
+                test_name = {base, ".apart_marker"};
+                apart_marker();
+            end
+            if (which == "all" || which == "down_output") begin
+                test_name = {base, ".down_output"};
+                down_output();
             end
             test_name = base;
         endtask
