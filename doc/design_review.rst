@@ -154,17 +154,20 @@ D2    A link event and ``CMD.release`` in one cycle give two     minor     The s
       recomputations, one cycle apart one                                  the resulting tables are the same
 D3    ``IRQ_STATUS.recompute`` rose one cycle before the engine  serious   The interrupt takes its events through a register,     Tile bench, run on the change
       entered WAIT, so STATUS read just after it showed IDLE               so it rises as the engine enters WAIT
-D4    A link brought up during ROUNDS counts as live at once,    serious   Fixed: the set of neighbours is fixed when FLOOD       Tile bench, ``epochs`` run, with its
-      so the tile takes the neighbour's DISTANCE as its own                starts. A neighbour whose TABLES_READY comes before    cases ``split_heals``, ``late_fault``,
-      steps and finishes while the neighbour, which started                any DISTANCE leaves the exchange, a link that comes    ``uturn`` and ``old_heads`` (alone:
-      its own recomputation, waits for ever, and so does the               UP from DOWN in the changeover is sent TABLES_READY    ``+test=changeover``)
-      tile's changeover (Tile Interface, 3.3)                              again, and retirement waits for a link in training
+D4    A link brought up during ROUNDS counts as live at once,    serious   Fixed: the set of neighbours is fixed when FLOOD       Tile bench, ``epochs`` run, with its cases
+      so the tile takes the neighbour's DISTANCE as its own                starts. A neighbour whose TABLES_READY comes before    ``split_heals``, ``late_fault``,
+      steps and finishes while the neighbour, which started                any DISTANCE leaves the exchange, a link that comes    ``uturn``, ``old_heads``, ``apart_marker``
+      its own recomputation, waits for ever, and so does the               UP from DOWN in the changeover is sent TABLES_READY    and ``down_output`` (alone:
+      tile's changeover (Tile Interface, 3.3)                              again, and retirement waits for a link in training     ``+test=changeover``)
                                                                            from DOWN. A FAULT is taken against the tile's
                                                                            exchange epoch: a neighbour one epoch ahead leaves
                                                                            the exchange and its DISTANCEs wait for the next, one
                                                                            epoch behind has its DISTANCEs dropped up to its
-                                                                           TABLES_READY, and one further apart takes no part. A
-                                                                           mesh input that is not UP at any time in a changeover
-                                                                           takes the old table as not valid (Tile Interface, 3.3
-                                                                           and 4.4)
+                                                                           TABLES_READY, and one further apart takes no part and
+                                                                           its marker is not awaited. A mesh input whose link is
+                                                                           DOWN, or has left DOWN and is not yet UP, at some
+                                                                           time in a changeover, or whose neighbour is apart,
+                                                                           takes the old table as not valid, and a DOWN output
+                                                                           waits for its old flits and its inputs' markers (Tile
+                                                                           Interface, 3.3 and 4.4)
 ====  =========================================================  ========  =====================================================  ==========================================

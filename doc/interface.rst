@@ -246,7 +246,7 @@ reset. The messages below are dropped and counted in ``PROTOCOL_ERRORS``:
 * ``TRAIN_ACK`` or ``TRAIN_DONE`` on a DOWN link;
 * ``FAULT`` for an epoch that is neither the tile's exchange epoch, the one
   after it, the one before it (section 3.3) nor the current one; a fresh tile
-  in IDLE takes any epoch;
+  in IDLE or WAIT takes any epoch;
 * ``TABLES_READY`` for an epoch other than the one being built or the current
   one, unless it is for the next epoch and arrives before that recomputation
   starts (it is then kept for it);
@@ -385,9 +385,11 @@ a neighbour whose link is not DOWN is taken as follows:
 * any other x: the neighbour is apart. It is sent the tile's ``FAULT`` at the
   flood but no ``DISTANCE``, and none is awaited from it, until a ``FAULT`` of
   its is not apart or its link goes DOWN. Its ``DISTANCE`` messages are dropped
-  up to its next ``TABLES_READY``.
+  up to its next ``TABLES_READY``. Its markers and heads belong to its own
+  epoch sequence (section 4.4).
 
-A fresh tile in IDLE takes a ``FAULT`` for any epoch as its exchange epoch.
+A fresh tile in IDLE or WAIT takes a ``FAULT`` for any epoch as its exchange
+epoch (in WAIT the last one).
 When a link comes UP between two tiles one epoch apart, the one behind builds
 its next epoch without the other, and the two then build the later epoch
 together, so that both end on it. Tiles two or more epochs apart do not end
@@ -461,21 +463,28 @@ delivered its marker for the VC (U-turn bits are left out, since no table
 allows a U-turn), and, on a mesh output, the neighbour has sent
 ``TABLES_READY`` for the new epoch. The local output and the output to a
 neighbour that was not in the exchange when the rounds ended have no
-``TABLES_READY`` condition, because the new table routes nothing to them. A
-DOWN output takes the new parity at once. An input has delivered its marker
-when the received ``mark`` bit equals the new parity, or when its link is DOWN.
-A mesh input whose link is not UP at any time during the changeover (DOWN, or
-left DOWN and not yet UP) takes the old epoch's table as not valid from then
-until the old epoch retires. A head of the old epoch that it receives later,
-from a neighbour still in that epoch, is then discarded and counted in
-``DISCARDS`` (section 2.5), so that no flit of the old epoch leaves on an
-output that has sent the new parity.
+``TABLES_READY`` condition, because the new table routes nothing to them, and
+neither has a DOWN output, which otherwise waits like any other: its link may
+come UP again within the changeover while flits of the old epoch can still
+reach it. An input has delivered its marker when the received ``mark`` bit
+equals the new parity, when its link is DOWN, or when its neighbour is apart
+(section 3.3) or has been apart at some time during the changeover, since
+such a neighbour's markers say nothing of this tile's epochs.
+A mesh input whose link is DOWN, or has left DOWN and is not yet UP, at some
+time during the changeover, and a mesh input whose neighbour is apart or has
+been apart at some time during it, take the old epoch's table as not valid
+from then until the old epoch retires. A head of the old epoch that such an
+input receives later, from a neighbour still in that epoch or with a parity
+of its own sequence, is then discarded and counted in ``DISCARDS`` (section
+2.5), so that no flit of the old epoch leaves on an output that has sent the
+new parity.
 For a link that is not UP, the received ``mark`` bit is that of the last
 CRC-good word taken while the link was ACKED or UP, and 0 after a fabric reset.
 The local input delivers its marker two cycles after the injection epoch
 switches, so that the route of the last head stamped with the old epoch is
-queued first. The old epoch retires when every output has sent and every input
-has delivered, and the tile then accepts the next recomputation. It does not
+queued first. The old epoch retires when every output, DOWN ones included, has
+sent and every input has delivered, and the tile then accepts the next
+recomputation. It does not
 retire while a link that has left DOWN is not yet UP, nor in the 15 cycles
 after it comes UP, because until then the input holds the marker of a word
 received before the link went DOWN.
@@ -515,6 +524,9 @@ Offset  Name                  Type  Fields
 0x4C    ``DISCARDS``          RC    15:0 packets discarded, saturating
 0x50    ``PROTOCOL_ERRORS``   RC    15:0 unexpected sideband messages, saturating
 ======  ====================  ====  =========================================================
+
+The turn matrices of the mesh must leave no cycle of channel dependencies
+(segment turn restrictions leave none); with one, a changeover does not end.
 
 RC registers clear on a write of any value. When an event and a clear meet in
 one cycle the register reads 1 afterwards. When an event and a W1C write meet

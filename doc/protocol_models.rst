@@ -17,8 +17,8 @@ output is compiled with ``cc -O2 -mcx16 -pthread`` and run on two threads.
 
 Each rule change found in section 3 is a constant of its model. The changes
 of sections 3.1 to 3.6 and the decisions of section 4 are now rules of the
-interface and the specification. Sections 3.7 to 3.9 check the rules of the
-epoch changeover of issue 31. The models apply every one of them, and ``make
+interface and the specification. Sections 3.7 to 3.9 check the changeover
+rules of the Tile Interface, sections 3.3 and 4.4. The models apply every one of them, and ``make
 model`` passes. Setting a constant to 0 puts the earlier rule back, and
 ``make -C model counterexamples`` checks that each such run fails.
 
@@ -448,9 +448,10 @@ Constant ``DOWN_DROPS_OLD``, message model, run 6.
    already stands for epoch 1.
 
 The rule now takes the old epoch's table as not valid for an input whose link
-is not UP at any time during a changeover, from then until the old epoch
-retires. An old head from that input is discarded and counted in
-``DISCARDS``, and heads of the new epoch from it are routed as usual.
+is DOWN, or has left DOWN and is not yet UP, at some time during a
+changeover, from then until the old epoch retires. An old head from that
+input is discarded and counted in ``DISCARDS``, and heads of the new epoch
+from it are routed as usual.
 Retirement still waits for the input's received marker, or for its link to
 be DOWN.
 
@@ -505,8 +506,13 @@ decisions. The last point comes from the bring-up runs and is still open.
 * Triggers that arrive while the engine is busy merge into one pending
   recomputation. It sends ``FAULT`` to every neighbour unless all its triggers
   came from one.
-* The local output sends its marker without a ``TABLES_READY`` condition, and
-  a DOWN output's marker takes the new parity at once.
+* The local output and a DOWN output send their markers without a
+  ``TABLES_READY`` condition. A DOWN output otherwise waits like any other
+  (constant ``DOWN_OUTPUT_WAITS``), since its link may come UP again within
+  the changeover. With the constant at 0 it takes the new parity at once,
+  and run 7 still passes: no run sends an old packet towards a link that
+  comes UP within a changeover, which the tile bench's ``down_output`` case
+  does.
 * A head that finds no valid table of its epoch is an error in the models,
   not a discard, because the marker and ``TABLES_READY`` rules are meant to
   prevent it.

@@ -42,6 +42,11 @@ Parameter          Value  Meaning
 ``DEST_BITS``      8      256 destinations per table
 =================  =====  ======================================================
 
+``NUM_VCS`` is set by the Verilog macro ``ROUTER_NUM_VCS`` (default 2), which
+the tile and both partitions read, so that the hardened partitions are
+instantiated without parameters. ``scripts/vcs3.sh`` builds the tile with
+``+define+ROUTER_NUM_VCS=3``.
+
 A flit keeps its VC number from hop to hop, so VC allocation chooses only
 between inputs and never renames a VC.
 

@@ -93,10 +93,14 @@ define level_rules
 synth-$(1):
 	$(stage) $(stamps)/synth.hash - $(call synth_in,$(1)) $$(synth_extra_$(1)) -- \
 	  "$(call orfs,$(1),$(SYNTH_DONT_USE)) do-yosys-canonicalize do-yosys && \
-	   $$(synth_done_$(1)) mkdir -p build/$(1)/out && cp $(results)/1_2_yosys.v build/$(1)/out/synth.v"
+	   $$(synth_done_$(1)) mkdir -p build/$(1)/out && cp $(results)/1_2_yosys.v build/$(1)/out/synth.v && \
+	   sha256sum < build/$(1)/out/synth.v | cut -c1-64 > $(stamps)/netlist.hash"
 
+# The floorplan follows the netlist's content and the settings, so that an
+# RTL change that leaves the netlist as it was stops at synthesis.
 floorplan-$(1): synth-$(1)
-	$(stage) $(stamps)/floorplan.hash $(stamps)/synth.hash $(patsubst $(PROJECT)/%,%,$(call layout_in,$(1))) \
+	$(stage) $(stamps)/floorplan.hash $(stamps)/netlist.hash flow/$(1)/config.mk flow/common/platform.mk \
+	  $(patsubst $(PROJECT)/%,%,$(call layout_in,$(1))) \
 	  $$(floorplan_extra_$(1)) -- \
 	  "cp constraints/$(1).sdc $(results)/1_2_yosys.sdc && \
 	   $(call orfs,$(1),$(LAYOUT_DONT_USE)) do-1_synth do-floorplan && \

@@ -34,6 +34,7 @@ const
   FAULT_BY_EPOCH   : 1;
   MARKER_NO_UTURN  : 1;
   DOWN_DROPS_OLD   : 1;
+  DOWN_OUTPUT_WAITS : 1;
 
   ROWS             : (MESH = 0) ? 1 : 2;
   COLS             : (BRINGUP = 1) ? 2 : 3;
@@ -911,9 +912,10 @@ function marker_ready(n: node_t; o: port_t; v: vc_t): boolean;
 begin
   if o != L then
     if link[endx(n, o)].state = DOWN then
-      return true;
-    end;
-    if engine[n].ready[o] != engine[n].epoch & engine[n].member[o] then
+      if DOWN_OUTPUT_WAITS = 0 then
+        return true;
+      end;
+    elsif engine[n].ready[o] != engine[n].epoch & engine[n].member[o] then
       return false;
     end;
   end;

@@ -149,6 +149,9 @@ module output_markers #(
     // ------------------------------------------------------------------------
     // Markers
     // ------------------------------------------------------------------------
+    // A DOWN output waits for its old flits and its inputs' markers like any
+    // other, since its link may come UP again within the changeover; only
+    // its neighbour's TABLES_READY is not awaited.
     always @(*) begin : b_mark
         integer i;
         integer o;
@@ -160,10 +163,8 @@ module output_markers #(
                     inputs_done = inputs_done &
                                   (~turn_old[5*i+o] | (mark_in_q[i*NUM_VCS+v] == parity) | output_down[i]);
                 end
-                if (change_q &&
-                    (output_down[o] ||
-                     (clean[(o*NUM_VCS+v)*2 + {31'd0, ~parity}] && inputs_done &&
-                      peer_ok[o]))) begin
+                if (change_q && clean[(o*NUM_VCS+v)*2 + {31'd0, ~parity}] && inputs_done &&
+                    (peer_ok[o] || output_down[o])) begin
                     mark_next[o*NUM_VCS+v] = parity;
                 end else begin
                     mark_next[o*NUM_VCS+v] = mark_state[o*NUM_VCS+v];
@@ -202,7 +203,7 @@ module output_markers #(
         all_clean     = 1'b1;
         for (o = 0; o < 5; o = o + 1) begin
             for (v = 0; v < NUM_VCS; v = v + 1) begin
-                all_sent  = all_sent & ((mark_out[o*NUM_VCS+v] == parity) | output_down[o]);
+                all_sent  = all_sent & (mark_out[o*NUM_VCS+v] == parity);
                 all_clean = all_clean & clean[(o*NUM_VCS+v)*2 + {31'd0, ~parity}];
             end
         end

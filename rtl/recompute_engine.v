@@ -38,6 +38,7 @@ module recompute_engine (
     output wire          change_active,
     output wire [24:0]   turn_old,
     output wire [3:0]    old_closed,
+    output wire [3:0]    mark_skip,
     output wire [3:0]    peer_ready,
     output wire          local_ready,
     output wire          fresh,
@@ -105,6 +106,7 @@ module recompute_engine (
     reg  [3:0]   ahead_q;
     reg  [3:0]   apart_q;
     reg  [3:0]   closed_q;
+    reg  [3:0]   apart_seen_q;
     reg  [24:0]  turn_slot0_q;
     reg  [24:0]  turn_slot1_q;
 
@@ -187,17 +189,22 @@ module recompute_engine (
 
     wire training_hold = |(training_q & ~link_dead) | (settle_q != 4'd0);
 
-    // A link that is not UP at any time in the changeover may bring flits
-    // of the old epoch from a neighbour that is still in it. Its input takes
-    // the old table as not valid until the retirement, so that they are
-    // discarded before any output that has sent the new parity. The flag
-    // reaches the ports with the table's valid bits, which it masks from
-    // the write on; outside a changeover the other slot is not valid.
+    // A link that is DOWN, or has left DOWN and is not yet UP, at some time
+    // in the changeover may bring flits of the old epoch from a neighbour
+    // that is still in it, and a neighbour held apart sends heads of its own
+    // epoch sequence. Such an input takes the old table as not valid until
+    // the retirement, so that they are discarded before any output that has
+    // sent the new parity. The flag reaches the ports with the table's valid
+    // bits, which it masks from the write on; outside a changeover the other
+    // slot is not valid. The marker of a neighbour held apart says nothing of
+    // this tile's epochs and is not awaited, for the same time.
     always @(posedge clk) begin
         if (!rst_n) begin
-            closed_q <= 4'b0000;
+            closed_q     <= 4'b0000;
+            apart_seen_q <= 4'b0000;
         end else begin
-            closed_q <= {4{in_changeover}} & (closed_q | training_q | link_dead);
+            closed_q     <= {4{in_changeover}} & (closed_q | training_q | link_dead | apart_q);
+            apart_seen_q <= {4{in_changeover}} & (apart_seen_q | apart_q);
         end
     end
 
@@ -510,7 +517,8 @@ module recompute_engine (
     assign inject_epoch  = epoch_q[0];
     assign change_active = in_changeover;
     assign turn_old      = valid_q[~epoch_q[0]] ? (epoch_q[0] ? turn_slot0_q : turn_slot1_q) & ~UTURN : 25'd0;
-    assign old_closed    = closed_q | training_q | link_dead;
+    assign old_closed    = closed_q | training_q | link_dead | apart_q;
+    assign mark_skip     = apart_q | apart_seen_q;
     assign peer_ready    = peer_ready_q | ~built_q;
     assign local_ready   = valid_q[epoch_q[0]];
     assign fresh         = fresh_q;

@@ -1,8 +1,12 @@
 // ============================================================================
 // router_port.v : mesh link port with CRC and input unit
 // ============================================================================
+`ifndef ROUTER_NUM_VCS
+`define ROUTER_NUM_VCS 2
+`endif
+
 module router_port #(
-    parameter NUM_VCS = 2,
+    parameter NUM_VCS = `ROUTER_NUM_VCS,
     parameter VC_BITS = (NUM_VCS > 2) ? 2 : 1
 ) (
     input  wire                 fabric_clk,

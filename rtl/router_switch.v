@@ -1,8 +1,12 @@
 // ============================================================================
 // router_switch.v : switch partition with allocators, crossbar and local port
 // ============================================================================
+`ifndef ROUTER_NUM_VCS
+`define ROUTER_NUM_VCS 2
+`endif
+
 module router_switch #(
-    parameter NUM_VCS = 2,
+    parameter NUM_VCS = `ROUTER_NUM_VCS,
     parameter VC_BITS = (NUM_VCS > 2) ? 2 : 1
 ) (
     input  wire                 fabric_clk,

@@ -1,8 +1,14 @@
 // ============================================================================
 // router_tile.v : Kemmerer-RTR mesh router tile top level
 // ============================================================================
+// VCs per port of the tile and its partitions, which are instantiated
+// without parameters as hardened blocks
+`ifndef ROUTER_NUM_VCS
+`define ROUTER_NUM_VCS 2
+`endif
+
 module router_tile #(
-    parameter NUM_VCS = 2,
+    parameter NUM_VCS = `ROUTER_NUM_VCS,
     parameter VC_BITS = (NUM_VCS > 2) ? 2 : 1
 ) (
     input  wire                 fabric_clk,
@@ -464,6 +470,7 @@ module router_tile #(
     wire [159:0] engine_tbl_wdata;
     wire [24:0]  turn_old;
     wire [3:0]   old_closed;
+    wire [3:0]   mark_skip;
     wire [3:0]   peer_ready;
     wire         local_ready;
     reg          retired_seen;
@@ -496,6 +503,7 @@ module router_tile #(
         .change_active  (change_active),
         .turn_old       (turn_old),
         .old_closed     (old_closed),
+        .mark_skip      (mark_skip),
         .peer_ready     (peer_ready),
         .local_ready    (local_ready),
         .fresh          (fresh),
@@ -528,6 +536,7 @@ module router_tile #(
     reg          ctl_change_active;
     reg  [24:0]  ctl_turn_old;
     reg  [3:0]   ctl_peer_ready;
+    reg  [3:0]   ctl_mark_skip;
     reg          ctl_local_ready;
     reg          ctl_tbl_we;
     reg          ctl_tbl_slot;
@@ -547,6 +556,7 @@ module router_tile #(
             ctl_change_active <= 1'b0;
             ctl_turn_old      <= 25'd0;
             ctl_peer_ready    <= 4'd0;
+            ctl_mark_skip     <= 4'd0;
             ctl_local_ready   <= 1'b0;
             ctl_tbl_we        <= 1'b0;
         end else begin
@@ -560,6 +570,7 @@ module router_tile #(
             ctl_change_active <= change_active;
             ctl_turn_old      <= turn_old;
             ctl_peer_ready    <= peer_ready;
+            ctl_mark_skip     <= mark_skip;
             ctl_local_ready   <= local_ready;
             ctl_tbl_we        <= engine_tbl_we;
         end
@@ -704,12 +715,16 @@ module router_tile #(
     wire [VC_BITS-1:0]   pw_tx_vc;
     wire [271:0]         pw_tx_flit;
     wire [NUM_VCS-1:0]   pw_tx_mark;
+    // markers to the switch; a neighbour held apart is taken as delivered
+    wire [NUM_VCS-1:0]   pn_mark_switch = ctl_mark_skip[0] ? {NUM_VCS{ctl_inject_epoch}} : pn_mark;
+    wire [NUM_VCS-1:0]   pe_mark_switch = ctl_mark_skip[1] ? {NUM_VCS{ctl_inject_epoch}} : pe_mark;
+    wire [NUM_VCS-1:0]   ps_mark_switch = ctl_mark_skip[2] ? {NUM_VCS{ctl_inject_epoch}} : ps_mark;
+    wire [NUM_VCS-1:0]   pw_mark_switch = ctl_mark_skip[3] ? {NUM_VCS{ctl_inject_epoch}} : pw_mark;
+
     // ------------------------------------------------------------------------
     // Ports
     // ------------------------------------------------------------------------
-    router_port #(
-        .NUM_VCS (NUM_VCS)
-    ) u_port_n (
+    router_port u_port_n (
         .fabric_clk      (fabric_clk),
         .fabric_rst_n    (fabric_reset_n),
         .scan_en         (scan_en),
@@ -754,9 +769,7 @@ module router_tile #(
         .ctl_poisoned    (port_poisoned[0])
     );
 
-    router_port #(
-        .NUM_VCS (NUM_VCS)
-    ) u_port_e (
+    router_port u_port_e (
         .fabric_clk      (fabric_clk),
         .fabric_rst_n    (fabric_reset_n),
         .scan_en         (scan_en),
@@ -801,9 +814,7 @@ module router_tile #(
         .ctl_poisoned    (port_poisoned[1])
     );
 
-    router_port #(
-        .NUM_VCS (NUM_VCS)
-    ) u_port_s (
+    router_port u_port_s (
         .fabric_clk      (fabric_clk),
         .fabric_rst_n    (fabric_reset_n),
         .scan_en         (scan_en),
@@ -848,9 +859,7 @@ module router_tile #(
         .ctl_poisoned    (port_poisoned[2])
     );
 
-    router_port #(
-        .NUM_VCS (NUM_VCS)
-    ) u_port_w (
+    router_port u_port_w (
         .fabric_clk      (fabric_clk),
         .fabric_rst_n    (fabric_reset_n),
         .scan_en         (scan_en),
@@ -898,9 +907,7 @@ module router_tile #(
     // ------------------------------------------------------------------------
     // Switch
     // ------------------------------------------------------------------------
-    router_switch #(
-        .NUM_VCS (NUM_VCS)
-    ) u_switch (
+    router_switch u_switch (
         .fabric_clk        (fabric_clk),
         .fabric_rst_n      (fabric_reset_n),
         .scan_en           (scan_en),
@@ -911,7 +918,7 @@ module router_tile #(
         .pn_arrive_vc      (pn_arrive_vc),
         .pn_arrive_tail    (pn_arrive_tail),
         .pn_credit         (pn_credit),
-        .pn_mark           (pn_mark),
+        .pn_mark           (pn_mark_switch),
         .pn_route_valid    (pn_route_valid),
         .pn_route_vc       (pn_route_vc),
         .pn_route_port     (pn_route_port),
@@ -927,7 +934,7 @@ module router_tile #(
         .pe_arrive_vc      (pe_arrive_vc),
         .pe_arrive_tail    (pe_arrive_tail),
         .pe_credit         (pe_credit),
-        .pe_mark           (pe_mark),
+        .pe_mark           (pe_mark_switch),
         .pe_route_valid    (pe_route_valid),
         .pe_route_vc       (pe_route_vc),
         .pe_route_port     (pe_route_port),
@@ -943,7 +950,7 @@ module router_tile #(
         .ps_arrive_vc      (ps_arrive_vc),
         .ps_arrive_tail    (ps_arrive_tail),
         .ps_credit         (ps_credit),
-        .ps_mark           (ps_mark),
+        .ps_mark           (ps_mark_switch),
         .ps_route_valid    (ps_route_valid),
         .ps_route_vc       (ps_route_vc),
         .ps_route_port     (ps_route_port),
@@ -959,7 +966,7 @@ module router_tile #(
         .pw_arrive_vc      (pw_arrive_vc),
         .pw_arrive_tail    (pw_arrive_tail),
         .pw_credit         (pw_credit),
-        .pw_mark           (pw_mark),
+        .pw_mark           (pw_mark_switch),
         .pw_route_valid    (pw_route_valid),
         .pw_route_vc       (pw_route_vc),
         .pw_route_port     (pw_route_port),

@@ -3,10 +3,11 @@
 # partition_gatesim.py : sources of the tile bench over a partition netlist
 # ============================================================================
 import argparse
-import difflib
 import json
 import re
 import sys
+
+import partition_params
 
 PARTITIONS = ("router_port", "router_switch")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "always", "initial",
@@ -37,55 +38,17 @@ def modules_in(text):
     return re.findall(r"^\s*module\s+(\w+)", strip_comments(text), re.M)
 
 
-def default_of(text, name, where):
-    found = re.search(r"\bparameter\s+" + name + r"\s*=\s*(\d+)", text)
-    if not found:
-        fail(f"no default for {name} in {where}")
-    return int(found.group(1))
-
-
 # ----------------------------------------------------------------------------
-# Tile copy without the NUM_VCS pass-through
+# Tile copy
 # ----------------------------------------------------------------------------
-# Removing the override is a no-op only while every partition's default
-# equals the tile's, so that is checked first.
+# The netlist replaces the partition's RTL only while the tile gives its
+# partitions no parameter and one NUM_VCS default holds in all three.
 def tile_copy(args):
-    tile = read(args.tile, "tile RTL")
-    tile_default = default_of(tile, "NUM_VCS", args.tile)
-    for master in PARTITIONS:
-        path = f"{args.rtl}/{master}.v"
-        master_default = default_of(read(path, "partition RTL"), "NUM_VCS", path)
-        if master_default != tile_default:
-            fail(f"router_tile NUM_VCS default {tile_default} differs from {master}'s {master_default}; "
-                 "the copy without the pass-through would change the design")
-
-    override = re.compile(r"\b(" + "|".join(PARTITIONS) + r")\s*#\s*\(\s*\.NUM_VCS\s*\(\s*NUM_VCS\s*\)\s*\)"
-                          r"\s*(\w+)\s*\(")
-    copy, count = override.subn(r"\1 \2 (", tile)
-    if count != 5:
-        fail(f"{count} partition instances pass NUM_VCS through in {args.tile}, expected 5")
-
-    # Diff of the copy against the original
-    old_lines = tile.splitlines()
-    new_lines = copy.splitlines()
-    instances = []
-    for tag, old_start, old_end, new_start, new_end in \
-            difflib.SequenceMatcher(None, old_lines, new_lines, autojunk=False).get_opcodes():
-        if tag == "equal":
-            continue
-        old = " ".join(line.strip() for line in old_lines[old_start:old_end])
-        new = " ".join(line.strip() for line in new_lines[new_start:new_end])
-        found = override.fullmatch(old)
-        if tag != "replace" or not found or new != f"{found.group(1)} {found.group(2)} (":
-            fail(f"tile copy differs from {args.tile} at line {old_start + 1} in more than the pass-through")
-        instances.append(found.group(2))
-    if len(instances) != 5:
-        fail(f"tile copy differs from {args.tile} in {len(instances)} places, expected 5")
-
+    default = partition_params.check_tile(args.tile, args.rtl, on_fail=fail)
     with open(args.out, "w") as handle:
-        handle.write(copy)
-    print(f"tile copy: NUM_VCS default {tile_default} in router_tile and both partitions; "
-          f"pass-through removed at {' '.join(instances)}")
+        handle.write(read(args.tile, "tile RTL"))
+    print(f"tile copy: NUM_VCS default {default} in router_tile and both partitions; "
+          "partitions instantiated without parameters")
 
 
 # ----------------------------------------------------------------------------

@@ -83,7 +83,7 @@ for tool in python3 verilator yosys timeout ${odb:+openroad}; do
 done
 
 # ----------------------------------------------------------------------------
-# Tile copy without the NUM_VCS pass-through
+# Tile copy, partitions without parameters
 # ----------------------------------------------------------------------------
 helper tile --tile "$tile" --out "$work/router_tile.v"
 

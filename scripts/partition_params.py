@@ -1,11 +1,10 @@
 #!/usr/bin/env python3
 # ============================================================================
-# partition_params.py : tile passes only NUM_VCS to its partitions
+# partition_params.py : partitions instantiated without parameters
 # ============================================================================
-"""Holds the tile's partition instances to one parameter override,
-NUM_VCS passed through from the tile, with equal defaults in the tile and
-in each partition, so that the partitions tested through the tile bench run
-at their own defaults."""
+"""Holds the tile's partition instances to no parameter override, as
+hardened blocks, with NUM_VCS of the tile and of each partition taken from
+the macro ROUTER_NUM_VCS and one default for it in all three files."""
 import argparse
 import re
 import sys
@@ -18,11 +17,53 @@ def fail(message):
     sys.exit(1)
 
 
-def default_of(text, name, where):
-    found = re.search(r"\bparameter\s+" + name + r"\s*=\s*(\d+)", text)
+def read(path, what, on_fail=fail):
+    try:
+        with open(path) as handle:
+            return handle.read()
+    except OSError as error:
+        on_fail(f"cannot read {what} {path}: {error}")
+    return ""
+
+
+def num_vcs_default(text, where, on_fail=fail):
+    """NUM_VCS default of one file: a number, or ROUTER_NUM_VCS with the
+    default that the file's own guard gives it."""
+    found = re.search(r"\bparameter\s+NUM_VCS\s*=\s*(\d+|`ROUTER_NUM_VCS)\b", text)
     if not found:
-        fail(f"no default for {name} in {where}")
-    return int(found.group(1))
+        on_fail(f"no default for NUM_VCS in {where}")
+        return None
+    if found.group(1) != "`ROUTER_NUM_VCS":
+        return int(found.group(1))
+    guard = re.search(r"`ifndef\s+ROUTER_NUM_VCS\s*\n\s*`define\s+ROUTER_NUM_VCS\s+(\d+)\s*\n\s*`endif",
+                      text[:found.start()])
+    if not guard:
+        on_fail(f"{where} takes NUM_VCS from ROUTER_NUM_VCS without a default for it ahead of the module")
+        return None
+    return int(guard.group(1))
+
+
+def check_tile(tile_path, rtl, on_fail=fail):
+    """Checks the defaults and the five instances; returns the default."""
+    tile = read(tile_path, "tile RTL", on_fail)
+    tile_default = num_vcs_default(tile, tile_path, on_fail)
+    for master in PARTITIONS:
+        path = f"{rtl}/{master}.v"
+        master_default = num_vcs_default(read(path, "partition RTL", on_fail), path, on_fail)
+        if master_default != tile_default:
+            on_fail(f"router_tile NUM_VCS default {tile_default} differs from {master}'s {master_default}")
+
+    instances = 0
+    for master in PARTITIONS:
+        for found in re.finditer(r"\b" + master + r"\s*(#\s*\((.*?)\))?\s*(\w+)\s*\(", tile, re.S):
+            instances += 1
+            if found.group(1):
+                overrides = re.findall(r"\.(\w+)\s*\(\s*([^)]*?)\s*\)", found.group(2))
+                on_fail(f"{master} {found.group(3)} overrides {overrides or found.group(2).strip()}; "
+                        "a hardened block takes no parameter")
+    if instances != 5:
+        on_fail(f"{instances} partition instances in {tile_path}, expected 5")
+    return tile_default
 
 
 def main():
@@ -30,32 +71,9 @@ def main():
     parser.add_argument("--tile", default="rtl/router_tile.v")
     parser.add_argument("--rtl", default="rtl")
     args = parser.parse_args()
-
-    try:
-        tile = open(args.tile).read()
-    except OSError as error:
-        fail(f"cannot read {args.tile}: {error}")
-    tile_default = default_of(tile, "NUM_VCS", args.tile)
-
-    instances = 0
-    for master in PARTITIONS:
-        try:
-            text = open(f"{args.rtl}/{master}.v").read()
-        except OSError as error:
-            fail(f"cannot read {master}.v: {error}")
-        if default_of(text, "NUM_VCS", f"{master}.v") != tile_default:
-            fail(f"{master} defaults to another NUM_VCS than the tile's {tile_default}")
-
-        for found in re.finditer(r"\b" + master + r"\s*(#\s*\((.*?)\))?\s*(\w+)\s*\(", tile, re.S):
-            instances += 1
-            overrides = re.findall(r"\.(\w+)\s*\(\s*([^)]*?)\s*\)", found.group(2) or "")
-            if overrides != [("NUM_VCS", "NUM_VCS")]:
-                fail(f"{master} {found.group(3)} overrides {overrides or 'nothing'}; "
-                     "expected NUM_VCS passed through alone")
-
-    if instances != 5:
-        fail(f"{instances} partition instances in {args.tile}, expected 5")
-    print(f"partition_params: PASS (5 partition instances take NUM_VCS from the tile, defaults {tile_default})")
+    default = check_tile(args.tile, args.rtl)
+    print(f"partition_params: PASS (5 partition instances without parameters; "
+          f"NUM_VCS defaults to {default} in the tile and both partitions)")
 
 
 if __name__ == "__main__":

@@ -13,7 +13,7 @@ if ! command -v verilator > /dev/null 2>&1; then
     exit 1
 fi
 
-if ! timeout 1200 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+if ! timeout 1200 verilator --binary --timing -j 2 +define+ROUTER_NUM_VCS=3 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
         --top-module router_tile_vcs3_tb --Mdir "$work/obj" -o vcs3 \
         rtl/*.v model/macros/*.v tests/cases/icg_cell.v tb/router_tile_vcs3_tb.sv \
         > "$work/build.log" 2>&1; then

@@ -2,14 +2,11 @@
 # ============================================================================
 # partition_cells.sh : partition cells of the tile netlist by master name
 # ============================================================================
-# The tile passes NUM_VCS to its partitions, so Yosys elaborates them as
-# derived modules and names their cells after the parameter. The partitions
-# are laid out at the default of 2 VCs, and their views carry the plain
-# names. Any other derived partition is an error.
+# The partitions are laid out at the default of 2 VCs, and their views
+# carry the plain names. A partition that Yosys elaborated with other
+# parameters, as a derived module, is an error.
 set -euo pipefail
 netlist=$1
-
-sed -i -E "s/\\\\\\\$paramod\\\\(router_port|router_switch)\\\\NUM_VCS=s32'0+10 +/\1 /" "$netlist"
 
 if grep -q 'paramod.router_\(port\|switch\)' "$netlist"; then
     echo "partition_cells: a partition with a NUM_VCS other than 2 in $netlist" >&2

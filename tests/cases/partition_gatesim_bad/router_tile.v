@@ -4,9 +4,9 @@
 module router_tile #(
     parameter NUM_VCS = 3
 ) ();
-    router_port #(.NUM_VCS (NUM_VCS)) u_port_n ();
-    router_port #(.NUM_VCS (NUM_VCS)) u_port_e ();
-    router_port #(.NUM_VCS (NUM_VCS)) u_port_s ();
-    router_port #(.NUM_VCS (NUM_VCS)) u_port_w ();
-    router_switch #(.NUM_VCS (NUM_VCS)) u_switch ();
+    router_port u_port_n ();
+    router_port u_port_e ();
+    router_port u_port_s ();
+    router_port u_port_w ();
+    router_switch u_switch ();
 endmodule
