@@ -326,7 +326,15 @@ module recompute_engine (
     // ------------------------------------------------------------------------
     // Sequencer events
     // ------------------------------------------------------------------------
-    wire abandon     = sb_down & (in_flood | in_rounds | in_write);
+    // sb_down comes from the tile's synchronizer across the tile, so the
+    // engine takes it a cycle later, as the link managers do
+    reg  sb_down_q;
+
+    always @(posedge clk) begin
+        sb_down_q <= sb_down;
+    end
+
+    wire abandon     = sb_down_q & (in_flood | in_rounds | in_write);
     wire request     = link_event_q | release_cmd | pending_q | fault_accept | fault_ahead;
     wire start_wait  = in_idle & request;
     wire start_flood = in_wait & (release_cmd | release_seen_q);
@@ -334,7 +342,7 @@ module recompute_engine (
     wire flood_done  = in_flood & flood_sent_q & tx_idle;
     wire front_busy  = fetch_valid_q | read_valid_q | via_valid_q;
     wire rounds_done = in_rounds & front_done_q & ~front_busy & ~staged_valid_q & ~back_busy_q;
-    wire write_done  = in_write & ~sb_down & front_done_q & ~front_busy & ~tbl_we;
+    wire write_done  = in_write & ~sb_down_q & front_done_q & ~front_busy & ~tbl_we;
     wire retire      = in_changeover & retired & ~training_hold;
 
     wire pending_usable = pending_fault_q & ~valid_q[pending_epoch_q[0]];

@@ -351,6 +351,19 @@ module router_tile #(
             wire [15:0] manager_tx_data;
             wire        manager_tx_ready;
 
+            // The crossings' fabric-side reset and sb_down reach every side
+            // of the tile from one pair of synchronizers; each link takes a
+            // registered copy beside its units.
+            reg         side_reset_n_q;
+            reg         link_reset_n_q;
+            reg         sb_down_q;
+
+            always @(posedge fabric_clk) begin
+                side_reset_n_q <= fabric_side_n;
+                link_reset_n_q <= link_reset_n;
+                sb_down_q      <= sb_down;
+            end
+
             // sb_clk side
             sideband_unit u_sideband (
                 .clk             (sb_clk),
@@ -377,7 +390,7 @@ module router_tile #(
             ) u_tx_fifo (
                 .test_mode   (test_mode),
                 .write_clk   (fabric_clk),
-                .write_rst_n (fabric_side_n),
+                .write_rst_n (side_reset_n_q),
                 .write_en    (tx_push),
                 .write_data  (tx_data),
                 .full        (tx_full),
@@ -398,7 +411,7 @@ module router_tile #(
                 .write_data  (rx_word),
                 .full        (rx_full),
                 .read_clk    (fabric_clk),
-                .read_rst_n  (fabric_side_n),
+                .read_rst_n  (side_reset_n_q),
                 .read_en     (rx_pop),
                 .read_data   (rx_head),
                 .empty       (rx_empty)
@@ -407,7 +420,7 @@ module router_tile #(
             // fabric_clk side
             message_dispatch u_dispatch (
                 .clk              (fabric_clk),
-                .rst_n            (link_reset_n),
+                .rst_n            (link_reset_n_q),
                 .rx_empty         (rx_empty),
                 .rx_data          (rx_head),
                 .rx_pop           (rx_pop),
@@ -434,7 +447,7 @@ module router_tile #(
             link_manager u_link_manager (
                 .clk            (fabric_clk),
                 .rst_n          (fabric_reset_n),
-                .sb_down        (sb_down),
+                .sb_down        (sb_down_q),
                 .bringup        (bringup[i]),
                 .crc_error      (crc_error[i]),
                 .heartbeat_lost (heartbeat_lost),

@@ -146,10 +146,10 @@ cut_rows_in [expr {$tile(width) - $plan(switch_start)}] $switch_top $tile(width)
 # The netlist is flat, so a block is its registers, found by name, and the
 # logic that feeds them alone. The register file stands beside the AHB-Lite
 # pins, the engine beside its SRAM below the E link, and each link's
-# sideband unit, crossings, dispatch and manager beside the link's sideband
-# pins: N in the north central region, E and W in their side regions above
-# and below the engine and the register file, S in the south central
-# region. The clock tree's hook finds the regs, engine and north fences by
+# sideband unit, crossings, dispatch, manager and reset copies beside the
+# link's sideband pins: N in the north central region, E and W in their side
+# regions above and below the engine and the register file, S in the south
+# central region. The clock tree's hook finds the regs, engine and north fences by
 # name.
 proc sequential {inst} {
     return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
@@ -207,8 +207,9 @@ foreach bterm [$block getBTerms] {
 # A bus index in a flat name is escaped, so ? stands for each backslash and
 # bracket.
 proc link_patterns {index} {
-    lmap unit {u_sideband u_tx_fifo u_rx_fifo u_dispatch u_link_manager} {
-        string cat g_link??$index??.$unit.*
+    lmap unit {u_sideband.* u_tx_fifo.* u_rx_fifo.* u_dispatch.* u_link_manager.*
+               side_reset_n_q* link_reset_n_q* sb_down_q*} {
+        string cat g_link??$index??.$unit
     }
 }
 
