@@ -8,6 +8,7 @@ router_port,excepted_endpoints,0
 router_port,exceptions,1
 router_port,hold_slack_ns,0.011578
 router_port,period_ns,0.909
+router_port,power_mw,45.4554
 router_port,setup_slack_ns,0.00895
 router_port,synth_cells,8872
 router_port,timed_endpoints,8118
