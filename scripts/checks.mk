@@ -21,14 +21,11 @@ CHANNEL_LIMIT    := 10
 IR_LIMIT         := 3
 
 .PHONY: checks check-scan check-flat check-skew check-utilization check-channels \
-        check-slvt check-ir check-nested-pins check-gatesim check-power check-partition-ir \
-        check-mutants check-bad-cases \
-        $(addprefix check-scan-,$(CHECK_LEVELS)) $(addprefix check-gatesim-,$(CHECK_PARTITIONS)) \
-        $(addprefix check-power-,$(CHECK_PARTITIONS)) $(addprefix check-ir-,$(CHECK_PARTITIONS)) \
-        $(addprefix check-mutants-,$(CHECK_PARTITIONS))
+        check-slvt check-ir check-nested-pins check-bad-cases \
+        $(addprefix check-scan-,$(CHECK_LEVELS))
 
 checks: check-scan check-flat check-skew check-utilization check-channels check-slvt check-ir \
-        check-nested-pins check-gatesim check-power check-partition-ir check-mutants
+        check-nested-pins
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -117,84 +114,6 @@ check-nested-pins:
 	  --rule M4.W.3 --layer M4 --top $(call NESTED_DEF,router_tile) \
 	  $(foreach level,$(CHECK_PARTITIONS),--partition $(level)=$(call NESTED_DEF,$(level)),build/$(level)/out/$(level).lef) \
 	  $(MEMORY_LEFS)
-
-# ----------------------------------------------------------------------------
-# Tile bench over each partition's netlists
-# ----------------------------------------------------------------------------
-# Stands in for the sign-off run's gate-level simulation of the partitions,
-# which cannot bind the tile's NUM_VCS override to a netlist. The final
-# netlist is written from the database.
-GATESIM_SYNTH_router_port   ?= build/router_port/out/synth.v
-GATESIM_ODB_router_port     ?= build/router_port/out/$(DB_STAGE).odb
-GATESIM_SYNTH_router_switch ?= build/router_switch/out/synth.v
-GATESIM_ODB_router_switch   ?= build/router_switch/out/$(DB_STAGE).odb
-GATESIM_FLAGS               ?=
-
-check-gatesim: $(addprefix check-gatesim-,$(CHECK_PARTITIONS))
-
-$(addprefix check-gatesim-,$(CHECK_PARTITIONS)): check-gatesim-%:
-	@mkdir -p $(CHECKS_OUT); status=0; \
-	scripts/partition_gatesim.sh --level $* --netlist $(GATESIM_SYNTH_$*) \
-	  --work $(CHECKS_OUT)/gatesim/$*/synth $(GATESIM_FLAGS) | tee $(CHECKS_OUT)/gatesim_$*_synth.log; \
-	scripts/partition_gatesim.sh --level $* --odb $(GATESIM_ODB_$*) \
-	  --work $(CHECKS_OUT)/gatesim/$*/final $(GATESIM_FLAGS) | tee $(CHECKS_OUT)/gatesim_$*_final.log; \
-	for netlist in synth final; do \
-	  tail -n 1 $(CHECKS_OUT)/gatesim_$*_$$netlist.log | grep -q ': PASS (' || status=1; \
-	done; \
-	results=$$(for netlist in synth final; do \
-	  tail -n 1 $(CHECKS_OUT)/gatesim_$*_$$netlist.log | sed "s/^[^:]*: \([A-Z]*\) (\(.*\))$$/$$netlist \1, \2/"; \
-	done | paste -s -d ';' | sed 's/;/; /'); \
-	if [ $$status -eq 0 ]; then echo "gatesim $*: PASS ($$results)"; \
-	else echo "gatesim $*: FAIL ($$results)"; exit 1; fi
-
-# ----------------------------------------------------------------------------
-# Power and static drop of each partition
-# ----------------------------------------------------------------------------
-# Stand in for the sign-off run's power and ir of the partitions, whose
-# gate-level builds cannot bind the tile's NUM_VCS override to a netlist.
-# Activity comes from the tile bench's workload over the final netlist, and
-# the drop check reads the pin activity that the power check wrote.
-PARTITION_ODB_router_port    ?= build/router_port/out/$(DB_STAGE).odb
-PARTITION_SPEF_router_port   ?= build/router_port/out/final.spef
-PARTITION_ODB_router_switch  ?= build/router_switch/out/$(DB_STAGE).odb
-PARTITION_SPEF_router_switch ?= build/router_switch/out/final.spef
-
-check-power: $(addprefix check-power-,$(CHECK_PARTITIONS))
-
-$(addprefix check-power-,$(CHECK_PARTITIONS)): check-power-%:
-	@mkdir -p $(CHECKS_OUT); \
-	$(PYTHON) scripts/partition_power.py --level $* --odb $(PARTITION_ODB_$*) --spef $(PARTITION_SPEF_$*) \
-	  --work $(CHECKS_OUT)/power/$* | tee $(CHECKS_OUT)/power_$*.log; \
-	tail -n 1 $(CHECKS_OUT)/power_$*.log | grep -q ': PASS ('
-
-check-partition-ir: $(addprefix check-ir-,$(CHECK_PARTITIONS))
-
-$(addprefix check-ir-,$(CHECK_PARTITIONS)): check-ir-%: check-power-%
-	@$(PYTHON) scripts/partition_ir.py --level $* --odb $(PARTITION_ODB_$*) --spef $(PARTITION_SPEF_$*) \
-	  --saif $(CHECKS_OUT)/power/$*/activity.saif --work $(CHECKS_OUT)/ir/$* | tee $(CHECKS_OUT)/ir_$*.log; \
-	tail -n 1 $(CHECKS_OUT)/ir_$*.log | grep -q ': PASS ('
-
-# ----------------------------------------------------------------------------
-# Source mutants of each partition under the tile bench
-# ----------------------------------------------------------------------------
-# Stands in for the sign-off run's mutants of the partitions, against the
-# same bars of 85% over all modules and 70% in control logic. One bench
-# build selects the mutant at run time, so four times sign-off's draw of
-# 30 and 20 still runs in a few minutes on two jobs.
-MUTANT_FILES_router_port   := router_port input_unit route_select crc16
-MUTANT_FILES_router_switch := router_switch switch_allocator output_markers crossbar credit_counter route_queue
-MUTANT_COUNT               ?= 120
-MUTANT_CONTROL             ?= 40
-MUTANT_FLAGS               ?=
-
-check-mutants: $(addprefix check-mutants-,$(CHECK_PARTITIONS))
-
-$(addprefix check-mutants-,$(CHECK_PARTITIONS)): check-mutants-%:
-	@mkdir -p $(CHECKS_OUT); \
-	$(PYTHON) scripts/partition_mutants.py --level $* $(foreach file,$(MUTANT_FILES_$*),--file rtl/$(file).v) \
-	  --count $(MUTANT_COUNT) --control $(MUTANT_CONTROL) --jobs $(CHECK_JOBS) \
-	  --work $(CHECKS_OUT)/mutants/$* $(MUTANT_FLAGS) | tee $(CHECKS_OUT)/mutants_$*.log; \
-	tail -n 1 $(CHECKS_OUT)/mutants_$*.log | grep -q ': PASS ('
 
 # ----------------------------------------------------------------------------
 # Each check on its bad input

@@ -115,8 +115,7 @@ collect_signoff router_tile
 # Checks across the levels
 # ----------------------------------------------------------------------------
 for check in check-scan-router_port check-scan-router_switch check-scan-router_tile check-flat check-skew \
-             check-utilization check-channels check-slvt check-ir check-nested-pins \
-             check-gatesim-router_port check-gatesim-router_switch; do
+             check-utilization check-channels check-slvt check-ir check-nested-pins; do
     step "$check" make --no-print-directory -f scripts/checks.mk "$check"
 done
 

@@ -50,71 +50,6 @@ expect_failure partition_cells "^partition_cells: a partition with a NUM_VCS oth
     bash -c "cp $cases/partition_cells_bad.v $work/partition_cells_bad.v && flow/router_tile/partition_cells.sh $work/partition_cells_bad.v"
 
 # ----------------------------------------------------------------------------
-# Tile bench over a partition netlist
-# ----------------------------------------------------------------------------
-# The edit inverts a bit of the port's outgoing link flit in a copy of the
-# built synthesis netlist. One run is enough to see the bench reject it.
-gatesim_netlist=${GATESIM_BAD_NETLIST:-build/router_port/out/synth.v}
-
-expect_failure partition_gatesim "^FAIL  workload-seed1 +[0-9]+ s  BENCH FAIL" \
-    scripts/partition_gatesim.sh --level router_port --netlist $gatesim_netlist \
-    --edit $cases/partition_gatesim_bad/router_port.edit --test workload --no-ones \
-    --work "$work/partition_gatesim"
-
-expect_failure partition_gatesim_params "partition_gatesim .*: FAIL \(router_tile NUM_VCS default 3 differs" \
-    scripts/partition_gatesim.sh --level router_port --netlist $gatesim_netlist \
-    --tile $cases/partition_gatesim_bad/router_tile.v --work "$work/partition_gatesim_params"
-
-expect_failure partition_gatesim_missing "partition_gatesim .*: FAIL \(netlist .*/no_such_netlist.v is missing\)" \
-    scripts/partition_gatesim.sh --level router_port --netlist $cases/no_such_netlist.v \
-    --work "$work/partition_gatesim_missing"
-
-# ----------------------------------------------------------------------------
-# Partition power, static drop and mutants
-# ----------------------------------------------------------------------------
-# The activity file annotates four ports of the port partition and nothing
-# inside it. The drop case tightens the limit below the layout's own drop.
-# The mutants case draws from the reset values of the port's link registers
-# (router_port.v lines 90 to 94), which the bench overwrites before it
-# looks at them.
-power_odb=${POWER_BAD_ODB:-build/router_port/out/final.odb}
-power_spef=${POWER_BAD_SPEF:-build/router_port/out/final.spef}
-
-# These three need a laid-out port, which CI does not build; without one
-# they are named as not run in the last line, and make check-bad-cases
-# after the port's layout runs them.
-not_run=""
-if [ -f "$power_odb" ] && [ -f "$power_spef" ]; then
-expect_failure partition_power "^power router_port: FAIL \([0-9.]+% of pins annotated, at least 95%" \
-    python3 scripts/partition_power.py --level router_port --odb $power_odb --spef $power_spef \
-    --saif $cases/partition_power_bad/router_port.saif --work "$work/partition_power"
-
-expect_failure partition_power_missing "power router_port: FAIL \(database .*/no_such_database.odb is missing\)" \
-    python3 scripts/partition_power.py --level router_port --odb $cases/no_such_database.odb \
-    --spef $power_spef --work "$work/partition_power_missing"
-
-expect_failure partition_ir "^ir router_port: FAIL \(VDD [0-9.]+% over 0.1%" \
-    python3 scripts/partition_ir.py --level router_port --config $cases/partition_ir_bad/router_port.toml \
-    --odb $power_odb --spef $power_spef --saif $cases/partition_power_bad/router_port.saif \
-    --work "$work/partition_ir"
-
-expect_failure partition_ir_missing "ir router_port: FAIL \(activity .*/no_such_activity.saif is missing\)" \
-    python3 scripts/partition_ir.py --level router_port --odb $power_odb --spef $power_spef \
-    --saif $cases/no_such_activity.saif --work "$work/partition_ir_missing"
-else
-    not_run=" partition_power partition_ir partition_ir_missing (no $power_odb or $power_spef)"
-    echo "not run  partition_power, partition_ir, partition_ir_missing: no $power_odb or $power_spef"
-fi
-
-expect_failure partition_mutants "^partition_mutants router_port: FAIL \(any [0-9] of 4 killed \([0-9]+%, at least 85%\)" \
-    python3 scripts/partition_mutants.py --level router_port --file rtl/router_port.v --file rtl/input_unit.v \
-    --region rtl/router_port.v:90-94 --count 4 --control 0 --jobs 2 --work "$work/partition_mutants"
-
-expect_failure partition_mutants_missing "partition_mutants router_port: FAIL \(RTL file .*/no_such_file.v is missing" \
-    python3 scripts/partition_mutants.py --level router_port --file $cases/no_such_file.v \
-    --work "$work/partition_mutants_missing"
-
-# ----------------------------------------------------------------------------
 # Flat timing and skew
 # ----------------------------------------------------------------------------
 flat_levels="--level tiny_top=$cases/flat_timing_bad/tiny_top --level tiny_part=$cases/flat_timing_bad/tiny_part"
@@ -215,8 +150,4 @@ if [ -n "$failed" ]; then
     echo "run_bad_cases: FAIL (passed or failed for another reason:$failed)"
     exit 1
 fi
-if [ -n "$not_run" ]; then
-    echo "run_bad_cases: PASS (every case run rejected its bad input; not run:$not_run)"
-else
-    echo "run_bad_cases: PASS (every check rejected its bad input)"
-fi
+echo "run_bad_cases: PASS (every check rejected its bad input)"

@@ -114,7 +114,7 @@ it).
 | `make place-router_port` | Synthesis, floorplan and placement of a level (likewise `cts-`, `grt-`, `route-`, `final-`, and `views-` for the partitions) |
 | `make eco-router_tile` | Trial ECO round on the routed tile of run r30 (slew, setup, hold at registers, routed again); outside `final-router_tile`, `make signoff` and CI |
 | `make study-router_tile` | Top-level global route study of the base pin plan (`study-router_tile-eco` for the ECO plan) |
-| `make checks` | Checks across the levels on the sign-off outputs: scan shift, flat timing, skew, utilization, channels, SLVT share, IR sum, the tile's M4.W.3 markers on the partitions' memories, and the partitions' gate simulation, power, static drop and mutants |
+| `make checks` | Checks across the levels on the sign-off outputs: scan shift, flat timing, skew, utilization, channels, SLVT share, IR sum and the tile's M4.W.3 markers on the partitions' memories |
 | `make check-bad-cases` | Each of those checks on its bad input, where it must fail |
 | `make eco-final` | ECO revision on the base's final databases: the local port moved to the east half of the south edge, its 554 nets and the S link nets in their way routed again with every other wire held, the partitions unchanged; outputs in `build/LEVEL/eco` |
 | `make handoff` | Hand-off views of every level from its final database: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode; outputs in `build/handoff/base/LEVEL` (`handoff-eco` for the ECO revision, `handoff-LEVEL` and `handoff-eco-LEVEL` for one level) |
@@ -128,41 +128,17 @@ it).
 
 `signoff` judges each level on its own. The checks across the levels are the
 project's scripts in `scripts/` (`make checks`), each seen to fail on its bad
-input in `tests/cases/` at every CI run (`make check-bad-cases`). The bad
-cases of the partitions' power and drop need a laid-out port, which CI does
-not build: there they are named as not run, and they run after the port's
-layout. Flat
+input in `tests/cases/` at every CI run (`make check-bad-cases`). Flat
 timing, fabric skew and the IR sum last ran on the routed levels of runs
 r18, r24 and r27 and failed there (setup -116.2 ps at SS, hold -75.5 ps at
 FF, skew 247.8 ps at SS, IR sum 4.21% VDD); scan shift, utilization,
 channels and SLVT share passed. None of these are sign-off figures.
 
-Four scripts stand in for sign-off's gate-level checks of the partitions,
-which do not build (`tool:` rows in `signoff/pending`). Each builds the tile
-bench over a partition with the `NUM_VCS` pass-through taken out of a build
-copy of the tile, after checking that both defaults are 2:
-
-- `scripts/partition_gatesim.sh` (`make check-gatesim-LEVEL`): the bench's
-  12 runs over the synthesis netlist and the netlist written from the final
-  database, each from a random start and from all ones, zero-delay and
-  two-state, `scan_en` low. Run r45: both partitions pass (48 runs each).
-- `scripts/partition_power.py` (`make check-power-LEVEL`): the workload run
-  over the final netlist traced to SAIF for the partition's instance, then
-  `report_power` on the final database with the flow's SPEF at TT, and each
-  macro's `macro_mw` added. Run r45: port 44.84 mW, switch 58.39 mW, with
-  99.9% and 99.7% of pins annotated. The limits give no power ceiling, so it
-  passes on annotation, period and macro figures.
-- `scripts/partition_ir.py` (`make check-ir-LEVEL`): `analyze_power_grid`
-  with that power, fed at the partition's own supply pins, against
-  `ir_drop_pct`. Run r45: port VDD 0.505% (fails against 0.5%) and VSS
-  0.384% at the register-file macros; switch VDD 0.481% and VSS 0.473%.
-  It uses OpenROAD's resistances and feed points, not sign-off's.
-- `scripts/partition_mutants.py` (`make check-mutants-LEVEL`): 120 mutants
-  drawn over the partition's RTL and 40 in its control logic (seed 1), each
-  run in the tile bench's 12 runs, against 85% and 70%. Run r45: port 106 of
-  120 and 40 of 40; switch 99 of 120 (fails) and 38 of 40. It has no proof
-  of unreachable mutants, so survivors that only change a reset value which
-  the bench overwrites count against it.
+The partitions are instantiated without parameters (`NUM_VCS` comes from
+the macro `ROUTER_NUM_VCS`; Kemmerer-RTR Mesh Router Tile, section 1.1), so
+sign-off's own gate-level builds of each partition, through the tile bench,
+run its gatesim, mutants, power and ir. `scripts/partition_params.py` (CI)
+holds the five instances to no override and one default in the three files.
 
 `scripts/eco_changes.tcl` (`make check-eco-changes`) counts the instances
 that the ECO added, removed, resized or moved between the base's and the
