@@ -10,39 +10,44 @@ and change routing epoch without draining traffic. The tile is built in three
 levels: `router_port` (placed four times), `router_switch` and the top,
 `router_tile`.
 
-![Routed port partition, run r45](doc/images/router_port.png)
+![Routed port partition, run r46](doc/images/router_port.png)
 
 ![Routed switch partition, run r45](doc/images/router_switch.png)
 
 ![Tile built by make to GDS over the final partitions (run r27)](doc/images/router_tile.png)
 
-**Status: no level is signed off.**
+**Status: `router_port` is signed off (run r46, SIGNOFF PASS); `router_switch`
+and `router_tile` are not signed off on the current RTL.**
 
-- RTL: the epoch changeover was mended for tiles one epoch apart whose link
-  comes UP, for U-turn bits in the markers' matrix, and for a link that
-  comes UP in a changeover while its neighbour is in the old epoch
-  (Kemmerer-RTR Tile Interface, sections 3.3 and 4.4). The tile bench
-  passes its 16 items, coverage and the tile's mutants pass, and the
-  message model holds the new rules (CI). Both SRAM macros have a typical
-  view only, so every slack and power figure of a path through a macro is
-  an estimate (Kemmerer-RTR Mesh Router Tile, section 2).
-- `router_port` and `router_switch` (run r45, laid out by make): each
-  `signoff run` ends OPEN with only `tool:` rows open: `design`
-  (`bench/parameters`) and the gate-level builds of `gatesim`, `mutants`,
-  `power` and `ir`, which stop on the tile's `NUM_VCS` pass-through
-  (signoff 1.6d). Routing, LVS, DRC on the windows drawn, equivalence,
-  crossings, clocks, slack and slew pass at both. The own stand-ins for
-  the four gate-level checks pass at both, except the port's static drop
-  (VDD 0.505% against 0.5%) and the switch's mutants (99 of 120, 82%,
-  against 85%); see Own checks.
-- `router_tile` (run r45, laid out by make on the mended RTL and run r45's
-  views): its final stage reads setup -117.6 ps at SS and hold -46.7 ps at FF
-  by the flow's report, with 186 routing markers and 100 drivers over the
-  slew limit (global route -174.0 ps after its repair; -599.4 ps at the
-  final stage of run r44). It is not signed off, and its pending rows
-  keep run r27's figures.
-- The ECO revision was not built again on run r45's base: its last build and sign-off are those of runs r34 and
-  r30 on earlier bases.
+- RTL: the epoch changeover no longer waits for the markers of a neighbour
+  held apart, whose old heads are discarded, and a DOWN output waits for
+  its old flits and its inputs' markers like any other output
+  (Kemmerer-RTR Tile Interface, sections 3.3 and 4.4). The partitions are
+  instantiated without parameters (`ROUTER_NUM_VCS`), and each link takes
+  a registered copy of the cross-tile resets. The tile bench passes its 16
+  items, coverage (99.1% of lines, 97.5% of branches) and the tile's
+  mutants pass, and the message model holds the rules (CI). Both SRAM
+  macros have a typical view only, so every slack and power figure of a
+  path through a macro is an estimate (Kemmerer-RTR Mesh Router Tile,
+  section 2).
+- `router_port` (run r46, laid out by make): SIGNOFF PASS, figures
+  recorded in `runs/signoff.csv`. Sign-off's own gate-level builds now run:
+  gate simulation 24 of 24, mutants 28 of 30 and 20 of 20, power 45.5 mW,
+  static drop 0.28%.
+- `router_switch` (run r46, laid out again from synthesis for the mended
+  output markers): detailed routing stood at 419 violations after 17
+  iterations, most of them in x 40 to 70 um, y 10 to 30 um, and did not
+  finish in the session, so there is no final database and no sign-off.
+  Its last sign-off, run r45 on the earlier RTL, was OPEN on `tool:` rows
+  that the parameter change has since removed (the port shows them
+  passing).
+- `router_tile`: not signed off. A trial over run r45's switch views and
+  the current RTL (run r46) reached -102.1 ps at SS after the
+  global-route repair (-174.0 ps in run r45); the reset paths no longer
+  lead, and the worst now run from `crc_error_seen[1]` to the E link's
+  manager. Its pending rows keep run r27's figures.
+- The ECO revision was not built again: its last build and sign-off are
+  those of runs r34 and r30 on earlier bases.
 
 RTL freeze is declared with the outlines of the specification, section 9
 (port 85.05 x 66.69 um, switch 163.80 x 77.22 um, tile 210.114 x 245.7 um).
@@ -50,33 +55,34 @@ RTL freeze is declared with the outlines of the specification, section 9
 ## Targets and results
 
 The table compares the specification's targets with the figures measured so
-far. Each figure names the run that made it (see `runs/`); run r45 is the
-latest layout of every level by make.
+far. Each figure names the run that made it (see `runs/`); run r46 is the
+latest layout of the port by make, and run r45 that of the switch (on the
+earlier RTL) and of the tile.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Payload throughput, workload run | >= 1.4 Tb/s | 1.4081 Tb/s | bench `test=workload` |
 | Head latency, empty buffers | <= 7 cycles | 7 cycles | bench `test=latency` |
-| Port partition cells (planned 21,000) | <= 63,000 (1.5 x lock) | 8,872 at synthesis, 13,774 routed | r45 |
+| Port partition cells (planned 21,000) | <= 63,000 (1.5 x lock) | 8,872 at synthesis, 13,774 routed | r46 |
 | Switch partition cells (planned 22,000) | <= 66,000 (1.5 x lock) | 32,637 at synthesis, 38,924 routed | r45 |
 | Tile cells, four ports, switch and top (estimate 116,000) | - | 106,466 routed (4 x 13,099 + 40,355 + 13,715) | r18, r24, r27 |
 | Placed WNS at SS, func | >= -45 ps (trial) | port -1.0 ps, switch -11.8 ps (ideal clocks), tile -14.7 ps (base) and -13.4 ps (ECO) | r13, r19, r14 |
-| Setup WNS at SS, sign-off (estimates through the macros) | >= 0 | port +9.0 ps; switch +2.3 ps, outputs included; tile -89.0 ps (-117.6 ps by the flow, r45) | r45, r45, r27 |
-| Hold WNS, sign-off (estimates through the macros) | >= 0 | port +11.6 ps at FF; switch +8.2 ps at FF; tile -75.5 ps at FF (-46.7 ps by the flow, r45) | r45, r45, r27 |
-| Port skew at SS | <= 45.5 ps | port 8.1 ps; switch 18.2 ps; tile 71.6 ps | r45, r45, r27 |
-| Utilization, port / switch | 56% / 48% | 63.8% / 55.3% with macros (sign-off) | r45 |
-| SLVT share | <= 32% of cells | port 17.0%, switch 18.9%, tile 15.2% (flow's report) | r45 |
+| Setup WNS at SS, sign-off (estimates through the macros) | >= 0 | port +9.0 ps; switch +2.3 ps, outputs included (earlier RTL); tile -89.0 ps (-117.6 ps by the flow, r45; -102.1 ps at global route, trial r46) | r46, r45, r27 |
+| Hold WNS, sign-off (estimates through the macros) | >= 0 | port +11.6 ps at FF; switch +8.2 ps at FF (earlier RTL); tile -75.5 ps at FF (-46.7 ps by the flow, r45) | r46, r45, r27 |
+| Port skew at SS | <= 45.5 ps | port 8.1 ps; switch 18.2 ps; tile 71.6 ps | r46, r45, r27 |
+| Utilization, port / switch | 56% / 48% | 63.8% / 55.3% with macros (sign-off) | r46, r45 |
+| SLVT share | <= 32% of cells | port 17.0%, switch 18.9%, tile 15.2% (flow's report) | r46, r45, r45 |
 | Top global route, base / ECO pin plan | no overflow (R2) | 0 / 0 placed; 0 / not run after the tree and repair | r14, r22, r23, r25, r27 |
-| Detailed routing | no open or short | port clean; switch clean; tile 186 markers after the routing stage | r45 |
-| DRC (kit deck) | clean | port and switch clean in the windows drawn; tile 854 markers in 13 rules, 765 of them M4.W.3 on the partitions' memories (`tool:` row) | r45, r45, r27 |
-| Static IR drop, partition | <= 0.5% per rail | own stand-in: port 0.505% VDD (fails), switch 0.481% VDD; sign-off 0.28% and 0.38% in run r41 | r45, r41 |
+| Detailed routing | no open or short | port clean; switch 419 violations after 17 iterations, not finished (clean in run r45 on the earlier RTL); tile 186 markers after the routing stage | r46, r46, r45 |
+| DRC (kit deck) | clean | port and switch clean in the windows drawn; tile 854 markers in 13 rules, 765 of them M4.W.3 on the partitions' memories (`tool:` row) | r46, r45, r27 |
+| Static IR drop, partition | <= 0.5% per rail | sign-off: port 0.28%; switch 0.38% | r46, r41 |
 | Static IR drop, top | <= 2.5% per rail | 3.82% VDD, 3.55% VSS; 2.17% and 2.02% on run r27's database with the committed grid | r27, r31 |
-| Clock slew at TT | <= 60 ps | port 36.2 ps; switch 51.9 ps; tile 219.1 ps | r45, r45, r27 |
-| Mutants caught (all / control) | >= 26 of 30 / >= 14 of 20 | tile 26 of 30 / 20 of 20 (sign-off); own stand-in at 85% / 70%: port 106 of 120 / 40 of 40, switch 99 of 120 (fails) / 38 of 40 | CI bench, r45 |
-| Line and branch coverage | >= 90% | 99.1% / 97.8% | CI bench |
-| Power, workload (estimates) | - | own stand-in at TT: port 44.8 mW, switch 58.4 mW; tile 246.0 mW (sign-off) | r45, r45, r27 |
+| Clock slew at TT | <= 60 ps | port 36.2 ps; switch 51.9 ps; tile 219.1 ps | r46, r45, r27 |
+| Mutants caught (all / control) | >= 26 of 30 / >= 14 of 20 | tile 26 of 30 / 20 of 20; port 28 of 30 / 20 of 20 (sign-off); switch not yet run by sign-off | CI bench, r46 |
+| Line and branch coverage | >= 90% | 99.1% / 97.5% | CI bench |
+| Power, workload (estimates) | - | sign-off: port 45.5 mW, tile 246.0 mW; switch 58.4 mW by an own check of run r45, since removed | r46, r27, r45 |
 | Fabric skew across the hierarchy | <= 100 ps | 411.8 ps at SS (tile over the routed partitions) | r25 |
-| Partition clock spread at SS (specification, section 7.1) | <= 40 ps | port 27.4 ps; switch 34.3 ps (sign-off's clock skew) | r45 |
+| Partition clock spread at SS (specification, section 7.1) | <= 40 ps | port 27.4 ps; switch 34.3 ps (sign-off's clock skew) | r46, r45 |
 | Partition insertion at SS, pin undriven | one target, 252 ps | port 253.5 ps, switch 258.5 ps at the tree stage | r45 |
 | Static IR drop (top + partition) | <= 3% per rail | 4.21% VDD, 4.18% VSS (tile + switch) | r18, r24, r25 |
 
@@ -174,42 +180,44 @@ kept.
 
 ## Open items
 
-- The tile (run r45): not signed off; setup -117.6 ps at SS and hold -46.7
-  ps at FF by the flow, 186 routing markers, 100 drivers over the slew
-  limit that the final repair, which keeps every footprint, cannot size.
-- The ECO revision was not built on run r45's base. It moves the local port's pins and not their
-  554 buffers (`signoff/pending`, `eco-local-buffers`); moving them with
-  their pins would route 1,108 nets again, against the ECO revision's own
-  goal of 774 rerouted nets (trial of run r44 on a placed tile).
-- `NUM_VCS` passed to the partitions: sign-off's gate-level builds of a
-  partition keep the tile's pass-through on the partition's netlist, and
-  its `bench/parameters` item counts the pass-through as an override
-  (`tool:` rows). The own stand-ins above take their place, and two of them
-  fail: the port's static drop (0.505% against 0.5%, fed at the partition's
-  own pins) and the switch's mutants (82% against 85%; its 23 survivors have
-  no better test yet). `scripts/partition_params.py` (CI) holds the
-  pass-through to `NUM_VCS` alone with equal defaults, and `scripts/vcs3.sh`
-  (CI) runs the 3-VC tile's reset word and credits.
+- The switch (run r46): detailed routing did not converge in the session
+  (419 violations after 17 iterations, most in x 40 to 70 um, y 10 to 30
+  um, where the cells are less dense than elsewhere), so it has no final
+  database on the current RTL and is not signed off. `make views-router_switch`
+  takes it up again from its routing stage.
+- The tile: not signed off. After the switch, make lays it out again; the
+  trial of run r46 shows its worst paths from `crc_error_seen[1]` to the E
+  link's manager, and in run r45 40 engine nets routed around port S, at
+  the corner of the engine's fence and the channel south of the switch.
+  Its slew (100 drivers over the limit in run r45), hold and routing
+  markers are open too.
+- The ECO revision was not built on a new base. It moves the local port's
+  pins and not their 554 buffers (`signoff/pending`, `eco-local-buffers`);
+  moving them with their pins would route 1,108 nets again, against the ECO
+  revision's own goal of 774 rerouted nets (trial of run r44 on a placed
+  tile).
 - The engine (Kemmerer-RTR Tile Interface, section 3.3): tiles two or more
   epochs apart whose link comes UP do not end on one epoch; each builds its
-  tables without the other, and no model run or bench case reaches that
-  case, nor a `FAULT` two epochs ahead in IDLE. With every turn but the
-  U-turns allowed in a mesh, outputs around a 2x2 block wait on each
-  other's markers in a cycle, so a changeover ends only where the old turn
-  matrix has no such cycle (found in writing the bench's `uturn` case, not
-  simulated in a mesh). In the message model a normal bring-up, one end in
-  TRAIN while the other is DOWN, can count one `DISTANCE` in
-  `PROTOCOL_ERRORS` (Kemmerer-RTR Protocol Models, section 4). The
-  changeover waits 15 cycles after a link comes UP from DOWN, a margin over
-  about 7 cycles measured in a three-tile simulation outside the bench; the
-  model has no stale received mark, so it does not exercise that wait.
-  Design review D1 (a link DOWN in the last CHANGEOVER cycle) is not fixed.
+  tables without the other, and their markers are not awaited. No model
+  run reaches that case, nor a `FAULT` two epochs ahead in IDLE. The turn
+  matrices of a mesh must leave no cycle of channel dependencies
+  (Tile Interface, section 5); with every turn but the U-turns allowed,
+  outputs around a 2x2 block wait on each other's markers and a changeover
+  does not end. In the message model a normal bring-up, one end in TRAIN
+  while the other is DOWN, can count one `DISTANCE` in `PROTOCOL_ERRORS`
+  (Kemmerer-RTR Protocol Models, section 4), and no run reaches a DOWN
+  output that comes UP within a changeover while old packets head for it
+  (the bench's `down_output` case does). The changeover waits 15 cycles
+  after a link comes UP from DOWN, a margin over about 7 cycles measured in
+  a three-tile simulation outside the bench; the model has no stale
+  received mark, so it does not exercise that wait. Design review D1 (a
+  link DOWN in the last CHANGEOVER cycle) is not fixed.
 - The bench's neighbours send converged distances, not those of a tile with
   `ROUNDS` = 1, and its `uturn` case fails on the earlier RTL only with a
-  neighbour whose marker waits for the tile's.
-- The routed-database repair (`flow/common/route_repair.tcl`) gained
-  `REPAIR_SIZE` after the partitions' final stages of run r45, which leave
-  it unset and so run as before; make runs those stages again.
+  neighbour whose marker waits for the tile's. The `apart_marker` case
+  sets its neighbour's state directly to have it build an epoch without
+  the tile, and checks only that heads of an apart neighbour are discarded
+  during a changeover, not before it.
 - `make eco-router_tile` (`flow/common/eco.tcl`), the tile's trial ECO round
   of run r30, is not used by `final-router_tile`, `make signoff` or CI; it
   last ran at commit 24e57b4.
