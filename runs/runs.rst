@@ -174,7 +174,7 @@ r45   router_tile    final       -117.6    -1.85     -46.7                186   
 r46   router_port    final       +10.4     0.00      +11.6      0         0       1,827 (62.9%)  from synthesis, PASS
 r46   router_switch  clock tree  -2.7      -0.00     -14.1                        5,218 (55.3%)  from synthesis
 r46   router_switch  global rte  -100.6    -0.30     +6.0       0                 5,304 (56.0%)
-r46   router_switch  detail rte                                           419                    17 iterations, stopped
+r46   router_switch  detail rte                                           794                    18 rounds, stopped
 r46   router_tile    clock tree  -22.1     -0.13     +15.0                        2,320 (73.8%)  trial, r45 switch views
 r46   router_tile    global rte  -102.1    -2.10     -8.6       0                 2,369 (73.9%)  trial, after the repair
 ====  =============  ==========  ========  ========  =========  ========  ======  =============  ====================

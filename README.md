@@ -35,9 +35,9 @@ and `router_tile` are not signed off on the current RTL.**
   gate simulation 24 of 24, mutants 28 of 30 and 20 of 20, power 45.5 mW,
   static drop 0.28%.
 - `router_switch` (run r46, laid out again from synthesis for the mended
-  output markers): detailed routing stood at 419 violations after 17
-  iterations, most of them in x 40 to 70 um, y 10 to 30 um, and did not
-  finish in the session, so there is no final database and no sign-off.
+  output markers): detailed routing fell to 419 violations, most of them
+  in x 40 to 70 um, y 10 to 30 um, rose to 794 in the next round and was
+  stopped after 18 rounds, so there is no final database and no sign-off.
   Its last sign-off, run r45 on the earlier RTL, was OPEN on `tool:` rows
   that the parameter change has since removed (the port shows them
   passing).
@@ -73,7 +73,7 @@ earlier RTL) and of the tile.
 | Utilization, port / switch | 56% / 48% | 63.8% / 55.3% with macros (sign-off) | r46, r45 |
 | SLVT share | <= 32% of cells | port 17.0%, switch 18.9%, tile 15.2% (flow's report) | r46, r45, r45 |
 | Top global route, base / ECO pin plan | no overflow (R2) | 0 / 0 placed; 0 / not run after the tree and repair | r14, r22, r23, r25, r27 |
-| Detailed routing | no open or short | port clean; switch 419 violations after 17 iterations, not finished (clean in run r45 on the earlier RTL); tile 186 markers after the routing stage | r46, r46, r45 |
+| Detailed routing | no open or short | port clean; switch 794 violations when stopped after 18 rounds (clean in run r45 on the earlier RTL); tile 186 markers after the routing stage | r46, r46, r45 |
 | DRC (kit deck) | clean | port and switch clean in the windows drawn; tile 854 markers in 13 rules, 765 of them M4.W.3 on the partitions' memories (`tool:` row) | r46, r45, r27 |
 | Static IR drop, partition | <= 0.5% per rail | sign-off: port 0.28%; switch 0.38% | r46, r41 |
 | Static IR drop, top | <= 2.5% per rail | 3.82% VDD, 3.55% VSS; 2.17% and 2.02% on run r27's database with the committed grid | r27, r31 |
@@ -180,9 +180,9 @@ kept.
 
 ## Open items
 
-- The switch (run r46): detailed routing did not converge in the session
-  (419 violations after 17 iterations, most in x 40 to 70 um, y 10 to 30
-  um, where the cells are less dense than elsewhere), so it has no final
+- The switch (run r46): detailed routing did not converge (down to 419
+  violations, most in x 40 to 70 um, y 10 to 30 um, where the cells are
+  less dense than elsewhere, then 794, stopped after 18 rounds), so it has no final
   database on the current RTL and is not signed off. `make views-router_switch`
   takes it up again from its routing stage.
 - The tile: not signed off. After the switch, make lays it out again; the
