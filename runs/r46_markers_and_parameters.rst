@@ -98,12 +98,13 @@ Make laid the switch out again from synthesis (8 threads)::
 The worst path after the global-route repair runs from ``pe_flit[61]``
 through an AO21x1 that drives 30.8 fF (slew 502 ps) to
 ``u_crossbar.g_output[0].flit_q[61]``. Detailed routing went from 31,178
-violations to 419 in 16 rounds, the last ones taking 15 to 30 minutes each at the
-end, rose to 794 in the next round and was stopped after 18 rounds. Of the 853 markers of its tenth iteration, 810 lay
-in x 40 to 70 um, y 10 to 30 um (by layer, all markers: M2 410, M3 236, M4
-130), where the cells fill 43% of a box at x 40 to 62 um, y 8 to 30 um,
-against 50% in a box of the same size at x 100 to 122 um. The run did not finish in the session, so
-the switch has no final database and no sign-off on this RTL.
+violations to 419 in 16 rounds, the last ones taking 15 to 30 minutes each
+at the end, rose to 794 in the next round and was stopped after 18 rounds.
+Of the 853 markers of its tenth round, 810 lay in x 40 to 70 um, y 10 to 30
+um (by layer, all markers: M2 410, M3 236, M4 130), where the cells fill 43%
+of a box at x 40 to 62 um, y 8 to 30 um, against 50% in a box of the same
+size at x 100 to 122 um. The switch has no final database and no sign-off on
+this RTL.
 
 4. Tile trial
 =============
