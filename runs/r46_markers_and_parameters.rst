@@ -12,8 +12,7 @@ partitions lost their parameter override, and the tile's cross-tile reset
 nets gained a register in each link. The port was laid out again by make
 and signed off; the switch, whose output markers changed, was laid out
 again from synthesis and did not finish detailed routing; the tile was
-taken through global and detailed routing as a trial over the switch's
-views of run r45. Slack through the SRAM macros is an estimate, since
+taken to its final stage as a trial over the switch's views of run r45. Slack through the SRAM macros is an estimate, since
 both have a typical view only.
 
 1. RTL
@@ -120,9 +119,24 @@ over the current partitions::
     [INFO FLW-0960] after repair_timing: setup -102.1 ps, hold -8.6 ps, 20134 instances.
 
 Run r45 read -174.0 ps after the same repair. The reset paths no longer
-lead. The worst path now runs from ``crc_error_seen[1]`` to the E link's
-manager (``link_event``, ``reply_delay``) through wire stages of 98 to 177
-ps. Of 22,515 nets of run r45's final tile, 40 had routes over three times
+lead. The worst path at global route runs from ``crc_error_seen[1]`` to the
+E link's manager (``link_event``, ``reply_delay``) through wire stages of 98
+to 177 ps. The routing stage left 228 markers (186 in run r45), and the
+final stage, with the routed-database repair that keeps every footprint,
+read (12 threads)::
+
+    [INFO FLW-0980] routed: setup -77.9 ps, hold -17.1 ps.
+    [INFO FLW-0980] swap round 1: 119 cells to SLVT, 0 put back for hold: setup -74.5 ps, hold -17.1 ps.
+    [INFO FLW-0988] 16 slew drivers to SLVT and 0 sized, 0 put back for hold; 70 drivers still over the slew limit.
+    FIGURES 6_final: slow     setup WNS    -74.5  TNS     -559.9  hold WNS      9.0  TNS        0.0
+    FIGURES 6_final: fast     setup WNS    170.4  TNS        0.0  hold WNS    -14.4  TNS     -679.0
+
+Run r45 read -412.8 ps routed and -117.6 ps after its swaps, with hold
+-46.7 ps at FF and 100 drivers over the slew limit. In OpenSTA on the final
+database and SPEF at SS, the 12 worst endpoints are all in the N and E
+links' managers (``reply_delay``, ``link_event``, ``window_open``), and the
+worst slew is 582 ps against 320 ps. The tile's picture in the README is
+this trial's final database. Of 22,515 nets of run r45's final tile, 40 had routes over three times
 their pins' half-perimeter plus 60 um, most of them engine nets near x 181
 to 188 um, y 78 to 84 um, the corner of the engine's fence and the channel
 south of the switch; at placement only 12 such nets were found, most of
@@ -133,3 +147,5 @@ them clock nets.
 
 - The switch's detailed routing did not converge, so neither the switch nor
   the tile is signed off on this RTL, and the ECO revision was not built.
+- The trial tile was not signed off: it is laid out over the switch's
+  views of run r45, whose RTL is the earlier one.

@@ -177,4 +177,6 @@ r46   router_switch  global rte  -100.6    -0.30     +6.0       0               
 r46   router_switch  detail rte                                           794                    18 rounds, stopped
 r46   router_tile    clock tree  -22.1     -0.13     +15.0                        2,320 (73.8%)  trial, r45 switch views
 r46   router_tile    global rte  -102.1    -2.10     -8.6       0                 2,369 (73.9%)  trial, after the repair
+r46   router_tile    detail rte                                           228                    trial
+r46   router_tile    final       -74.5     -0.56     -14.4                228     2,369 (73.9%)  trial, swaps only
 ====  =============  ==========  ========  ========  =========  ========  ======  =============  ====================

@@ -14,7 +14,7 @@ levels: `router_port` (placed four times), `router_switch` and the top,
 
 ![Routed switch partition, run r45](doc/images/router_switch.png)
 
-![Tile built by make to GDS over the final partitions (run r27)](doc/images/router_tile.png)
+![Tile trial of run r46 at its final stage, over run r45's switch views](doc/images/router_tile.png)
 
 **Status: `router_port` is signed off (run r46, SIGNOFF PASS); `router_switch`
 and `router_tile` are not signed off on the current RTL.**
@@ -42,10 +42,12 @@ and `router_tile` are not signed off on the current RTL.**
   that the parameter change has since removed (the port shows them
   passing).
 - `router_tile`: not signed off. A trial over run r45's switch views and
-  the current RTL (run r46) reached -102.1 ps at SS after the
-  global-route repair (-174.0 ps in run r45); the reset paths no longer
-  lead, and the worst now run from `crc_error_seen[1]` to the E link's
-  manager. Its pending rows keep run r27's figures.
+  the current RTL (run r46) read -102.1 ps at SS after the global-route
+  repair and -74.5 ps at SS and -14.4 ps hold at FF at its final stage, by
+  the flow's report, with 228 routing markers and 70 drivers over the slew
+  limit (run r45: -174.0, -117.6 and -46.7 ps, 186 markers, 100 drivers).
+  The reset paths no longer lead; the worst now end in the N and E links'
+  managers. Its pending rows keep run r27's figures.
 - The ECO revision was not built again: its last build and sign-off are
   those of runs r34 and r30 on earlier bases.
 
@@ -67,13 +69,13 @@ earlier RTL) and of the tile.
 | Switch partition cells (planned 22,000) | <= 66,000 (1.5 x lock) | 32,637 at synthesis, 38,924 routed | r45 |
 | Tile cells, four ports, switch and top (estimate 116,000) | - | 106,466 routed (4 x 13,099 + 40,355 + 13,715) | r18, r24, r27 |
 | Placed WNS at SS, func | >= -45 ps (trial) | port -1.0 ps, switch -11.8 ps (ideal clocks), tile -14.7 ps (base) and -13.4 ps (ECO) | r13, r19, r14 |
-| Setup WNS at SS, sign-off (estimates through the macros) | >= 0 | port +9.0 ps; switch +2.3 ps, outputs included (earlier RTL); tile -89.0 ps (-117.6 ps by the flow, r45; -102.1 ps at global route, trial r46) | r46, r45, r27 |
-| Hold WNS, sign-off (estimates through the macros) | >= 0 | port +11.6 ps at FF; switch +8.2 ps at FF (earlier RTL); tile -75.5 ps at FF (-46.7 ps by the flow, r45) | r46, r45, r27 |
+| Setup WNS at SS, sign-off (estimates through the macros) | >= 0 | port +9.0 ps; switch +2.3 ps, outputs included (earlier RTL); tile -89.0 ps (-74.5 ps by the flow, trial r46) | r46, r45, r27 |
+| Hold WNS, sign-off (estimates through the macros) | >= 0 | port +11.6 ps at FF; switch +8.2 ps at FF (earlier RTL); tile -75.5 ps at FF (-14.4 ps by the flow, trial r46) | r46, r45, r27 |
 | Port skew at SS | <= 45.5 ps | port 8.1 ps; switch 18.2 ps; tile 71.6 ps | r46, r45, r27 |
 | Utilization, port / switch | 56% / 48% | 63.8% / 55.3% with macros (sign-off) | r46, r45 |
 | SLVT share | <= 32% of cells | port 17.0%, switch 18.9%, tile 15.2% (flow's report) | r46, r45, r45 |
 | Top global route, base / ECO pin plan | no overflow (R2) | 0 / 0 placed; 0 / not run after the tree and repair | r14, r22, r23, r25, r27 |
-| Detailed routing | no open or short | port clean; switch 794 violations when stopped after 18 rounds (clean in run r45 on the earlier RTL); tile 186 markers after the routing stage | r46, r46, r45 |
+| Detailed routing | no open or short | port clean; switch 794 violations when stopped after 18 rounds (clean in run r45 on the earlier RTL); tile 228 markers after the routing stage (trial) | r46, r46, r46 |
 | DRC (kit deck) | clean | port and switch clean in the windows drawn; tile 854 markers in 13 rules, 765 of them M4.W.3 on the partitions' memories (`tool:` row) | r46, r45, r27 |
 | Static IR drop, partition | <= 0.5% per rail | sign-off: port 0.28%; switch 0.38% | r46, r41 |
 | Static IR drop, top | <= 2.5% per rail | 3.82% VDD, 3.55% VSS; 2.17% and 2.02% on run r27's database with the committed grid | r27, r31 |
@@ -185,12 +187,12 @@ kept.
   less dense than elsewhere, then 794, stopped after 18 rounds), so it has no final
   database on the current RTL and is not signed off. `make views-router_switch`
   takes it up again from its routing stage.
-- The tile: not signed off. After the switch, make lays it out again; the
-  trial of run r46 shows its worst paths from `crc_error_seen[1]` to the E
-  link's manager, and in run r45 40 engine nets routed around port S, at
-  the corner of the engine's fence and the channel south of the switch.
-  Its slew (100 drivers over the limit in run r45), hold and routing
-  markers are open too.
+- The tile: not signed off. After the switch, make lays it out again; in
+  the trial of run r46 its worst paths end in the N and E links' managers
+  (-74.5 ps), 70 drivers are over the slew limit, hold misses by 14.4 ps at
+  FF and routing leaves 228 markers. In run r45, 40 engine nets routed
+  around port S, from the corner of the engine's fence and the channel
+  south of the switch.
 - The ECO revision was not built on a new base. It moves the local port's
   pins and not their 554 buffers (`signoff/pending`, `eco-local-buffers`);
   moving them with their pins would route 1,108 nets again, against the ECO
