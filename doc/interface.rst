@@ -568,9 +568,9 @@ Reset              Effect
                    reset has ended, so neighbours see missed heartbeats.
 ``sb_rst_n``       Clears the sideband units and the sideband side of every crossing.
                    The fabric side takes every link DOWN, with the effects of
-                   section 4.3, at the third ``fabric_clk`` edge after the second
+                   section 4.3, at the fourth ``fabric_clk`` edge after the second
                    ``sb_clk`` edge that follows the fall of ``sb_rst_n``, and takes
-                   no link word sampled after the fourth. A recomputation in FLOOD,
+                   no link word sampled after the fifth. A recomputation in FLOOD,
                    ROUNDS or WRITE is abandoned with the current epoch and tables
                    kept, and the engine waits in WAIT to build the same epoch
                    number again. A changeover in progress completes.
