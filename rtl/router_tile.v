@@ -352,16 +352,23 @@ module router_tile #(
             wire        manager_tx_ready;
 
             // The crossings' fabric-side reset and sb_down reach every side
-            // of the tile from one pair of synchronizers; each link takes a
-            // registered copy beside its units.
+            // of the tile from one pair of synchronizers, and the training
+            // registers from the register file; each link takes a registered
+            // copy beside its units.
             reg         side_reset_n_q;
             reg         link_reset_n_q;
             reg         sb_down_q;
+            reg  [15:0] train_timeout_q;
+            reg  [3:0]  retrain_limit_q;
+            reg  [15:0] retrain_window_q;
 
             always @(posedge fabric_clk) begin
-                side_reset_n_q <= fabric_side_n;
-                link_reset_n_q <= link_reset_n;
-                sb_down_q      <= sb_down;
+                side_reset_n_q   <= fabric_side_n;
+                link_reset_n_q   <= link_reset_n;
+                sb_down_q        <= sb_down;
+                train_timeout_q  <= train_timeout;
+                retrain_limit_q  <= retrain_limit;
+                retrain_window_q <= retrain_window;
             end
 
             // sb_clk side
@@ -456,9 +463,9 @@ module router_tile #(
                 .train_done     (train_done),
                 .peer_fresh     (peer_fresh),
                 .fresh          (fresh),
-                .train_timeout  (train_timeout),
-                .retrain_limit  (retrain_limit),
-                .retrain_window (retrain_window),
+                .train_timeout  (train_timeout_q),
+                .retrain_limit  (retrain_limit_q),
+                .retrain_window (retrain_window_q),
                 .status         (link_state[2*i +: 2]),
                 .link_up        (link_up[i]),
                 .link_active    (link_active[i]),

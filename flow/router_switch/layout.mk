@@ -8,6 +8,8 @@ include $(PROJECT)/flow/common/layout.mk
 # Floorplan
 # ----------------------------------------------------------------------------
 export PDN_TCL           = $(PROJECT)/flow/common/pdn_block.tcl
+# The extra M5 pairs between side-by-side macros are cut to their strips
+export POST_PDN_TCL      = $(PROJECT)/flow/router_switch/pdn_done.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 

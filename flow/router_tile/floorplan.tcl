@@ -206,11 +206,24 @@ foreach bterm [$block getBTerms] {
 
 # A bus index in a flat name is escaped, so ? stands for each backslash and
 # bracket.
+#
+# A link's fence also holds its copies of the training registers and its
+# bit of the top's registers that take the port's CRC report and the link
+# state back from the port, whose and-term feeds the link's manager. In
+# run r46's trial the managers read the register file's training registers
+# directly, and the worst setup path, -74.5 ps at SS, ran from
+# TRAIN_TIMEOUT to the N link's manager through 400 ps of wire; the CRC
+# registers, free, stood beside the register file at x 30 to 41 um,
+# y 166 to 169 um, 70 to 160 um from the N and E fences.
 proc link_patterns {index} {
-    lmap unit {u_sideband.* u_tx_fifo.* u_rx_fifo.* u_dispatch.* u_link_manager.*
-               side_reset_n_q* link_reset_n_q* sb_down_q*} {
+    concat [lmap unit {u_sideband.* u_tx_fifo.* u_rx_fifo.* u_dispatch.* u_link_manager.*
+                       side_reset_n_q* link_reset_n_q* sb_down_q* train_timeout_q*
+                       retrain_limit_q* retrain_window_q*} {
         string cat g_link??$index??.$unit
-    }
+    }] [lmap bits {crc_error_seen port_up_1 port_up_2 port_up_seen port_hold_1 port_hold_2
+                   port_hold_seen port_failed_seen} {
+        string cat $bits??$index??*
+    }]
 }
 
 set fences [dict create \
