@@ -179,4 +179,11 @@ r46   router_tile    clock tree  -22.1     -0.13     +15.0                      
 r46   router_tile    global rte  -102.1    -2.10     -8.6       0                 2,369 (73.9%)  trial, after the repair
 r46   router_tile    detail rte                                           228                    trial
 r46   router_tile    final       -74.5     -0.56     -14.4                228     2,369 (73.9%)  trial, swaps only
+r47   router_switch  clock tree  +15.0     0.00      -17.1                        5,190 (55.1%)  strip straps cut
+r47   router_switch  global rte  -19.1     -0.06     +3.5       0                 5,252 (55.6%)
+r47   router_switch  detail rte                                           0                      17 rounds, 54 min
+r47   router_switch  final       +2.6      0.00      +5.8       0         0       5,252 (55.6%)  SLVT twins kept, make
+r47   router_tile    clock tree  -56.6     -0.30     +15.0                        2,341 (73.8%)  trial, r45 switch views
+r47   router_tile    global rte  -233.9    -1.22     -49.9      44                2,436 (74.0%)  trial, after the repair
+r47   router_tile    clock tree  -37.3     -0.24     +15.0                        2,337 (73.8%)  make, r47 partitions
 ====  =============  ==========  ========  ========  =========  ========  ======  =============  ====================

@@ -15,14 +15,15 @@ router_port,timed_endpoints,8118
 router_port,wire_length_um,97148.3
 router_switch,bench_head_latency_cycles,7
 router_switch,bench_payload_tbps,1.4081
-router_switch,cell_area_um2,5130.69
+router_switch,cell_area_um2,5251.69
 router_switch,core_area_um2,12388.1
 router_switch,die_area_um2,12648.6
 router_switch,excepted_endpoints,0
 router_switch,exceptions,1
-router_switch,hold_slack_ns,0.008151
+router_switch,hold_slack_ns,0.00422
 router_switch,period_ns,0.909
-router_switch,setup_slack_ns,0.002304
-router_switch,synth_cells,32637
+router_switch,power_mw,58.8576
+router_switch,setup_slack_ns,0.004601
+router_switch,synth_cells,32705
 router_switch,timed_endpoints,25052
-router_switch,wire_length_um,436320
+router_switch,wire_length_um,453851

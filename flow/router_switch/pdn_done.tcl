@@ -12,7 +12,7 @@
 # among them. Below a strip the core's own pairs, 2.7 um apart, feed the
 # rails, so each extra pair is cut here to its strip: from the lower of
 # the two macros' bottom edges less the halo upwards. Its vias below that
-# point go with it.
+# point go with it, with the M3 and M4 pads of its via stacks.
 source $::env(PROJECT)/flow/common/plan.tcl
 
 set block  [ord::get_db_block]
@@ -96,13 +96,15 @@ foreach name {VDD VSS} {
                 break
             }
         }
+        # Vias, and the M3 and M4 pads of the via stacks, under the cut part
         foreach box [$swire getWires] {
-            if {![$box isVia]} continue
+            if {![$box isVia] && [[$box getTechLayer] getName] ni {M3 M4}} continue
             foreach span $spans {
                 lassign $span x1 x2 bottom
                 set x [expr {([$box xMin] + [$box xMax]) / 2}]
                 set y [expr {([$box yMin] + [$box yMax]) / 2}]
-                if {$x >= $x1 && $x <= $x2 && $y < $bottom} {
+                if {$x >= $x1 && $x <= $x2 && $y < $bottom
+                        && ([$box isVia] || ([$box xMin] >= $x1 && [$box xMax] <= $x2))} {
                     odb::dbSBox_destroy $box
                     incr cut_vias
                     break
@@ -111,4 +113,4 @@ foreach name {VDD VSS} {
         }
     }
 }
-utl::info FLW 922 "Cut $cut_straps extra M5 straps to their strips and removed $cut_vias vias below them."
+utl::info FLW 922 "Cut $cut_straps extra M5 straps to their strips and removed $cut_vias vias and via pads below them."

@@ -250,14 +250,21 @@ dict for {name fence} $fences {
     dict set fences $name $members
 }
 
-# A buffer that synthesis put on an input port becomes that port's buffer
-# at the edge (port_buffers.tcl) and joins no fence
+# A buffer that synthesis put on a port becomes that port's buffer at the
+# edge (port_buffers.tcl) and joins no fence. On an output it is the port
+# net's only cell; run r47's synthesis put one on ahb_hrdata[24], which the
+# regs fence took in and the edge row then left outside it.
 proc port_buffer {inst} {
     if {![string match BUF* [[$inst getMaster] getName]]} {
         return 0
     }
-    set net [[$inst findITerm A] getNet]
-    return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0 && [llength [$net getITerms]] == 1}]
+    foreach pin {A Y} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL" && [llength [$net getBTerms]] > 0 && [llength [$net getITerms]] == 1} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # Logic that feeds two fences stays free. A fence's edges lie on the site

@@ -12,19 +12,21 @@ levels: `router_port` (placed four times), `router_switch` and the top,
 
 ![Routed port partition, run r46](doc/images/router_port.png)
 
-![Routed switch partition, run r45](doc/images/router_switch.png)
+![Routed switch partition, run r47](doc/images/router_switch.png)
 
 ![Tile trial of run r46 at its final stage, over run r45's switch views](doc/images/router_tile.png)
 
-**Status: `router_port` is signed off (run r46, SIGNOFF PASS); `router_switch`
-and `router_tile` are not signed off on the current RTL.**
+**Status: `router_port` (run r46) and `router_switch` (run r47) are signed
+off (SIGNOFF PASS); `router_tile` is not signed off on the current RTL.**
 
 - RTL: the epoch changeover no longer waits for the markers of a neighbour
   held apart, whose old heads are discarded, and a DOWN output waits for
   its old flits and its inputs' markers like any other output
   (Kemmerer-RTR Tile Interface, sections 3.3 and 4.4). The partitions are
   instantiated without parameters (`ROUTER_NUM_VCS`), and each link takes
-  a registered copy of the cross-tile resets. The tile bench passes its 16
+  a registered copy of the cross-tile resets and of the training registers
+  (`TRAIN_TIMEOUT`, `RETRAIN_LIMIT`, `RETRAIN_WINDOW`), so a write to those
+  reaches the links one `fabric_clk` edge later. The tile bench passes its 16
   items, coverage (99.1% of lines, 97.5% of branches) and the tile's
   mutants pass, and the message model holds the rules (CI). Both SRAM
   macros have a typical view only, so every slack and power figure of a
@@ -34,20 +36,21 @@ and `router_tile` are not signed off on the current RTL.**
   recorded in `runs/signoff.csv`. Sign-off's own gate-level builds now run:
   gate simulation 24 of 24, mutants 28 of 30 and 20 of 20, power 45.5 mW,
   static drop 0.28%.
-- `router_switch` (run r46, laid out again from synthesis for the mended
-  output markers): detailed routing fell to 419 violations, most of them
-  in x 40 to 70 um, y 10 to 30 um, rose to 794 in the next round and was
-  stopped after 18 rounds, so there is no final database and no sign-off.
-  Its last sign-off, run r45 on the earlier RTL, was OPEN on `tool:` rows
-  that the parameter change has since removed (the port shows them
-  passing).
-- `router_tile`: not signed off. A trial over run r45's switch views and
-  the current RTL (run r46) read -102.1 ps at SS after the global-route
-  repair and -74.5 ps at SS and -14.4 ps hold at FF at its final stage, by
-  the flow's report, with 228 routing markers and 70 drivers over the slew
-  limit (run r45: -174.0, -117.6 and -46.7 ps, 186 markers, 100 drivers).
-  The reset paths no longer lead; the worst now end in the N and E links'
-  managers. Its pending rows keep run r27's figures.
+- `router_switch` (run r47, laid out by make from its floorplan, with the
+  extra supply straps between its macros cut to their strips): SIGNOFF
+  PASS, figures recorded in `runs/signoff.csv`. Setup +4.6 ps at SS, hold
+  +4.2 ps at FF, gate simulation 24 of 24, mutants 27 of 30 and 20 of 20,
+  power 58.9 mW, static drop 0.49% on VDD (limit 0.5%). Detailed routing
+  ended clean after 17 rounds; run r46 had stopped at 794 violations.
+- `router_tile`: not signed off. Make had laid it out over the signed-off
+  partitions up to its clock tree when the run was recorded (run r47):
+  -37.3 ps at SS and +15.0 ps hold at FF there, by the flow's report. A
+  trial over run r45's switch views read -233.9 ps at SS after the
+  global-route repair, with 44 overflowing edges and the west link's
+  registers clocked 47 ps after the others (run r46's trial: -102.1 ps).
+  In run r46's trial the final stage read -74.5 ps at SS and -14.4 ps hold
+  at FF by the flow's report, 228 routing markers and 70 drivers over the
+  slew limit. Its pending rows keep run r27's figures.
 - The ECO revision was not built again: its last build and sign-off are
   those of runs r34 and r30 on earlier bases.
 
@@ -58,33 +61,33 @@ RTL freeze is declared with the outlines of the specification, section 9
 
 The table compares the specification's targets with the figures measured so
 far. Each figure names the run that made it (see `runs/`); run r46 is the
-latest layout of the port by make, and run r45 that of the switch (on the
-earlier RTL) and of the tile.
+latest layout of the port by make, run r47 that of the switch, and run r45
+that of the tile.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Payload throughput, workload run | >= 1.4 Tb/s | 1.4081 Tb/s | bench `test=workload` |
 | Head latency, empty buffers | <= 7 cycles | 7 cycles | bench `test=latency` |
 | Port partition cells (planned 21,000) | <= 63,000 (1.5 x lock) | 8,872 at synthesis, 13,774 routed | r46 |
-| Switch partition cells (planned 22,000) | <= 66,000 (1.5 x lock) | 32,637 at synthesis, 38,924 routed | r45 |
+| Switch partition cells (planned 22,000) | <= 66,000 (1.5 x lock) | 32,705 at synthesis, 39,954 routed | r47 |
 | Tile cells, four ports, switch and top (estimate 116,000) | - | 106,466 routed (4 x 13,099 + 40,355 + 13,715) | r18, r24, r27 |
 | Placed WNS at SS, func | >= -45 ps (trial) | port -1.0 ps, switch -11.8 ps (ideal clocks), tile -14.7 ps (base) and -13.4 ps (ECO) | r13, r19, r14 |
-| Setup WNS at SS, sign-off (estimates through the macros) | >= 0 | port +9.0 ps; switch +2.3 ps, outputs included (earlier RTL); tile -89.0 ps (-74.5 ps by the flow, trial r46) | r46, r45, r27 |
-| Hold WNS, sign-off (estimates through the macros) | >= 0 | port +11.6 ps at FF; switch +8.2 ps at FF (earlier RTL); tile -75.5 ps at FF (-14.4 ps by the flow, trial r46) | r46, r45, r27 |
-| Port skew at SS | <= 45.5 ps | port 8.1 ps; switch 18.2 ps; tile 71.6 ps | r46, r45, r27 |
-| Utilization, port / switch | 56% / 48% | 63.8% / 55.3% with macros (sign-off) | r46, r45 |
-| SLVT share | <= 32% of cells | port 17.0%, switch 18.9%, tile 15.2% (flow's report) | r46, r45, r45 |
+| Setup WNS at SS, sign-off (estimates through the macros) | >= 0 | port +9.0 ps; switch +4.6 ps, outputs included; tile -89.0 ps (-74.5 ps by the flow, trial r46) | r46, r47, r27 |
+| Hold WNS, sign-off (estimates through the macros) | >= 0 | port +11.6 ps at FF; switch +4.2 ps at FF; tile -75.5 ps at FF (-14.4 ps by the flow, trial r46) | r46, r47, r27 |
+| Port skew at SS | <= 45.5 ps | port 8.1 ps; switch 25.6 ps; tile 71.6 ps | r46, r47, r27 |
+| Utilization, port / switch | 56% / 48% | 63.8% / 56.3% with macros (sign-off) | r46, r47 |
+| SLVT share | <= 32% of cells | port 17.0%, switch 16.6%, tile 15.2% (flow's report) | r46, r47, r45 |
 | Top global route, base / ECO pin plan | no overflow (R2) | 0 / 0 placed; 0 / not run after the tree and repair | r14, r22, r23, r25, r27 |
-| Detailed routing | no open or short | port clean; switch 794 violations when stopped after 18 rounds (clean in run r45 on the earlier RTL); tile 228 markers after the routing stage (trial) | r46, r46, r46 |
-| DRC (kit deck) | clean | port and switch clean in the windows drawn; tile 854 markers in 13 rules, 765 of them M4.W.3 on the partitions' memories (`tool:` row) | r46, r45, r27 |
-| Static IR drop, partition | <= 0.5% per rail | sign-off: port 0.28%; switch 0.38% | r46, r41 |
+| Detailed routing | no open or short | port and switch clean; tile 228 markers after the routing stage (trial) | r46, r47, r46 |
+| DRC (kit deck) | clean | port and switch clean in the windows drawn; tile 854 markers in 13 rules, 765 of them M4.W.3 on the partitions' memories (`tool:` row) | r46, r47, r27 |
+| Static IR drop, partition | <= 0.5% per rail | sign-off: port 0.28%; switch 0.49% VDD, 0.36% VSS | r46, r47 |
 | Static IR drop, top | <= 2.5% per rail | 3.82% VDD, 3.55% VSS; 2.17% and 2.02% on run r27's database with the committed grid | r27, r31 |
-| Clock slew at TT | <= 60 ps | port 36.2 ps; switch 51.9 ps; tile 219.1 ps | r46, r45, r27 |
-| Mutants caught (all / control) | >= 26 of 30 / >= 14 of 20 | tile 26 of 30 / 20 of 20; port 28 of 30 / 20 of 20 (sign-off); switch not yet run by sign-off | CI bench, r46 |
+| Clock slew at TT | <= 60 ps | port 36.2 ps; switch 39.8 ps; tile 219.1 ps | r46, r47, r27 |
+| Mutants caught (all / control) | >= 26 of 30 / >= 14 of 20 | tile 26 of 30 / 20 of 20; port 28 of 30 / 20 of 20, switch 27 of 30 / 20 of 20 (sign-off) | CI bench, r46, r47 |
 | Line and branch coverage | >= 90% | 99.1% / 97.5% | CI bench |
-| Power, workload (estimates) | - | sign-off: port 45.5 mW, tile 246.0 mW; switch 58.4 mW by an own check of run r45, since removed | r46, r27, r45 |
+| Power, workload (estimates) | - | sign-off: port 45.5 mW, switch 58.9 mW, tile 246.0 mW | r46, r47, r27 |
 | Fabric skew across the hierarchy | <= 100 ps | 411.8 ps at SS (tile over the routed partitions) | r25 |
-| Partition clock spread at SS (specification, section 7.1) | <= 40 ps | port 27.4 ps; switch 34.3 ps (sign-off's clock skew) | r46, r45 |
+| Partition clock spread at SS (specification, section 7.1) | <= 40 ps | port 27.4 ps; switch 42.4 ps, over the target (sign-off's clock skew) | r46, r47 |
 | Partition insertion at SS, pin undriven | one target, 252 ps | port 253.5 ps, switch 258.5 ps at the tree stage | r45 |
 | Static IR drop (top + partition) | <= 3% per rail | 4.21% VDD, 4.18% VSS (tile + switch) | r18, r24, r25 |
 
@@ -182,17 +185,20 @@ kept.
 
 ## Open items
 
-- The switch (run r46): detailed routing did not converge (down to 419
-  violations, most in x 40 to 70 um, y 10 to 30 um, where the cells are
-  less dense than elsewhere, then 794, stopped after 18 rounds), so it has no final
-  database on the current RTL and is not signed off. `make views-router_switch`
-  takes it up again from its routing stage.
-- The tile: not signed off. After the switch, make lays it out again; in
-  the trial of run r46 its worst paths end in the N and E links' managers
-  (-74.5 ps), 70 drivers are over the slew limit, hold misses by 14.4 ps at
-  FF and routing leaves 228 markers. In run r45, 40 engine nets routed
-  around port S, from the corner of the engine's fence and the channel
-  south of the switch.
+- The switch (run r47): its clock spread at SS, 42.4 ps by sign-off's
+  clock skew, is over the specification's 40 ps (section 7.1), which
+  sign-off does not judge; its static drop on VDD, 0.49%, is 0.01 points
+  under the limit, at an SRAM clock buffer west of the first table macro.
+- The tile: not signed off. Make was laying it out over the signed-off
+  partitions (run r47) when the run was recorded; `make final-router_tile`
+  takes it up from its last finished stage. In run r47's trial (run r45's
+  switch views) the global-route repair ended at -233.9 ps at SS with 44
+  overflowing edges, the west link's registers were clocked 47 ps after the
+  others, and in OpenSTA with run r47's switch views the worst paths end
+  at the switch's `ctl_inject_epoch` and `ctl_link_up[3]` pins with 250 to
+  350 ps of last wire; these causes were not studied. In run r45, 40
+  engine nets routed around port S, from the corner of the engine's fence
+  and the channel south of the switch.
 - The ECO revision was not built on a new base. It moves the local port's
   pins and not their 554 buffers (`signoff/pending`, `eco-local-buffers`);
   moving them with their pins would route 1,108 nets again, against the ECO
