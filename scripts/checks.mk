@@ -21,11 +21,11 @@ CHANNEL_LIMIT    := 10
 IR_LIMIT         := 3
 
 .PHONY: checks check-scan check-flat check-skew check-utilization check-channels \
-        check-slvt check-ir check-nested-pins check-bad-cases \
-        $(addprefix check-scan-,$(CHECK_LEVELS))
+        check-slvt check-ir check-nested-pins check-routing-drc check-bad-cases \
+        $(addprefix check-scan-,$(CHECK_LEVELS)) $(addprefix check-routing-drc-,$(CHECK_LEVELS))
 
 checks: check-scan check-flat check-skew check-utilization check-channels check-slvt check-ir \
-        check-nested-pins
+        check-nested-pins check-routing-drc
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -114,6 +114,18 @@ check-nested-pins:
 	  --rule M4.W.3 --layer M4 --top $(call NESTED_DEF,router_tile) \
 	  $(foreach level,$(CHECK_PARTITIONS),--partition $(level)=$(call NESTED_DEF,$(level)),build/$(level)/out/$(level).lef) \
 	  $(MEMORY_LEFS)
+
+# ----------------------------------------------------------------------------
+# Routing-layer rules over the whole die
+# ----------------------------------------------------------------------------
+# The same deck that sign-off runs as an own deck, on each level's GDS
+DRC_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+check-routing-drc: $(addprefix check-routing-drc-,$(CHECK_LEVELS))
+
+$(addprefix check-routing-drc-,$(CHECK_LEVELS)): check-routing-drc-%:
+	$(DRC_PYTHON) scripts/routing_drc.py --gds build/$*/out/final.gds --top $* \
+	  --work $(CHECKS_OUT)/routing_drc/$*
 
 # ----------------------------------------------------------------------------
 # Each check on its bad input

@@ -10,6 +10,15 @@ odb   = "${tile_odb}"
 gds   = "build/router_tile/out/final.gds"
 
 # ----------------------------------------------------------------------------
+# Own deck
+# ----------------------------------------------------------------------------
+# The kit's deck runs on a sample of windows of a large die, reads no pin
+# shape and passes gaps at short edges, so the routing-layer rules also run
+# on every wire and pin shape of the whole die.
+[decks]
+own = ["signoff/decks/routing_layers.drc"]
+
+# ----------------------------------------------------------------------------
 # Macros and hardened partitions
 # ----------------------------------------------------------------------------
 [[macro]]

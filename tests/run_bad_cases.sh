@@ -116,6 +116,41 @@ expect_failure nested_pins_missing "nested_pins: FAIL \(violations file .*/no_su
     python3 scripts/nested_pins.py --violations $cases/no_such_violations.txt $nested
 
 # ----------------------------------------------------------------------------
+# Routing-layer rules over the whole die
+# ----------------------------------------------------------------------------
+drc_cases=$work/routing_drc
+${PYTHON_EXE:-python3} $cases/routing_drc_bad.py $drc_cases > "$work/routing_drc_cases.log" 2>&1 \
+    || { echo "FAIL  routing_drc cases not written (log $work/routing_drc_cases.log)"; failed="$failed routing_drc_cases"; }
+
+if ${PYTHON_EXE:-python3} scripts/routing_drc.py --gds $drc_cases/clean.gds --top routing_drc_case \
+        --work "$work/routing_drc_clean" > "$work/routing_drc_clean.log" 2>&1; then
+    echo "ok    routing_drc_clean: $(tail -n 1 "$work/routing_drc_clean.log")"
+else
+    echo "FAIL  routing_drc_clean: wires at the limits were rejected (log $work/routing_drc_clean.log)"
+    failed="$failed routing_drc_clean"
+fi
+
+expect_failure routing_drc_m3 "^FAIL M3.S.1: 1 markers at \(0.432,0;0.432,0.03\)" \
+    ${PYTHON_EXE:-python3} scripts/routing_drc.py --gds $drc_cases/m3_short_edges.gds --top routing_drc_case \
+    --work "$work/routing_drc_m3"
+
+expect_failure routing_drc_m2 "^FAIL M2.S.6: 2 markers at \(0.2,0.318" \
+    ${PYTHON_EXE:-python3} scripts/routing_drc.py --gds $drc_cases/m2_corners.gds --top routing_drc_case \
+    --work "$work/routing_drc_m2"
+
+expect_failure routing_drc_m6 "^FAIL M6.AUX.3: 2 markers at \(1.898,1.23" \
+    ${PYTHON_EXE:-python3} scripts/routing_drc.py --gds $drc_cases/m6_bend.gds --top routing_drc_case \
+    --work "$work/routing_drc_m6"
+
+expect_failure routing_drc_m7 "^FAIL M7.AUX.3: 2 markers at \(4.006,1.998" \
+    ${PYTHON_EXE:-python3} scripts/routing_drc.py --gds $drc_cases/m7_jog.gds --top routing_drc_case \
+    --work "$work/routing_drc_m7"
+
+expect_failure routing_drc_missing "routing_drc: FAIL \(GDS .*/no_such.gds is missing\)" \
+    ${PYTHON_EXE:-python3} scripts/routing_drc.py --gds $drc_cases/no_such.gds --top routing_drc_case \
+    --work "$work/routing_drc_missing"
+
+# ----------------------------------------------------------------------------
 # ECO change count
 # ----------------------------------------------------------------------------
 eco_lefs="$tech_lef $lefs/asap7sc7p5t_28_L_1x_220121a.lef"

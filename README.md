@@ -125,7 +125,7 @@ it).
 | `make place-router_port` | Synthesis, floorplan and placement of a level (likewise `cts-`, `grt-`, `route-`, `final-`, and `views-` for the partitions) |
 | `make eco-router_tile` | Trial ECO round on the routed tile of run r30 (slew, setup, hold at registers, routed again); outside `final-router_tile`, `make signoff` and CI |
 | `make study-router_tile` | Top-level global route study of the base pin plan (`study-router_tile-eco` for the ECO plan) |
-| `make checks` | Checks across the levels on the sign-off outputs: scan shift, flat timing, skew, utilization, channels, SLVT share, IR sum and the tile's M4.W.3 markers on the partitions' memories |
+| `make checks` | Checks across the levels on the sign-off outputs: scan shift, flat timing, skew, utilization, channels, SLVT share, IR sum, the tile's M4.W.3 markers on the partitions' memories and the routing-layer deck on each level's whole GDS |
 | `make check-bad-cases` | Each of those checks on its bad input, where it must fail |
 | `make eco-final` | ECO revision on the base's final databases: the local port moved to the east half of the south edge, its 554 nets and the S link nets in their way routed again with every other wire held, the partitions unchanged; outputs in `build/LEVEL/eco` |
 | `make handoff` | Hand-off views of every level from its final database: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode; outputs in `build/handoff/base/LEVEL` (`handoff-eco` for the ECO revision, `handoff-LEVEL` and `handoff-eco-LEVEL` for one level) |
@@ -162,6 +162,24 @@ M4.W.3 there while the same GDS passes each partition's run (`tool:` row).
 `scripts/nested_pins.py` (`make check-nested-pins`) checks that every such
 marker lies on a supply pin of a memory inside a partition; it passed on the
 markers of runs r25, r27, r28, r30 and r42.
+
+Sign-off also runs the project's deck `signoff/decks/routing_layers.drc`
+on each level's whole GDS (`[decks] own`, items `own/routing_layers/RULE`).
+The kit's deck, which sign-off runs on a sample of windows of a large die,
+reads no pin shape (datatype 251) and leaves every polygon with an edge of
+36 nm or less out of M2.S.1 and M3.S.1. The own deck takes wires and pin
+shapes together and measures M2.S.1 and M3.S.1 (18 nm, edges of any
+length), M2.S.6 and M3.S.6 (20 nm corner to corner) and M4.AUX.3 to
+M7.AUX.3 (no bend: an inner corner, or an edge off both axes). It does not
+measure the tip spacings M2.S.2 to M2.S.5 and M3.S.2 to M3.S.5.
+`scripts/routing_drc.py` (`make check-routing-drc`) runs the same deck
+outside sign-off, and CI runs it on the GDS cases that
+`tests/cases/routing_drc_bad.py` writes: wires at the limits pass, and a
+pin 14 nm from a wire stub, two corners 14 nm apart, a wire that ends on a
+wider one and a pin 8 nm off its wire each fail. In run r48 the port's and
+the switch's final GDS have no marker (`make check-routing-drc-router_port`,
+`-router_switch`; on the port also `signoff --only drc`, where
+own/routing_layers passed with its 8 rules).
 
 Four of the tile's 30 drawn mutants survive the bench, and `make formal`
 proves what it can of them. The request synchronizer of the heartbeat
