@@ -12,7 +12,7 @@ mkdir -p "$log"
 # Function checks, beside the switch flow
 function_checks() {
     local status=0
-    signoff run signoff/router_tile.toml --only lock,design,bench,coverage,mutants --out "$log/function-router_tile" \
+    signoff run signoff/router_tile.toml --only lock,design,bench,coverage,mutants,faults --out "$log/function-router_tile" \
         || status=1
     for level in router_port router_switch; do
         signoff run "signoff/$level.toml" --only lock,design,bench --out "$log/function-$level" \

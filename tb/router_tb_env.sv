@@ -4242,6 +4242,69 @@ package router_tb_env;
             drain(20000, 1);
             checkpoint("link back");
 
+            // Heartbeat loss and gaps with HB_MISS_LIMIT 5. A miss count that steps down instead of up
+            // reaches a limit of 2 at the same time as the right one, which is why the limit is raised here.
+            begin
+                int limit;
+                int gap;
+                bit gone;
+                limit = 5;
+                gap = (limit - 2) * hb_period_cfg;
+                ahb_write(R_HB_MISS_LIMIT, limit);
+                wait_cycles(100);
+
+                silence(1);
+                silent_at = sb_cyc;
+                wait_irq(3000, "heartbeat loss with HB_MISS_LIMIT 5");
+                elapsed = int'(sb_cyc - silent_at);
+                if (elapsed < limit * hb_period_cfg - hb_gap - 4 || elapsed > (limit + 1) * hb_period_cfg + 16) begin
+                    fail($sformatf("link declared DOWN %0d sideband cycles after the heartbeats stopped (HB_PERIOD %0d, HB_MISS_LIMIT %0d)",
+                                   elapsed, hb_period_cfg, limit));
+                end
+                wait_links(4'b0010, DOWN, 100);
+                set_live(1, 0, 10);
+                nb_leave(1, DOWN);
+                ahb_write(R_IRQ_STATUS, 32'h7);
+                recompute(-1);
+                drain(20000, 1);
+                checkpoint("heartbeat loss with HB_MISS_LIMIT 5");
+
+                revive(1);
+                wait_irq(2000, "link up from DOWN with HB_MISS_LIMIT 5");
+                ahb_write(R_IRQ_STATUS, 32'h7);
+                recompute(-1);
+                drain(20000, 1);
+                ahb_write(R_IRQ_STATUS, 32'h7);
+
+                // Two gaps of three periods, a few heartbeats apart. The neighbour holds its queue for
+                // the gap and the heartbeat waiting in it moves when the hold ends.
+                send_many(3, 1, 20, 1, 5);
+                send_many(4, 1, 20, 1, 5);
+                gone = 0;
+                for (int k = 0; k < 2 && !gone; k++) begin
+                    nb_hold_until[1] = sb_cyc + gap;
+                    while (sb_cyc < nb_hold_until[1] + 2 * hb_period_cfg && !gone) begin
+                        read_status();
+                        if (link_state(1) != UP) begin
+                            fail($sformatf("link E left UP in gap %0d of %0d sideband cycles (HB_PERIOD %0d, HB_MISS_LIMIT %0d), STATUS %h",
+                                           k, gap, hb_period_cfg, limit, status));
+                            gone = 1;
+                        end
+                    end
+                    if (!gone && nb_last_tx[1] < nb_hold_until[1]) begin
+                        fail($sformatf("the neighbour sent no message on E after gap %0d", k));
+                    end
+                end
+                ahb_read(R_IRQ_STATUS, s);
+                if (s[0]) begin
+                    fail($sformatf("IRQ_STATUS.recompute set by heartbeat gaps below HB_MISS_LIMIT: %h", s));
+                end
+                drain(20000, 1);
+                checkpoint("heartbeat gaps below HB_MISS_LIMIT");
+                ahb_write(R_HB_MISS_LIMIT, hb_miss_cfg);
+                wait_cycles(100);
+            end
+
             // TRAIN_ACK with the fresh bit after a retrain declares the link DOWN
             tx_stop[1] = 1;
             nb_fresh_reply[1] = 1;

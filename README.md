@@ -117,7 +117,7 @@ it).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function checks at every level (bench, coverage and mutants at the tile), reset check, the message model's bring-up run and its three counterexamples, bad inputs of the own checks, switch flow through global placement with the floorplan check, early sign-off of every level, the ECO revision's configurations read |
+| `make ci` | The test command: function checks at every level (bench, coverage, mutants and the planted fault of `signoff/router_tile.toml` at the tile), reset check, the message model's bring-up run and its three counterexamples, bad inputs of the own checks, switch flow through global placement with the floorplan check, early sign-off of every level, the ECO revision's configurations read |
 | `make bench` | The tile testbench through `signoff` |
 | `make xcheck` | Four-state reset simulation in Icarus |
 | `make formal` | Proofs behind the tile's unreachable mutants (SymbiYosys); part of `make ci` |
