@@ -186,4 +186,9 @@ r47   router_switch  final       +2.6      0.00      +5.8       0         0     
 r47   router_tile    clock tree  -56.6     -0.30     +15.0                        2,341 (73.8%)  trial, r45 switch views
 r47   router_tile    global rte  -233.9    -1.22     -49.9      44                2,436 (74.0%)  trial, after the repair
 r47   router_tile    clock tree  -37.3     -0.24     +15.0                        2,337 (73.8%)  make, r47 partitions
+r48   router_port    final       +10.4     0.00      +11.6                                            make, no change
+r48   router_switch  final       +4.3      0.00      +6.1                                             make, no change
+r48   router_tile    clock tree  -37.4     -0.25     +15.0                        2,337 (73.8%)  make, r48 partitions
+r48   router_tile    global rte  -168.7    -9.92     +0.7       31                2,435 (74.0%)  make, after the repair
+r48   router_tile    final       -157.7    -2.68     -2.5                 162     2,435 (74.0%)  make, 25 deck markers
 ====  =============  ==========  ========  ========  =========  ========  ======  =============  ====================

@@ -178,8 +178,11 @@ outside sign-off, and CI runs it on the GDS cases that
 pin 14 nm from a wire stub, two corners 14 nm apart, a wire that ends on a
 wider one and a pin 8 nm off its wire each fail. In run r48 the port's and
 the switch's final GDS have no marker (`make check-routing-drc-router_port`,
-`-router_switch`; on the port also `signoff --only drc`, where
-own/routing_layers passed with its 8 rules).
+`-router_switch`, and each level's full sign-off run), and the tile's has
+25 (`make check-routing-drc-router_tile`): M3.S.1, M4.AUX.3 and M5.AUX.3 at
+the S edge's pins near x 91.9 and 102.7 um, M7.AUX.3 at pins of the N and
+S edges, M6.AUX.3 by the N edge and at two partition edges, and M2.S.1 and
+M3.S.1 at the switch's east edge (`signoff/pending`).
 
 Four of the tile's 30 drawn mutants survive the bench, and `make formal`
 proves what it can of them. The request synchronizer of the heartbeat
@@ -207,13 +210,14 @@ kept.
   clock skew, is over the specification's 40 ps (section 7.1), which
   sign-off does not judge; its static drop on VDD, 0.49%, is 0.01 points
   under the limit, at an SRAM clock buffer west of the first table macro.
-- The tile: not signed off. Make was laying it out over the signed-off
-  partitions (run r47) when the run was recorded; `make final-router_tile`
-  takes it up from its last finished stage. In run r47's trial (run r45's
-  switch views) the global-route repair ended at -233.9 ps at SS with 44
-  overflowing edges, the west link's registers were clocked 47 ps after the
-  others, and in OpenSTA with run r47's switch views the worst paths end
-  at the switch's `ctl_inject_epoch` and `ctl_link_up[3]` pins with 250 to
+- The tile: not signed off. In run r48 make laid it out over the
+  signed-off partitions to its final stage: -157.7 ps of setup at SS and
+  -2.5 ps of hold at FF by the flow's report, 31 overflowing edges at
+  global route, 162 routing markers after 9 rounds, 83 drivers over the
+  slew limit, and 25 markers of the routing-layer deck; the west link's
+  registers are again clocked 43 to 45 ps after the others. In run r47's
+  trial, with OpenSTA on run r47's switch views, the worst paths ended at
+  the switch's `ctl_inject_epoch` and `ctl_link_up[3]` pins with 250 to
   350 ps of last wire; these causes were not studied. In run r45, 40
   engine nets routed around port S, from the corner of the engine's fence
   and the channel south of the switch.
