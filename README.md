@@ -14,10 +14,11 @@ levels: `router_port` (placed four times), `router_switch` and the top,
 
 ![Routed switch partition, run r47](doc/images/router_switch.png)
 
-![Tile trial of run r46 at its final stage, over run r45's switch views](doc/images/router_tile.png)
+![Tile of run r48 at its final stage, laid out by make over run r48's partitions (make image-router_tile)](doc/images/router_tile.png)
 
-**Status: `router_port` (run r46) and `router_switch` (run r47) are signed
-off (SIGNOFF PASS); `router_tile` is not signed off on the current RTL.**
+**Status: `router_port` and `router_switch` are signed off (SIGNOFF PASS,
+run r48, each laid out again by make on the RTL of run r47); `router_tile`
+is not signed off on the current RTL.**
 
 - RTL: the epoch changeover no longer waits for the markers of a neighbour
   held apart, whose old heads are discarded, and a DOWN output waits for
